@@ -333,7 +333,9 @@ bits 1:0 are ignored.
 
 Unlisted bits read as zero. CONFIG, THRESHOLD and GAIN are latched for a segment on its
 ``smp_start``, so you can write the next segment's settings at any time during the current one.
-Write GAIN in one access, because both halves are latched together.
+A write that takes effect on the edge that takes the ``smp_start`` sample, or earlier, applies to
+that segment, and a later one to the next. Write GAIN in one access, because both halves are
+latched together.
 
 STATUS, COUNTS and MAX_PASS belong to the core domain. A STATUS bit that is set on the same
 edge as a write of 1 clears it stays set. ``irq`` is high while ``STATUS & IRQ_ENABLE`` is not

@@ -1,0 +1,131 @@
+Grasmere-STS design review
+==========================
+
+The specification was reviewed before design work by working concrete cases through it. Rows
+R1 to R8 are the findings of the first review, and S1 to S6 those of a second review of the
+corrected specification. Each fix is in the specification or in Grasmere-STS interface. A bench
+run is named by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At the start of a second back-to-back segment, three lanes of every tile still held live
+       pulses of the first segment and added its polarities times the new samples into entries
+       8 to 31 for three groups.
+     - high
+     - On ``west_first`` each tile clears every lane's live bit before the entering pulse takes
+       its lane.
+     - ``+test=workload``
+   * - R2
+     - With one-block segments, the next segment's polarities are complete long before the
+       current segment's passes run, so loading its table at its last pulse gave the current
+       passes the wrong ``R``.
+     - high
+     - A finished table moves into a held set and is loaded into the tiles when its own
+       segment's cancellation begins. A table that finds the held set busy waits, with
+       ``pol_ready`` low.
+     - ``+test=r2_acf``
+   * - R3
+     - A core reset in mid-replay left the partial sums in the register files, because no entry
+       is clocked while no write selects it, and the next segment accumulated onto them.
+     - high
+     - Entries have no reset. Every tile runs a CLEAR after every reset, and no replay starts
+       until all tiles have reported it.
+     - ``+test=core_reset``, four-state simulation after reset
+   * - R4
+     - Settings written during a segment for the next one were latched at the next
+       ``smp_start`` while the current segment's last block and passes were still to run, so
+       it was cancelled with the wrong gain and threshold. Clearing the feeder window at that
+       ``smp_start`` would also have cut 28 pulses from the last block's replay.
+     - high
+     - Configuration is latched at ``smp_start`` into a descriptor that travels with its
+       segment. The feeder clears its window when the replay of a segment's block 0 starts.
+     - ``+test=r4_config``
+   * - R5
+     - At ``TILE_TAPS = 40`` a tile reads 40 entries in each search, so a pass takes
+       44 + 4 + 5 + 2 + 7 = 62 cycles against the limit of 56, and the 256-tap template cannot
+       cover a 320-tap window.
+     - medium
+     - ``TILE_TAPS`` is 32 or 24, with every width and bound derived from it. The first
+       synthesis sets the value. A count off its estimate corrects the specification's size,
+       and the tile is neither padded nor cut.
+     - First tile synthesis in ``runs/``, ``+test=pass_pair``
+   * - R6
+     - A gain of ``-2 - 2j`` (0x8000, 0x8000) on the template tap ``-2048 - 2048j`` gives an
+       amplitude of 8,192, which wrapped to -8,192 on a 14-bit bus, so the pass added the path
+       instead of removing it.
+     - medium
+     - The amplitude ``a`` and ``svc_amp_i``, ``svc_amp_q`` are 15-bit signed, in the RTL and
+       in the model.
+     - ``+test=r6_saturation``
+   * - R7
+     - At FF the 100 ps skew limit allowed a boundary path to be captured 100 ps after launch.
+       Hold then needed about 130 ps of data delay against about 70 available, on every
+       stream, feeder, station and scan bit that crosses a 12 um channel, about 900 in all.
+     - medium
+     - On every boundary path the launching and capturing clock arrivals differ by at most
+       30 ps at SS and FF, and tile inputs close hold for data 60 ps early.
+     - Flat timing run at SS and FF with its boundary report, in ``runs/``
+   * - R8
+     - The locked ceilings of 52,000 tile cells and 34,000 top cells are twice the estimates,
+       so a 70,000-cell tile would pass the size check while needing an 88 x 177 um core and a
+       788 um row.
+     - raised as high, not adopted
+     - The ceilings are twice the estimates on purpose, because the choice of synthesis script
+       alone can change the cell count of one RTL by a factor of 1.3 to 1.8. The size is held
+       by the project's own count at first synthesis against 26,000 and 17,000, and a larger
+       count shows at once in the outline, which is derived from the synthesized area.
+     - First synthesis of each level in ``runs/``
+   * - S1
+     - The polarity stream had no segment marker. After a core reset the source's remaining
+       polarities of the old segment were taken as the next segment's, and every later segment
+       was misaligned.
+     - high
+     - ``pol_first`` and 2-bit segment numbers on both streams (``smp_seg``, ``pol_seg``).
+       After a reset or a drop, polarities are discarded until the first polarity of the
+       matching segment.
+     - ``+test=core_reset``, ``+test=overflow``
+   * - S2
+     - A segment dropped during its first replay left its partial sums in the tiles, and the
+       next segment accumulated onto them.
+     - high
+     - A drop stops a begun replay and discards the segment's autocorrelation sums, and the
+       tiles clear their entries before the next replay.
+     - ``+test=overflow``
+   * - S3
+     - A template load arriving during a segment's cancellation changed the template between
+       passes, so one segment was cancelled with parts of two templates.
+     - high
+     - ``tpl_ready`` is low during a segment's cancellation, and a load that has begun runs to
+       ``tpl_last`` before the cancellation starts.
+     - ``+test=template``
+   * - S4
+     - When polarities came late, a replay could start before its block's polarities were
+       stored and give wrong sums, or the block could be overwritten by a later fill before its
+       replay.
+     - high
+     - A replay waits for all samples and polarities of its block. A side needed again before
+       its replay has finished drops the segment being filled, with DROP set.
+     - ``+test=overflow``
+   * - S5
+     - One-block segments can have three segments in flight. With two descriptors the third
+       segment's ``smp_start`` overwrote the settings of the segment waiting for its replay.
+     - high
+     - Three descriptors: the segment being filled, a full segment waiting for its replay, and
+       the segment being replayed or cancelled.
+     - ``+test=overflow``, ``+test=r4_config``
+   * - S6
+     - The top's IR-drop analysis had no load for the eight tiles, so their current through the
+       top's M7 to M9 grid was missing from the top's 2% share.
+     - medium
+     - Each tile's own power from its workload analysis is applied as a load at its M6 pins in
+       the top's analysis.
+     - Top IR-drop run in ``runs/``. Not built yet: the top's power analysis comes with the
+       first full layout.

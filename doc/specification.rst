@@ -1,0 +1,570 @@
+Grasmere-STS specification
+==========================
+
+Grasmere-STS correlates one receive chain's STS segment against the segment's 4,096 pulse
+polarities. It then cancels the autocorrelation sidelobes of the strongest paths, using the
+channel template that the Ipatov preamble gave. The block is an ASAP7 hard macro closed at
+998.4 MHz at SS, 0.63 V and 100 C with 5% OCV, and the chip carries two of them, one for each
+receive chain. It contains eight copies of the correlator tile, the top-level logic around them
+and nine SRAMs, about 225,000 cells as placed.
+
+The ports, handshakes, registers and result words are given in Grasmere-STS interface, which
+also gives the outcome wherever two requests meet. They are not repeated here.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Name
+   * - Top level
+     - ``grasmere_sts``
+   * - Tile level, eight copies
+     - ``sts_tile``
+   * - Core clock, 998.4 MHz
+     - ``clk``
+   * - AXI clock, 499.2 MHz
+     - ``axi_clk``
+   * - Resets, active low
+     - ``rst_n`` (core), ``axi_rst_n`` (AXI)
+   * - Modes
+     - ``func``, ``shift`` (scan shift)
+   * - Taps per tile
+     - ``TILE_TAPS``, 32 (24 is also supported)
+   * - Buffer SRAM
+     - ``fakeram_256x64``, eight
+   * - Template SRAM
+     - ``fakeram7_256x32``, one
+
+Data flow
+---------
+
+A segment has 4,096 pulses, one every 8 chips at 499.2 Mchip/s. With one sample every second
+``clk`` cycle it carries 32,768 samples and lasts 65,536 cycles. It arrives as BLOCKS blocks
+(1 to 8, set in CONFIG) of 4,096 samples, each covering 512 pulses. Sample ``n`` of the segment
+feeds tap ``k`` of pulse ``p`` when ``n = 8p + k``, so tap ``k`` of the 256-tap window
+accumulates ``C[k] = sum_p pol[p] * x[8p + k]``. Samples beyond the end of the segment count as
+zero.
+
+A block passes through the macro in four steps.
+
+1. The input stage packs four 16-bit samples into a 64-bit word and writes it into one side of
+   the ping-pong buffer. A side is four ``fakeram_256x64`` (1,024 words, 4,096 samples in order)
+   and 512 polarity flops, and each block takes the next side in turn. A block fills in 8,192
+   cycles.
+2. Once the block is stored, the feeder replays it into the west edge of tile 0 at one sample a
+   cycle (4,096 cycles) while the next block fills the other side. The feeder keeps the last
+   ``TILE_TAPS`` pulse polarities in a shift register that runs across block boundaries, so no
+   tile ever needs a polarity from a side that is being refilled. The register is cleared when
+   the replay of a segment's block 0 starts.
+3. The stream crosses the row of eight tiles from west to east, two cycles a tile. Tile ``t``
+   owns taps ``32t`` to ``32t + 31`` (at ``TILE_TAPS = 32``). On the first sample of each group
+   of eight, bit ``t`` of the polarity fields carries the sign and live bit of the pulse that
+   enters tile ``t`` in that group, and the tile picks its bit with its ``tile_index`` strap.
+4. After the segment's last block has left tile 7, the top loads the segment's autocorrelation
+   table into the tiles, runs up to 16 cancellation passes, and reads the 256 residual taps out
+   through the result stream, followed by two report words. Each entry is cleared as it is
+   read.
+
+The next segment's block 0 fills during step 4, and its replay waits until the readout has
+finished.
+
+Segments in flight
+------------------
+
+Short segments can put three segments in the macro at once: one being replayed or cancelled,
+one stored and waiting for its replay, and one being filled. Each has its own configuration
+descriptor, which takes CONFIG, THRESHOLD, GAIN, ``smp_seg`` and the sequence number at the
+segment's ``smp_start``. A setting written over AXI therefore reaches only the segments that
+start after the write, never the passes of a segment already started.
+
+A block is replayed only when all its samples and all its polarities are stored and, for a
+segment's block 0, when the previous segment's result has been read out of the tiles. When a
+block's first sample needs a side whose previous block has not finished its replay, the segment
+being filled is dropped. A long output stall, late polarities and three one-block segments in
+flight all end this way, and the segments ahead of the dropped one are not touched.
+
+A drop, from this overflow or from an early ``smp_start``, sets DROP, counts the segment as
+dropped and ignores its remaining samples. A replay of it that has begun is stopped, its
+autocorrelation sums are discarded, and every tile clears its entries before the next replay
+starts, so no partial sum of the dropped segment reaches a later result.
+
+The sample and polarity streams are realigned by segment numbers. The source sends a 2-bit
+number with each segment's first sample (``smp_seg``) and with its first polarity
+(``pol_first`` and ``pol_seg``). After a core reset or a drop, polarities are taken and
+discarded until the first polarity whose number matches the new segment. The remaining
+polarities of the old segment are consumed in this way and never enter a new one.
+
+The template is fixed for the whole of a segment's cancellation. ``tpl_ready`` is low from the
+autocorrelation load to the last write of the last pass. A template load that has begun when a
+cancellation is due runs to ``tpl_last`` first, and the cancellation waits for it. After a core
+reset the template counts as missing until a complete load has arrived.
+
+The outcome of each case at the pins is given in Grasmere-STS interface, sections *Samples*,
+*Polarities*, *Template* and *Data flow*.
+
+Tile
+----
+
+A tile contains ``LANES = TILE_TAPS / 8`` accumulate lanes, a register file of ``TILE_TAPS``
+entries, a service sequencer with its search unit, a correction lane and the stream registers.
+The figures below are for ``TILE_TAPS = 32``.
+
+Stream
+   Every ``west_*`` input is registered at the west edge, registered once more, and driven out
+   as ``east_*`` from flops at the east edge, exactly two cycles later. The model's tap
+   alignment depends on these two cycles.
+
+Lanes
+   A lane follows one pulse through the tile's 32 taps. An entering pulse takes the lane that
+   the departing pulse left, and for the next 32 samples that lane adds or subtracts each
+   sample into entry ``8g + (n mod 8)``, where ``g`` is the pulse's age in groups. In each
+   cycle the four lanes touch entries ``i``, ``i + 8``, ``i + 16`` and ``i + 24``, and every
+   lane reaches all 32 entries over a pulse's life. A lane is a pipeline of read, saturating
+   add or subtract, and write. The next lane touches the same entry exactly 8 samples later, so
+   the read-to-write distance must stay below 8 cycles, and then no bypass is needed. On a
+   segment's first sample (``west_first``) every live bit is cleared before the entering pulse
+   takes its lane.
+
+Register file
+   The register file has 32 entries of 40 bits (20-bit I and Q) and five read and five write
+   ports, one for each lane and one for the service port. Every port reaches every entry. It is
+   built from standard cells in bit slices, so that the five read multiplexers of a slice stay
+   local. Each entry has its own clock gate through the ``clock_gate`` wrapper, enabled when any
+   write port selects the entry, so the write side is a one-hot data select with no hold path.
+   Entries have no reset. The register file's cell area and worst port slack are reported for
+   every build.
+
+Service port
+   The service port runs one operation at a time: CLEAR, SEARCH, CORRECT or READ. SEARCH reads
+   every entry and returns the largest ``|I| + |Q|`` with the lowest local tap of that value.
+   CORRECT applies one pass to the local taps that it reaches. READ returns an entry and writes
+   zero into it. After every reset the tile runs a CLEAR by itself and reports it, and the top
+   starts no replay until every tile has reported.
+
+Correction lane
+   The correction lane holds the segment's table ``R[0]`` to ``R[31]``, loaded by the top over
+   ``acf_*``. For a pass at global tap ``d`` it finds the lag ``m`` of each local tap
+   ``i = (d mod 8) + 8j``, multiplies ``R[|m|]`` by the pass amplitude ``a`` and subtracts the
+   product with saturation.
+
+Cancellation pass
+-----------------
+
+The polarity autocorrelator at the top accumulates ``R[m] = sum_p pol[p] * pol[p + m]`` for
+``m = 0`` to 31 as polarities arrive. When a segment's last polarity has arrived, its table
+moves into a held set and the accumulator starts on the next segment. The held set is loaded
+into every tile in 32 cycles when its own segment's cancellation begins, so a tile never holds
+another segment's table during a pass. A finished table that finds the held set still in use
+waits in the accumulator, and ``pol_ready`` stays low until it can move.
+
+A pass runs in five steps.
+
+1. Every tile searches its 32 entries through the service port and returns its largest
+   ``|I| + |Q|`` and the lowest local tap of that value.
+2. The path selector takes the maximum over the eight tiles, the lower tile winning a tie, so
+   the lowest global tap ``d`` wins. The passes stop when the magnitude is below THRESHOLD or
+   the configured number of passes has run.
+3. The template SRAM is read at ``d``, and the gain unit forms ``a = round(g * T[d])`` once for
+   the pass, rounding to nearest with ties up.
+4. ``d`` and ``a`` are broadcast to the tiles through the service stations.
+5. Each tile corrects its taps ``k = d + 8m`` by subtracting ``a * R[|m|]`` from I and Q with
+   saturation to 20 bits. The term ``m = 0`` removes the path itself.
+
+Every pass needs the writes of the pass before it, so passes cannot overlap and the limit is
+met with short stages alone. When another pass follows, its SEARCH is sent in the cycle after
+the CORRECT. A pass
+takes at most 56 cycles from the start of its search to the last corrected tap written, and the
+stages are budgeted as follows.
+
+.. list-table:: Pass budget
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Stage
+     - Cycles
+   * - Command to the tiles, 32 service reads, magnitude and running maximum
+     - 36
+   * - Tile result to the path selector, eight-way maximum
+     - 4
+   * - Template read, gain multiply and rounding
+     - 5
+   * - Broadcast to the tiles
+     - 2
+   * - Four corrections and the last write
+     - 6
+   * - Total, against the limit of 56
+     - 53
+
+.. list-table:: Number formats
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Quantity
+     - Format
+     - Reason
+   * - Accumulator ``C[k]``
+     - 20-bit signed, saturating
+     - 4,096 products of +128 (sample -128 on a negative pulse) reach 2^19, one above the
+       largest 20-bit value
+   * - Magnitude ``|I| + |Q|``
+     - 21-bit unsigned
+     - Two magnitudes of up to 2^19 add to 2^20
+   * - Autocorrelation ``R[m]``
+     - 14-bit signed
+     - ``R[0]`` is the pulse count, up to 4,096
+   * - Gain ``g``
+     - Q2.14, I and Q
+     - Range -2 to just under 2
+   * - Template ``T``
+     - 12-bit signed, I and Q
+     - Preamble accumulator output
+   * - Amplitude ``a``
+     - 15-bit signed
+     - ``g = -2 - 2j`` on ``T = -2048 - 2048j`` gives 8,192
+
+Top units
+---------
+
+SRAMs, clock gates and synchronizers are used only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Input stage
+     - Packs samples into 64-bit words and writes the buffer SRAMs, stores polarities in
+       flops, matches first polarities, detects overflow and drops segments
+   * - Feeder
+     - Replays a stored block into tile 0 at one sample a cycle, with the polarity window
+   * - Polarity autocorrelator
+     - Accumulates ``R`` as polarities arrive and keeps the held table
+   * - Segment control
+     - Keeps the three descriptors, starts replays, loads the table into the tiles, clears
+       the tiles after a drop or reset, and updates STATUS and COUNTS
+   * - Pass control
+     - Sequences SEARCH and CORRECT, stops on THRESHOLD or the pass count, measures MAX_PASS
+   * - Path selector and gain unit
+     - Eight-way maximum, template read and the amplitude ``a``
+   * - Template store
+     - ``fakeram7_256x32`` with its load port and the hold-off during cancellation
+   * - Result stream
+     - Reads the tiles in tap order through a FIFO deep enough that a stall of ``res_ready``
+       never loses a word, then sends the two report words
+   * - AXI register block
+     - AXI4-Lite slave on ``axi_clk`` with the configuration registers and ``irq``
+   * - Service stations, eight
+     - One register stage each way for ``svc_*``, ``acf_*``, ``srch_*`` and ``rd_*``, and one
+       for the tile's reset, placed above each tile
+   * - Reset synchronizers, two
+     - One for each clock domain
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 998.4 MHz (1001.6 ps) and ``axi_clk`` at 499.2 MHz. ``axi_clk`` is synchronous
+to ``clk``, and its rising edges coincide with every other rising edge of ``clk``. The two enter
+on separate pins and are timed together as related clocks. The paths between the AXI register
+block and the core are therefore ordinary timed paths without synchronizers, and the tightest
+of them has one ``clk`` period. The core's STATUS, COUNTS and MAX_PASS are read directly, and a
+write of 1 to STATUS reaches the core as a pulse of one ``axi_clk`` cycle.
+
+The ``axi_clk`` tree is built to the latency of the ``clk`` tree at the top's own registers
+within 30 ps, because the crossing paths are timed as synchronous. From either clock pin to any
+flop the insertion delay is at most 595 ps at SS, and the skew over every flop of both levels is
+at most 100 ps. The insertion delay is shared as 230 ps inside a tile and 300 ps from the top's
+pin to the tiles' clock pins over a balanced east-west trunk. The top's own flops are balanced to
+the tiles' flops.
+
+Both resets are active low and asynchronous at the pins. Each passes through a two-stage
+synchronizer in its own domain (the ``reset_sync`` wrapper, built from plain flops) and leaves it
+as a synchronous reset. Every flop that needs a reset has a synchronous one, because the ASAP7
+scan flops have no reset pin. Register-file entries and datapath registers have none. The core
+reset is registered once more in each service station before it reaches the tile's ``rst_n``.
+The clock of a domain must run during its reset.
+
+Either domain can be reset while the other keeps running, and no port accepts a transfer while
+the logic behind it is in reset.
+
+Core reset
+   The segment in progress is dropped without a result or an error. ``pol_ready``,
+   ``tpl_ready`` and ``res_valid`` stay low until every tile has cleared its entries, and
+   samples are ignored until the next ``smp_start``. STATUS, COUNTS and MAX_PASS read as zero.
+   The AXI port still answers, and the configuration registers keep their values.
+
+AXI reset
+   The configuration registers return to their reset values and ``irq`` is low. No AXI
+   handshake completes during the reset. A segment already started keeps the configuration
+   that it latched, and the core finishes it.
+
+The exact timing of both cases is in Grasmere-STS interface, section *Clocks and resets*.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile's core area is its synthesized cell area divided by the starting utilization of 0.52,
+at a width-to-height ratio of 1:2. The estimate of 3,000 um2 comes from 2,500 flops at 0.36 um2
+after scan and 23,500 logic cells at 0.09 um2. It gives a core of 3,000 / 0.52 = 5,770 um2, a
+width of sqrt(5,770 / 2) = 54 um and a height of 108 um. The real outline comes from the first
+synthesis, and the same derivation is then made with its area.
+
+The register file fills the middle of the tile in bit slices, and the lanes flank it. The stream
+registers sit at mid-height on the west and east edges. The search unit, the correction lane and
+the autocorrelation table sit under the north pins. The stream pins are on M4 at mid-height of
+the west and east edges, the other signal pins on M5 along the north edge in the order of the
+data flow, and the power pins are M6 straps. The tile routes on M1 to M6.
+
+Top
+~~~
+
+The top is a 2:1 rectangle with its long side east-west. The row of eight tiles runs along the
+south edge with 12 um channels between the tiles, 8 x 54 + 7 x 12 = 516 um long. A feeder column
+of about 30 um west of tile 0 and the result stream east of tile 7, each behind a 12 um channel,
+bring the width to about 600 um, so the height is about 300 um. The band above the row is then
+about 300 - 108 - 12 = 180 um high, enough for a column of four ``fakeram_256x64``
+(4 x 42 = 168 um).
+
+The band holds these units:
+
+- the input stage, with two columns of four ``fakeram_256x64`` whose pins face a shared logic
+  channel between them, and the polarity store and autocorrelator beside it,
+- the path selector, the gain unit and the template SRAM above tiles 3 and 4,
+- the AXI register block at the centre of the north edge,
+- a service station right above each tile's north pins.
+
+The SRAMs are placed in R0 or MY only, because all their pins are M4 shapes on one edge. The
+shared channel also takes the hold buffers that the SRAM inputs need. Samples, polarities and
+template enter on the west edge, results leave on the east edge, and AXI, clocks, resets and scan
+are on the north edge. Signals route on M1 to M7, and M8 and M9 carry power.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Level
+     - Grid
+   * - Tile
+     - M1 and M2 rails, M5 and M6 straps, power pins on the M6 straps
+   * - Top
+     - M1 and M2 rails in the band, M5 straps over the SRAMs onto their M4 rails, M7 straps over
+       each tile onto its M6 pins, and an M8 and M9 mesh whose M9 straps are the power pins
+
+The static IR drop is at most 3% on each rail. The drops of the two levels add, so the budget
+is shared as 1% inside a tile, from its M6 pins, and 2% in the top's grid, from its M9 pins.
+
+Each ``fakeram_256x64`` is loaded with 2.0 mW and the ``fakeram7_256x32`` with 1.0 mW, 17 mW in
+all. IR-drop figures that rest on these loads are estimates. In the top's analysis each tile is a
+load at its M6 pins, equal to that tile's own power from its workload analysis, so the tiles'
+current through the top's M7 to M9 grid is counted.
+
+Scan
+----
+
+Flops are swapped to ``SDFH`` scan flops and stitched by location. A tile has four chains of
+about 625 flops. At the top, chain ``c`` of tile 0 continues through chain ``c`` of tiles 1 to 7
+to form top chains 0 to 3, about 5,000 flops each. Chains 4 and 5 hold the top's own ``clk``
+flops and chain 6 its ``axi_clk`` flops, so no chain mixes clocks. ``scan_en`` also drives the
+test enable of every clock gate. No chain ends on a synchronizer's first stage.
+
+Shift runs at 100 MHz on both clocks, so a load of the longest chains takes about 50 us. The
+``SDFH`` flops have only an inverted output, and the data therefore inverts at every flop along
+a chain.
+
+Timing budgets
+--------------
+
+Timing is closed at SS, 0.63 V and 100 C with 5% OCV derates, early and late, on cells and nets.
+Hold is closed at FF as well. The clock uncertainty is 30 ps for setup and 8 ps for hold. The
+SRAMs have only typical views, so their arcs are derated by 10%.
+
+Top ports
+~~~~~~~~~
+
+These are the specification's limits. A budget counts from the mean clock arrival at the
+registers, the minimum delays are 0, and every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded
+with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 15 15 15
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - Samples
+     - ``smp_*``
+     - ``clk``
+     - 400 ps
+     -
+   * - Polarities
+     - ``pol_*``
+     - ``clk``
+     - 500 ps
+     - 450 ps
+   * - Template
+     - ``tpl_*``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - Results
+     - ``res_*``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - AXI4-Lite
+     - ``s_axi_*``, ``irq``
+     - ``axi_clk``
+     - 1,000 ps
+     - 1,000 ps
+   * - Other ports, ``func``
+     - resets, scan
+     - own domain
+     - 500 ps
+     - 450 ps
+   * - Every port, ``shift``
+     - all
+     - both, 10 ns
+     - 2 ns
+     - 2 ns
+
+Tile ports
+~~~~~~~~~~
+
+The tile's own constraints give its inputs an input delay of 600 ps and its outputs an output
+delay of 650 ps. Its inputs close hold for data that changes up to 60 ps before the tile's own
+clock edge (a minimum input delay of -60 ps). Every tile input is registered at the edge and
+every output leaves from a flop, so the tile keeps 1001.6 - 600 - 30 = 371.6 ps from an input
+pin to its flop and 321.6 ps from its clock to an output pin. About 280 ps of a boundary path is
+left for the 12 um channel and the clock difference. The service stations and the feeder use the
+same registered edges.
+
+Boundary paths
+~~~~~~~~~~~~~~
+
+On every path that crosses a partition boundary, the clock arrivals at the launching and
+capturing flops differ by at most 30 ps, at SS and at FF. These paths run tile to tile, feeder to
+tile 0, station to tile, tile to station, and along the scan links. The flat timing script
+measures the difference, and the 100 ps skew limit never applies to a boundary path.
+
+The rule comes from hold at FF. Under the 100 ps skew limit alone, a capturing flop could be
+clocked 100 ps after the launching one. With 8 ps of hold uncertainty and 15 to 25 ps of derate
+on the unshared clock paths, the data would have to stay about 130 ps. A 50 ps hold window at
+the tile inputs and about 20 ps of clock-to-output would give only about 70 ps. Hold would
+then fail by about 60 ps on 7 x 34 stream bits, 34 feeder bits, about 80 station bits a tile and
+the scan links, all in 12 um channels that leave little room for hold buffers.
+
+With at most 30 ps between the arrivals and about 25 ps of derate (5% early and late on up to
+about 250 ps of unshared clock path on each side), data can change at most about 55 ps before the
+capturing edge. The tile's 60 ps hold window covers that before the launching flop's
+clock-to-output is counted.
+
+Sizes and margins
+-----------------
+
+Cells per tile
+   The estimate is 26,000 cells: about 2,500 flops, of which 1,280 are register-file bits, and
+   about 23,500 logic cells. The register file's read multiplexers and write selects are the
+   largest part. The locked ceiling of 52,000 is twice this on purpose, and the size is held by
+   the count at first synthesis against 26,000, recorded in ``runs/``. The top's own logic is
+   estimated at 17,000 cells against a ceiling of 34,000.
+
+Taps per tile
+   ``TILE_TAPS`` is 32, and the RTL also builds at 24. Every width, lag count and loop bound
+   follows from it. At 24 a tile has three lanes and 24 entries, the window is 192 taps, and the
+   upper 64 template entries are unused. The first synthesis sets the value. Where the tile's
+   count differs from its estimate at the chosen value, the specification's size is corrected
+   to the measured count, and the tile is neither padded nor cut to meet the estimate.
+
+Why not 40 taps
+   A tile would read 40 entries through its one service port, so a pass would take
+   44 + 4 + 5 + 2 + 7 = 62 cycles, over the limit of 56. The lags would reach 39, ``srch_tap``
+   and ``acf_lag`` would need 6 bits, and the 256-tap template could not cover a 320-tap window.
+
+Pass
+   53 of the 56 cycles are budgeted, which leaves 3 cycles for stages that timing may add.
+
+Segment rate
+   After a full segment's last block has filled, its replay takes 4,096 cycles. The drain
+   through the row takes about 20, the table load 32, 16 passes of 53 cycles 848, and the
+   readout of 258 words about 270, so the segment is finished about 5,270 cycles after its last
+   sample. The next segment's block 0 takes 8,192 cycles to fill, so the macro keeps the rate of
+   one segment every 65,536 cycles with about 2,900 cycles to spare. The replay of the next
+   segment's block 0 must end before its block 2 needs the same side, 16,384 cycles after that
+   segment starts, so the macro absorbs an output stall of about 7,000 cycles before a segment
+   is dropped. One-block segments last 8,192 cycles and
+   finish in about 5,270, so they keep their rate as well.
+
+Clock
+   The insertion delay is budgeted as 230 + 300 = 530 ps against the limit of 595 ps, which
+   leaves 65 ps. The skew limit is 100 ps over every flop, and 30 ps on boundary paths.
+
+Threshold voltage
+   LVT is the first flavour and takes the flops and clock buffers. SLVT cells are at most 28% of
+   the cell count of each level.
+
+Verification
+------------
+
+The specification and a bit-exact Python model (``model/``) come before the RTL. The model
+follows Grasmere-STS interface at the level of a segment and of a test case, and its generator
+writes each case's stimulus and expected result words into ``tests/cases/``.
+
+The self-checking testbench (``tb/``) drives only the pins of ``grasmere_sts`` and checks every
+result word against the model, in order. It is written from Grasmere-STS interface alone. Each
+tile is tested where it stands, by this bench. You select a run with ``+test=NAME``, and all runs
+together take under 40 s in Verilator.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Cases
+   * - ``workload``
+     - Three back-to-back full segments with 16 passes. Prints ``FIGURE segment_cycles``, the
+       longest interval between segment results, which must be at most 65,536
+   * - ``pass_pair``
+     - One segment with 0 and then 16 passes. Prints ``FIGURE pass_cycles`` from the difference
+       in latency, which must be at most 56 and equal MAX_PASS
+   * - ``r2_acf``
+     - Back-to-back one-block and two-block segments with polarities at the earliest
+       ``pol_ready``
+   * - ``r4_config``
+     - Configuration written during every segment for the next one
+   * - ``r6_saturation``
+     - The largest amplitude, accumulator saturation and correction saturation
+   * - ``ties``
+     - Equal magnitudes within a tile and across tiles
+   * - ``overflow``
+     - Output stalls until a drop, late polarities, three one-block segments in flight, an
+       early ``smp_start``
+   * - ``core_reset``
+     - ``rst_n`` in mid-replay with AXI traffic, a transfer in the first cycle after the reset,
+       old polarities offered after it, then a clean segment
+   * - ``axi_reset``
+     - ``axi_rst_n`` in mid-segment and an access in the first cycle after it
+   * - ``axi``
+     - Requests that meet on one register, both orders of address and data, byte strobes,
+       unmapped addresses, STATUS clear against a set
+   * - ``template``
+     - A template offered during a segment's passes
+
+Each level is judged by the sign-off command. The project's own scripts cover the rest: a scan
+flush through every chain, a four-state simulation in Icarus in which no control output is
+unknown after reset, flat timing across both levels at SS and FF with the boundary report,
+insertion delay and skew, utilization, the SLVT share, the register file's cell area and worst
+port slack, and the floorplan rules (pin sides, channels, aspect ratios, macro orientation,
+routing layers and scan chains).
+
+The figures in this document are estimates until the first synthesis and layout. Their measured
+values are recorded in ``runs/``.
