@@ -227,7 +227,10 @@ cause a later one to be dropped (see *Overflow*).
      - 39
      - Zero
 
-When no path was selected, both taps and both magnitudes are zero.
+A path is selected when its pass applies a correction, so a pass that stops at THRESHOLD is
+not counted among the passes run. When the lowest tap was selected more than once, report 0
+gives its magnitude at its first selection. When no path was selected, both taps and both
+magnitudes are zero.
 
 AXI4-Lite
 ---------
