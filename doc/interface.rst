@@ -46,8 +46,9 @@ during its reset. You can reset one domain while the other keeps running.
 Core reset
    The segment being filled, replayed or cancelled is dropped without a result and without an
    error. ``pol_ready``, ``tpl_ready`` and ``res_valid`` are low during the reset and until
-   every tile has cleared its 32 entries (about 40 cycles after the reset ends). Samples that
-   arrive during this time are lost. After the reset, the block discards samples until the next
+   every tile has cleared its entries (about 10 cycles after the reset ends). Samples that
+   arrive during this time are lost, and an ``smp_start`` among them starts no segment and
+   takes no sequence number. After the reset, the block discards samples until the next
    ``smp_start`` and polarities until the first polarity of that segment (see *Polarities*).
    The AXI side still answers. STATUS, COUNTS and MAX_PASS read as zero. The configuration
    registers keep their values. The template SRAM keeps its contents, but the block treats
@@ -124,7 +125,8 @@ new segment starts from its own first polarity. ``pol_first`` and ``pol_seg`` ar
 every later polarity of the segment.
 
 ``pol_ready`` is also low while a finished autocorrelation table waits for the held table to
-be free (see *Data flow*).
+be free (see *Data flow*), and for up to three cycles at each block boundary and after a drop,
+because the port decides from registered state.
 
 Template
 --------

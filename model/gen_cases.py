@@ -191,7 +191,7 @@ def main():
     if not os.path.exists(args.cases):
         fail(f"{args.cases} not found")
     with open(args.cases) as source:
-        cases = json.load(source)
+        cases = {name: case for name, case in json.load(source).items() if not name.startswith("_")}
     tile_taps = read_tile_taps(args.package)
     print(f"TILE_TAPS = {tile_taps}, {len(cases)} cases")
 

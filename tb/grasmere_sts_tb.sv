@@ -1,0 +1,1539 @@
+// Grasmere-STS top-level testbench
+
+module grasmere_sts_tb;
+
+  // Register offsets
+  localparam logic [7:0] REG_CONFIG = 8'h00;
+  localparam logic [7:0] REG_THRESHOLD = 8'h04;
+  localparam logic [7:0] REG_GAIN = 8'h08;
+  localparam logic [7:0] REG_IRQ_ENABLE = 8'h0C;
+  localparam logic [7:0] REG_STATUS = 8'h10;
+  localparam logic [7:0] REG_COUNTS = 8'h14;
+  localparam logic [7:0] REG_MAX_PASS = 8'h18;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Segment tag from seg.hex. Bits 2:0 give the start: back to back, after every earlier result, after
+  // 1,000 samples of the previous segment, one block time after it, or at the run's own time. The bits
+  // above hold the polarities back for 17,000 cycles, write the settings right after the previous start,
+  // offer the next template during the passes, send one polarity per 16 cycles, or write no settings.
+  localparam int START_BACK = 0;
+  localparam int START_IDLE = 1;
+  localparam int START_CUT = 2;
+  localparam int START_GAP = 3;
+  localparam int START_TRIAL = 4;
+  localparam int LATE_POLS = 8;
+  localparam int CONFIG_EARLY = 16;
+  localparam int NEXT_TEMPLATE = 32;
+  localparam int SLOW_POLS = 64;
+  localparam int NO_CONFIG = 128;
+
+  localparam int CUT_SAMPLES = 1000;
+  localparam int LATE_POL_CYCLES = 17000;
+  localparam int BLOCK_CYCLES = 8192;
+
+  // Case storage
+  localparam int MAX_SEGMENTS = 64;
+  localparam int MAX_SAMPLES = 1 << 18;
+  localparam int MAX_POLS = 1 << 15;
+  localparam int MAX_TEMPLATES = 4;
+  localparam int MAX_RESULTS = 1 << 13;
+
+  logic [31:0] info [0:3];
+  logic [31:0] seg_words [0:8*MAX_SEGMENTS-1];
+  logic [15:0] samples [0:MAX_SAMPLES-1];
+  logic [0:0] pols [0:MAX_POLS-1];
+  logic [23:0] templates [0:256*MAX_TEMPLATES-1];
+  logic [39:0] results [0:MAX_RESULTS-1];
+
+  string test_name;
+  real period_ns = 1.0016;
+  bit clocks_on = 0;
+  int segment_count = 0;
+  int template_count = 0;
+  int tile_taps = 0;
+  int result_count = 0;
+  int words_per_segment = 0;
+  int delivered_segment [0:MAX_SEGMENTS-1];
+  int delivered_count = 0;
+
+  // Pins
+  logic clk = 0;
+  logic axi_clk = 0;
+  logic rst_n = 0;
+  logic axi_rst_n = 0;
+
+  logic smp_valid = 0;
+  logic smp_start = 0;
+  logic [1:0] smp_seg = 0;
+  logic [7:0] smp_i = 0;
+  logic [7:0] smp_q = 0;
+
+  logic pol_valid = 0;
+  logic pol_ready;
+  logic pol_sign = 0;
+  logic pol_first = 0;
+  logic [1:0] pol_seg = 0;
+
+  logic tpl_valid = 0;
+  logic tpl_ready;
+  logic tpl_last = 0;
+  logic [11:0] tpl_i = 0;
+  logic [11:0] tpl_q = 0;
+
+  logic res_valid;
+  logic res_ready = 0;
+  logic [39:0] res_data;
+  logic res_report;
+  logic res_last;
+
+  logic s_axi_awvalid = 0;
+  logic s_axi_awready;
+  logic [7:0] s_axi_awaddr = 0;
+  logic s_axi_wvalid = 0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = 0;
+  logic [3:0] s_axi_wstrb = 0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 0;
+  logic s_axi_arready;
+  logic [7:0] s_axi_araddr = 0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic irq;
+
+  logic scan_en = 0;
+  logic [6:0] scan_in = 0;
+  logic [6:0] scan_out;
+
+  // Input pins
+
+  // The bench's processes set the inputs at a clk rise, and the pins follow at the next fall, so that no
+  // input changes on an edge that samples it. Verilator runs a nonblocking assignment in an initial block
+  // as a blocking one, which would race the design's flops.
+  logic rst_n_pin = 0;
+  logic axi_rst_n_pin = 0;
+  logic smp_valid_pin = 0;
+  logic smp_start_pin = 0;
+  logic [1:0] smp_seg_pin = 0;
+  logic [7:0] smp_i_pin = 0;
+  logic [7:0] smp_q_pin = 0;
+  logic pol_valid_pin = 0;
+  logic pol_sign_pin = 0;
+  logic pol_first_pin = 0;
+  logic [1:0] pol_seg_pin = 0;
+  logic tpl_valid_pin = 0;
+  logic tpl_last_pin = 0;
+  logic [11:0] tpl_i_pin = 0;
+  logic [11:0] tpl_q_pin = 0;
+  logic s_axi_awvalid_pin = 0;
+  logic [7:0] s_axi_awaddr_pin = 0;
+  logic s_axi_wvalid_pin = 0;
+  logic [31:0] s_axi_wdata_pin = 0;
+  logic [3:0] s_axi_wstrb_pin = 0;
+  logic s_axi_bready_pin = 0;
+  logic s_axi_arvalid_pin = 0;
+  logic [7:0] s_axi_araddr_pin = 0;
+  logic s_axi_rready_pin = 0;
+  logic scan_en_pin = 0;
+  logic [6:0] scan_in_pin = 0;
+
+  always @(negedge clk) begin
+    rst_n_pin = rst_n;
+    axi_rst_n_pin = axi_rst_n;
+    smp_valid_pin = smp_valid;
+    smp_start_pin = smp_start;
+    smp_seg_pin = smp_seg;
+    smp_i_pin = smp_i;
+    smp_q_pin = smp_q;
+    pol_valid_pin = pol_valid;
+    pol_sign_pin = pol_sign;
+    pol_first_pin = pol_first;
+    pol_seg_pin = pol_seg;
+    tpl_valid_pin = tpl_valid;
+    tpl_last_pin = tpl_last;
+    tpl_i_pin = tpl_i;
+    tpl_q_pin = tpl_q;
+    s_axi_awvalid_pin = s_axi_awvalid;
+    s_axi_awaddr_pin = s_axi_awaddr;
+    s_axi_wvalid_pin = s_axi_wvalid;
+    s_axi_wdata_pin = s_axi_wdata;
+    s_axi_wstrb_pin = s_axi_wstrb;
+    s_axi_bready_pin = s_axi_bready;
+    s_axi_arvalid_pin = s_axi_arvalid;
+    s_axi_araddr_pin = s_axi_araddr;
+    s_axi_rready_pin = s_axi_rready;
+    scan_en_pin = scan_en;
+    scan_in_pin = scan_in;
+  end
+
+  grasmere_sts dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n_pin),
+    .axi_rst_n(axi_rst_n_pin),
+    .smp_valid(smp_valid_pin),
+    .smp_start(smp_start_pin),
+    .smp_seg(smp_seg_pin),
+    .smp_i(smp_i_pin),
+    .smp_q(smp_q_pin),
+    .pol_valid(pol_valid_pin),
+    .pol_ready(pol_ready),
+    .pol_sign(pol_sign_pin),
+    .pol_first(pol_first_pin),
+    .pol_seg(pol_seg_pin),
+    .tpl_valid(tpl_valid_pin),
+    .tpl_ready(tpl_ready),
+    .tpl_last(tpl_last_pin),
+    .tpl_i(tpl_i_pin),
+    .tpl_q(tpl_q_pin),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .res_report(res_report),
+    .res_last(res_last),
+    .s_axi_awvalid(s_axi_awvalid_pin),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr_pin),
+    .s_axi_wvalid(s_axi_wvalid_pin),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata_pin),
+    .s_axi_wstrb(s_axi_wstrb_pin),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready_pin),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid_pin),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr_pin),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready_pin),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .irq(irq),
+    .scan_en(scan_en_pin),
+    .scan_in(scan_in_pin),
+    .scan_out(scan_out)
+  );
+
+  // Cycle count and error reporting
+
+  // Every process that wakes on a clk edge reads the index of that edge, because the count moves with a
+  // nonblocking assignment. axi_clk rises on the even edges.
+  longint cycle = 0;
+  longint watchdog_limit = 64'd2000000;
+  int errors = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR: cycle %0d: %s", cycle, message);
+    if (errors == 40)
+      $display("ERROR: further errors are counted but not printed");
+  endtask
+
+  task automatic verdict();
+    $display("bench: %0d errors in run %s after %0d cycles", errors, test_name, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  always @(posedge clk)
+    if (cycle == watchdog_limit) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, cycle));
+      $display("bench: %0d of %0d result words taken; polarity source at segment %0d pulse %0d (valid %b ready %b)",
+               result_index, result_count, pol_segment, pol_index, pol_valid_pin, pol_ready);
+      verdict();
+    end
+
+  // Clocks
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      axi_clk = !axi_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // Check the period against the plusarg, because a wrong time unit would give another clock
+  initial begin
+    realtime first_edge;
+    realtime measured;
+    wait (clocks_on);
+    repeat (10) @(posedge clk);
+    first_edge = $realtime;
+    repeat (100) @(posedge clk);
+    measured = ($realtime - first_edge) / 100.0;
+    if (measured < period_ns * 0.99 || measured > period_ns * 1.01)
+      fail($sformatf("clk period is %f ns, not %f ns", measured, period_ns));
+  end
+
+  // Case loading
+
+  function automatic int seg_field(input int k, input int field);
+    return int'(seg_words[8*k + field]);
+  endfunction
+
+  function automatic int blocks_of(input int k);
+    return ((seg_field(k, 0) >> 8) & 7) + 1;
+  endfunction
+
+  function automatic int tag_of(input int k);
+    return (seg_field(k, 5) >> 8) & 255;
+  endfunction
+
+  function automatic int start_mode(input int k);
+    return (k < segment_count) ? (tag_of(k) & 7) : START_BACK;
+  endfunction
+
+  function automatic bit is_delivered(input int k);
+    return seg_field(k, 5) & 1;
+  endfunction
+
+  function automatic bit has_reset_before(input int k);
+    return (seg_field(k, 5) >> 1) & 1;
+  endfunction
+
+  function automatic logic [1:0] seg_number(input int k);
+    return seg_words[8*k + 3][1:0];
+  endfunction
+
+  // Give the number of samples that the source plays for a segment
+  function automatic int played_samples(input int k);
+    if (start_mode(k + 1) == START_CUT)
+      return CUT_SAMPLES;
+    return 4096 * blocks_of(k);
+  endfunction
+
+  task automatic load_case();
+    string folder;
+    int total_blocks;
+    folder = {"tests/cases/", test_name, "/"};
+    for (int i = 0; i < 4; i++)
+      info[i] = 0;
+    $readmemh({folder, "info.hex"}, info);
+    $readmemh({folder, "seg.hex"}, seg_words);
+    $readmemh({folder, "samples.hex"}, samples);
+    $readmemh({folder, "pols.hex"}, pols);
+    $readmemh({folder, "templates.hex"}, templates);
+    $readmemh({folder, "results.hex"}, results);
+    segment_count = int'(info[0]);
+    template_count = int'(info[1]);
+    tile_taps = int'(info[2]);
+    result_count = int'(info[3]);
+    words_per_segment = 8 * tile_taps + 2;
+    if (segment_count < 1 || segment_count > MAX_SEGMENTS || template_count < 1 || template_count > MAX_TEMPLATES
+        || !(tile_taps == 24 || tile_taps == 32) || result_count > MAX_RESULTS) begin
+      $display("ERROR: case %s cannot be read from %s (info %0d %0d %0d %0d)", test_name, folder,
+               info[0], info[1], info[2], info[3]);
+      errors++;
+      verdict();
+    end
+
+    // List the delivered segments in delivery order
+    delivered_count = 0;
+    total_blocks = 0;
+    for (int k = 0; k < segment_count; k++) begin
+      if (is_delivered(k)) begin
+        delivered_segment[delivered_count] = k;
+        delivered_count++;
+      end
+      if (!(start_mode(k) == START_TRIAL && (tag_of(k) & NO_CONFIG)))
+        total_blocks += blocks_of(k);
+    end
+    if (delivered_count * words_per_segment != result_count) begin
+      fail($sformatf("results.hex holds %0d words, not %0d for %0d delivered segments", result_count,
+                     delivered_count * words_per_segment, delivered_count));
+      verdict();
+    end
+    watchdog_limit = 64'd60000 + 64'd2 * BLOCK_CYCLES * total_blocks;
+    $display("bench: case %s, %0d segments, %0d delivered, %0d result words, TILE_TAPS %0d", test_name,
+             segment_count, delivered_count, result_count, tile_taps);
+  endtask
+
+  // Segment bookkeeping, by segment index
+  longint start_cycle [0:MAX_SEGMENTS-1];
+  longint last_sample_cycle [0:MAX_SEGMENTS-1];
+  bit started [0:MAX_SEGMENTS-1];
+  bit finished [0:MAX_SEGMENTS-1];
+  bit config_written [0:MAX_SEGMENTS-1];
+  longint pol_release [0:MAX_SEGMENTS-1];
+  int pol_limit [0:MAX_SEGMENTS-1];
+  int pols_taken [0:MAX_SEGMENTS-1];
+
+  // Result bookkeeping, by delivery index
+  longint first_result_cycle [0:MAX_SEGMENTS-1];
+  longint last_result_cycle [0:MAX_SEGMENTS-1];
+
+  initial begin
+    for (int k = 0; k < MAX_SEGMENTS; k++) begin
+      start_cycle[k] = 0;
+      last_sample_cycle[k] = 0;
+      started[k] = 0;
+      finished[k] = 0;
+      config_written[k] = 0;
+      pol_release[k] = 64'h7fff_ffff_ffff_ffff;
+      pol_limit[k] = 0;
+      pols_taken[k] = 0;
+      first_result_cycle[k] = 0;
+      last_result_cycle[k] = 0;
+    end
+  end
+
+  // Sample source
+
+  // Drive a segment's samples, one every second cycle. Call it at a clk edge; the first sample is taken
+  // on the next edge, which is recorded as the segment's start.
+  task automatic play_segment(input int k, input int count);
+    int base;
+    base = seg_field(k, 6);
+    for (int n = 0; n < count; n++) begin
+      smp_valid = 1;
+      smp_start = (n == 0);
+      smp_seg = seg_number(k);
+      smp_i = samples[base + n][7:0];
+      smp_q = samples[base + n][15:8];
+      if (n == 0)
+        mark_start(k, cycle + 1);
+      @(posedge clk);
+      smp_valid = 0;
+      smp_start = 0;
+      @(posedge clk);
+    end
+    last_sample_cycle[k] = start_cycle[k] + 2 * (count - 1);
+    finished[k] = 1;
+  endtask
+
+  task automatic mark_start(input int k, input longint edge_cycle);
+    start_cycle[k] = edge_cycle;
+    started[k] = 1;
+    pol_limit[k] = ((tag_of(k) & SLOW_POLS) && start_mode(k + 1) == START_CUT) ? (CUT_SAMPLES + 7) / 8
+                                                                                : 512 * blocks_of(k);
+    pol_release[k] = (tag_of(k) & LATE_POLS) ? edge_cycle + LATE_POL_CYCLES : edge_cycle;
+  endtask
+
+  // Polarity source
+
+  // Offer polarities in segment order as soon as each segment has started. A slow segment offers pulse i no
+  // earlier than 16 cycles per pulse after its start, as the security subsystem would, and stops at the pulses
+  // of its samples when the next segment cuts it short.
+  int pol_segment = 0;
+  int pol_index = 0;
+
+  initial begin
+    int k;
+    int i;
+    k = 0;
+    i = 0;
+    forever begin
+      pol_segment = k;
+      pol_index = i;
+      @(posedge clk);
+      if (pol_valid_pin && pol_ready) begin
+        pols_taken[k]++;
+        i++;
+      end
+      if (!(pol_valid_pin && !pol_ready)) begin
+        while (k < segment_count && started[k] && i >= pol_limit[k]) begin
+          k++;
+          i = 0;
+        end
+        if (k < segment_count && started[k] && cycle + 1 >= pol_release[k]
+            && (!(tag_of(k) & SLOW_POLS) || cycle + 1 >= start_cycle[k] + 16 * i)) begin
+          pol_valid = 1;
+          pol_sign = pols[seg_field(k, 7) + i];
+          pol_first = (i == 0);
+          pol_seg = seg_number(k);
+        end else begin
+          pol_valid = 0;
+        end
+      end
+    end
+  end
+
+  // Template source
+
+  // A request names a template and the cycles from one tap to the next. The server takes it at the next
+  // clk edge and offers tap 0 from the edge after.
+  int template_request = -1;
+  int template_spacing = 1;
+  bit template_busy = 0;
+  longint template_first_transfer = 0;
+
+  task automatic load_template(input int index, input int spacing);
+    for (int t = 0; t < 256; t++) begin
+      tpl_valid = 1;
+      tpl_i = templates[256 * index + t][11:0];
+      tpl_q = templates[256 * index + t][23:12];
+      tpl_last = (t == 255);
+      do
+        @(posedge clk);
+      while (!tpl_ready);
+      if (t == 0)
+        template_first_transfer = cycle;
+      tpl_valid = 0;
+      tpl_last = 0;
+      if (spacing > 1)
+        repeat (spacing - 1) @(posedge clk);
+    end
+    $display("bench: cycle %0d: template %0d loaded", cycle, index);
+  endtask
+
+  initial begin
+    int index;
+    forever begin
+      @(posedge clk);
+      if (template_request >= 0) begin
+        index = template_request;
+        template_request = -1;
+        load_template(index, template_spacing);
+        template_busy = 0;
+      end
+    end
+  end
+
+  task automatic request_template(input int index, input int spacing);
+    template_spacing = spacing;
+    template_request = index;
+    template_busy = 1;
+  endtask
+
+  // Result sink
+
+  // Outputs are judged only once both resets have acted, since flops may start at any value
+  bit judging = 0;
+  bit random_stalls = 0;
+  bit hold_results = 0;
+  logic [15:0] stall_lfsr = 16'hACE1;
+
+  always @(posedge clk) begin
+    stall_lfsr <= {stall_lfsr[14:0], stall_lfsr[15] ^ stall_lfsr[13] ^ stall_lfsr[12] ^ stall_lfsr[10]};
+    res_ready <= judging && !hold_results && (!random_stalls || stall_lfsr[1:0] != 2'b00);
+  end
+
+  int result_index = 0;
+  int mismatches = 0;
+  bit result_waiting = 0;
+  logic [41:0] result_held = 0;
+  bit core_reset_active = 0;
+
+  always @(posedge clk) begin
+    int position;
+    int delivery;
+    logic [39:0] expected;
+
+    // Hold rule: a presented word stays until taken
+    if (judging && result_waiting && !core_reset_active
+        && (!res_valid || {res_data, res_report, res_last} != result_held))
+      fail("res_valid or the result word changed before the sink took it");
+    result_waiting = res_valid && !res_ready;
+    result_held = {res_data, res_report, res_last};
+
+    if (res_valid && res_ready) begin
+      if (result_index >= result_count) begin
+        fail($sformatf("result word %0d arrived, beyond the %0d expected", result_index, result_count));
+      end else begin
+        position = result_index % words_per_segment;
+        delivery = result_index / words_per_segment;
+        expected = results[result_index];
+        if (position == 0)
+          first_result_cycle[delivery] = cycle;
+        if (res_data != expected || res_report != (position >= words_per_segment - 2)
+            || res_last != (position == words_per_segment - 1)) begin
+          mismatches++;
+          if (position < words_per_segment - 2)
+            fail($sformatf("segment %0d tap %0d: got I %0d Q %0d (report %b last %b), expected I %0d Q %0d",
+                           delivered_segment[delivery], position, $signed(res_data[39:20]), $signed(res_data[19:0]),
+                           res_report, res_last, $signed(expected[39:20]), $signed(expected[19:0])));
+          else
+            fail($sformatf("segment %0d report word %0d: got %010h (report %b last %b), expected %010h",
+                           delivered_segment[delivery], position - (words_per_segment - 2), res_data, res_report,
+                           res_last, expected));
+        end
+        if (position == words_per_segment - 1) begin
+          last_result_cycle[delivery] = cycle;
+          $display("bench: cycle %0d: segment %0d result complete (%0d passes, sequence %0d)", cycle,
+                   delivered_segment[delivery], results[result_index - 1][33:29], res_data[36:29]);
+        end
+      end
+      result_index++;
+    end
+  end
+
+  // Give the number of result words expected from segments before k
+  function automatic int words_before(input int k);
+    int count;
+    count = 0;
+    for (int j = 0; j < k; j++)
+      if (is_delivered(j))
+        count += words_per_segment;
+    return count;
+  endfunction
+
+  // AXI master
+
+  bit axi_busy = 0;
+
+  task automatic axi_acquire();
+    @(posedge axi_clk);
+    while (axi_busy)
+      @(posedge axi_clk);
+    axi_busy = 1;
+  endtask
+
+  task automatic axi_release();
+    axi_busy = 0;
+  endtask
+
+  // Run one write, one read, or both, on the channels of the AXI port. Call it at an axi_clk edge. Each
+  // channel's valid rises after its own delay in axi_clk cycles (-1: channel unused). The write takes
+  // effect on the later of its AW and W transfers; the response and the read data must follow in the next
+  // cycle while their ready is high.
+  task automatic axi_transfer(input int aw_delay, input int w_delay, input logic [7:0] write_address,
+                              input logic [31:0] write_data, input logic [3:0] strobes, input int ar_delay,
+                              input logic [7:0] read_address, output logic [1:0] write_response,
+                              output longint effect, output logic [31:0] read_data,
+                              output logic [1:0] read_response, output longint read_edge);
+    bit aw_on;
+    bit w_on;
+    bit ar_on;
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    longint aw_edge;
+    longint w_edge;
+    longint b_edge;
+    longint r_edge;
+    int step;
+    aw_on = 0;
+    w_on = 0;
+    ar_on = 0;
+    aw_done = (aw_delay < 0);
+    w_done = (w_delay < 0);
+    b_done = (aw_delay < 0);
+    ar_done = (ar_delay < 0);
+    r_done = (ar_delay < 0);
+    aw_edge = 0;
+    w_edge = 0;
+    b_edge = 0;
+    r_edge = 0;
+    write_response = 2'bxx;
+    read_data = 0;
+    read_response = 2'bxx;
+    read_edge = 0;
+    step = 0;
+    forever begin
+      if (!aw_done && !aw_on && step == aw_delay) begin
+        s_axi_awvalid = 1;
+        s_axi_awaddr = write_address;
+        aw_on = 1;
+      end
+      if (!w_done && !w_on && step == w_delay) begin
+        s_axi_wvalid = 1;
+        s_axi_wdata = write_data;
+        s_axi_wstrb = strobes;
+        w_on = 1;
+      end
+      if (!ar_done && !ar_on && step == ar_delay) begin
+        s_axi_arvalid = 1;
+        s_axi_araddr = read_address;
+        ar_on = 1;
+      end
+      if (aw_done && w_done && ar_done && b_done && r_done)
+        break;
+      if (step > 4000) begin
+        fail($sformatf("AXI transfer to %02h / from %02h never completed", write_address, read_address));
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_arvalid = 0;
+        break;
+      end
+      @(posedge axi_clk);
+      step++;
+      if (aw_on && s_axi_awready) begin
+        aw_on = 0;
+        aw_done = 1;
+        aw_edge = cycle;
+        s_axi_awvalid = 0;
+      end
+      if (w_on && s_axi_wready) begin
+        w_on = 0;
+        w_done = 1;
+        w_edge = cycle;
+        s_axi_wvalid = 0;
+      end
+      if (ar_on && s_axi_arready) begin
+        ar_on = 0;
+        ar_done = 1;
+        read_edge = cycle;
+        s_axi_arvalid = 0;
+      end
+      if (!b_done && aw_done && w_done && cycle > aw_edge && cycle > w_edge && s_axi_bvalid && s_axi_bready_pin) begin
+        b_done = 1;
+        b_edge = cycle;
+        write_response = s_axi_bresp;
+      end
+      if (!r_done && ar_done && cycle > read_edge && s_axi_rvalid && s_axi_rready_pin) begin
+        r_done = 1;
+        r_edge = cycle;
+        read_data = s_axi_rdata;
+        read_response = s_axi_rresp;
+      end
+    end
+    effect = (aw_edge > w_edge) ? aw_edge : w_edge;
+
+    // Check the response timing
+    if (aw_delay >= 0 && b_edge != effect + 2)
+      fail($sformatf("write to %02h took effect at cycle %0d, but its response came at %0d", write_address,
+                     effect, b_edge));
+    if (ar_delay >= 0 && r_edge != read_edge + 2)
+      fail($sformatf("read of %02h was taken at cycle %0d, but its data came at %0d", read_address, read_edge,
+                     r_edge));
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes = 4'hF,
+                           input int order = 0, input logic [1:0] expected_response = OKAY);
+    logic [1:0] response;
+    logic [1:0] unused_response;
+    longint effect;
+    longint unused_edge;
+    logic [31:0] unused_data;
+    axi_acquire();
+    case (order)
+      1: axi_transfer(0, 2, address, data, strobes, -1, 0, response, effect, unused_data, unused_response, unused_edge);
+      2: axi_transfer(2, 0, address, data, strobes, -1, 0, response, effect, unused_data, unused_response, unused_edge);
+      default: axi_transfer(0, 0, address, data, strobes, -1, 0, response, effect, unused_data, unused_response,
+                            unused_edge);
+    endcase
+    axi_release();
+    if (response !== expected_response)
+      fail($sformatf("write of %08h to %02h gave response %b, expected %b", data, address, response,
+                     expected_response));
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data,
+                          input logic [1:0] expected_response = OKAY);
+    logic [1:0] response;
+    logic [1:0] unused_response;
+    longint unused_effect;
+    longint unused_edge;
+    axi_acquire();
+    axi_transfer(-1, -1, 0, 0, 0, 0, address, unused_response, unused_effect, data, response, unused_edge);
+    axi_release();
+    if (response !== expected_response)
+      fail($sformatf("read of %02h gave response %b, expected %b", address, response, expected_response));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  // Flag AXI responses that no request asked for
+  bit write_in_flight = 0;
+  bit read_in_flight = 0;
+
+  always @(posedge axi_clk) if (judging) begin
+    if (s_axi_awvalid_pin || s_axi_wvalid_pin)
+      write_in_flight = 1;
+    if (s_axi_arvalid_pin)
+      read_in_flight = 1;
+    if (s_axi_bvalid && !write_in_flight)
+      fail("s_axi_bvalid without a write");
+    if (s_axi_rvalid && !read_in_flight)
+      fail("s_axi_rvalid without a read");
+    if (s_axi_bvalid && s_axi_bready_pin)
+      write_in_flight = 0;
+    if (s_axi_rvalid && s_axi_rready_pin)
+      read_in_flight = 0;
+  end
+
+  // Reset windows
+
+  // From a few cycles after a reset pin falls until the synchronizer has surely acted on its rise, the
+  // ready and valid outputs of that domain must stay low.
+  longint core_check_from = -1;
+  longint core_check_to = -1;
+  longint axi_check_from = -1;
+  longint axi_check_to = -1;
+
+  always @(posedge clk)
+    if (cycle >= core_check_from && cycle <= core_check_to && (pol_ready || tpl_ready || res_valid))
+      fail($sformatf("core reset: pol_ready %b tpl_ready %b res_valid %b", pol_ready, tpl_ready, res_valid));
+
+  always @(posedge axi_clk)
+    if (cycle >= axi_check_from && cycle <= axi_check_to
+        && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || irq))
+      fail($sformatf("AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b irq %b", s_axi_awready,
+                     s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
+
+  // Release axi_rst_n on a requested edge, while the caller is busy on the AXI port
+  longint axi_reset_release = -1;
+
+  always @(posedge clk)
+    if (cycle == axi_reset_release)
+      axi_rst_n = 1;
+
+  // Configuration writer
+
+  // Write each segment's settings during the previous segment, so that they are meant for the next one:
+  // right after its start, or shortly before its last sample.
+  int write_order = 0;
+
+  task automatic write_config(input int k);
+    axi_write(REG_CONFIG, seg_words[8*k], 4'hF, write_order % 3);
+    axi_write(REG_THRESHOLD, seg_words[8*k + 1], 4'hF, (write_order + 1) % 3);
+    axi_write(REG_GAIN, seg_words[8*k + 2], 4'hF, (write_order + 2) % 3);
+    write_order++;
+    config_written[k] = 1;
+  endtask
+
+  task automatic config_writer();
+    longint when;
+    for (int k = 0; k < segment_count; k++) begin
+      if (start_mode(k) == START_TRIAL)
+        continue;
+      if (tag_of(k) & NO_CONFIG) begin
+        config_written[k] = 1;
+        continue;
+      end
+      if (k > 0) begin
+        wait (started[k - 1]);
+        if ((tag_of(k) & CONFIG_EARLY) || start_mode(k) == START_CUT)
+          when = start_cycle[k - 1] + 4;
+        else
+          when = start_cycle[k - 1] + 2 * played_samples(k - 1) - 240;
+        @(posedge clk);
+        while (cycle < when)
+          @(posedge clk);
+      end
+      write_config(k);
+    end
+  endtask
+
+  // Segment player
+
+  // Trial segments are started by the run's own steps. Any other segment with the trial mode waits until
+  // those steps release it.
+  bit released [0:MAX_SEGMENTS-1];
+
+  task automatic player();
+    for (int k = 0; k < segment_count; k++) begin
+      case (start_mode(k))
+        START_TRIAL: begin
+          if (tag_of(k) & NO_CONFIG)
+            continue;
+          while (!released[k])
+            @(posedge clk);
+        end
+        START_IDLE: begin
+          while (result_index < words_before(k))
+            @(posedge clk);
+          repeat (100) @(posedge clk);
+        end
+        START_GAP:
+          repeat (BLOCK_CYCLES) @(posedge clk);
+        default: ;
+      endcase
+      if (!config_written[k]) begin
+        while (!config_written[k])
+          @(posedge clk);
+      end
+      $display("bench: cycle %0d: segment %0d starts (%0d blocks, tag %02h)", cycle + 1, k, blocks_of(k), tag_of(k));
+      play_segment(k, played_samples(k));
+    end
+  endtask
+
+  // Status expected at the end of a run, counting from the last core reset
+  task automatic final_checks();
+    int first;
+    int taken;
+    int dropped;
+    int passes;
+    logic [31:0] data;
+    first = 0;
+    for (int k = 0; k < segment_count; k++)
+      if (has_reset_before(k))
+        first = k;
+    taken = 0;
+    dropped = 0;
+    passes = 0;
+    for (int k = first; k < segment_count; k++)
+      if (is_delivered(k))
+        taken++;
+      else
+        dropped++;
+    for (int d = 0; d < delivered_count; d++)
+      if (delivered_segment[d] >= first && results[d * words_per_segment + words_per_segment - 2][33:29] > 1)
+        passes = 1;
+    for (int k = 0; k < segment_count; k++)
+      if (is_delivered(k) && pols_taken[k] != 512 * blocks_of(k))
+        fail($sformatf("segment %0d was delivered after %0d of its %0d polarities", k, pols_taken[k],
+                       512 * blocks_of(k)));
+    expect_register(REG_COUNTS, {16'(dropped), 16'(taken)}, "segments taken and dropped at the end");
+    expect_register(REG_STATUS, {30'b0, dropped > 0, taken > 0}, "STATUS at the end");
+    axi_read(REG_MAX_PASS, data);
+    $display("bench: MAX_PASS reads %0d", data);
+    if (passes && data == 0)
+      fail("MAX_PASS reads 0 after segments with passes");
+  endtask
+
+  // Figures
+
+  task automatic workload_figures();
+    longint longest;
+    longint interval;
+    longest = 0;
+    for (int d = 1; d < delivered_count; d++) begin
+      interval = last_result_cycle[d] - last_result_cycle[d - 1];
+      $display("bench: segment %0d to %0d: %0d cycles between last result words", delivered_segment[d - 1],
+               delivered_segment[d], interval);
+      if (interval > longest)
+        longest = interval;
+    end
+    $display("FIGURE segment_cycles %0d", longest);
+    if (longest > 65536 || longest == 0)
+      fail($sformatf("segment interval %0d cycles, more than 65536", longest));
+  endtask
+
+  task automatic pass_pair_figures();
+    longint latency [0:1];
+    longint difference;
+    longint pass_cycles;
+    logic [31:0] data;
+    for (int d = 0; d < 2; d++) begin
+      latency[d] = first_result_cycle[d] - last_sample_cycle[delivered_segment[d]];
+      $display("bench: segment %0d: %0d passes, %0d cycles from last sample to first result word", d,
+               results[d * words_per_segment + words_per_segment - 2][33:29], latency[d]);
+    end
+    difference = latency[1] - latency[0];
+    pass_cycles = (difference + 15) / 16;
+    $display("FIGURE pass_cycles %0d", pass_cycles);
+    axi_read(REG_MAX_PASS, data);
+    if (data != pass_cycles)
+      fail($sformatf("MAX_PASS reads %0d, but 16 passes took %0d cycles (%0d each)", data, difference, pass_cycles));
+  endtask
+
+  // Overflow run: output stall, late polarities, early start
+
+  task automatic overflow_run();
+    logic [1:0] response;
+    logic [1:0] unused_response;
+    logic [31:0] unused_data;
+    longint effect;
+    longint unused_edge;
+    int first_drop;
+    int second_drop;
+
+    // Find the segments dropped for the stall and for the late polarities
+    first_drop = -1;
+    second_drop = -1;
+    for (int k = segment_count - 1; k >= 0; k--)
+      if (!is_delivered(k)) begin
+        second_drop = first_drop;
+        first_drop = k;
+      end
+    if (first_drop < 3 || second_drop < 0) begin
+      fail("the overflow case needs three delivered segments and then two dropped ones");
+      return;
+    end
+
+    // Stall the results of the three segments in flight until the next one is dropped
+    hold_results = 1;
+    axi_write(REG_IRQ_ENABLE, 32'h2);
+    while (!started[first_drop - 1])
+      @(posedge clk);
+    while (cycle < start_cycle[first_drop - 1] + 2 * played_samples(first_drop - 1) - 400)
+      @(posedge clk);
+    if (irq)
+      fail("irq is high before any segment was dropped");
+    expect_register(REG_STATUS, 32'h0, "STATUS while three segments are in flight");
+    while (!started[first_drop])
+      @(posedge clk);
+    while (cycle < start_cycle[first_drop] + 200)
+      @(posedge clk);
+    expect_register(REG_STATUS, 32'h2, "STATUS after the overflow drop");
+    expect_register(REG_COUNTS, 32'h0001_0000, "COUNTS after the overflow drop");
+    if (!irq)
+      fail("irq is low after a drop with DROP enabled");
+
+    // Clear DROP: irq must fall exactly one axi_clk cycle after the clear takes effect. The transfer
+    // returns on the response edge, one cycle after the clear.
+    axi_acquire();
+    axi_transfer(0, 0, REG_STATUS, 32'h2, 4'hF, -1, 0, response, effect, unused_data, unused_response, unused_edge);
+    axi_release();
+    if (!irq)
+      fail("irq fell in the same cycle as the clear of DROP");
+    @(posedge axi_clk);
+    if (irq)
+      fail("irq is still high one axi_clk cycle after DROP was cleared");
+    expect_register(REG_STATUS, 32'h0, "STATUS after clearing DROP");
+    while (cycle < start_cycle[first_drop] + 1000)
+      @(posedge clk);
+    hold_results = 0;
+    random_stalls = 1;
+
+    // Late polarities drop the segment after next
+    while (!started[second_drop])
+      @(posedge clk);
+    while (cycle < start_cycle[second_drop] + 200)
+      @(posedge clk);
+    expect_register(REG_COUNTS, {16'h2, 16'(words_before(first_drop) / words_per_segment)},
+                    "COUNTS after the drop for late polarities");
+    if (!irq)
+      fail("irq is low after the second drop");
+  endtask
+
+  // Core reset run
+
+  task automatic core_reset_run();
+    logic [31:0] data;
+    longint reset_edge;
+    longint release_edge;
+    int victim;
+
+    // Interrupt the segment before the one that follows the reset
+    victim = -1;
+    for (int k = 1; k < segment_count; k++)
+      if (has_reset_before(k))
+        victim = k - 1;
+    if (victim < 1 || blocks_of(victim) < 3) begin
+      fail("the core reset case needs a segment of three blocks after a delivered one");
+      return;
+    end
+    while (!started[victim])
+      @(posedge clk);
+    while (cycle < start_cycle[victim] + 10000)
+      @(posedge clk);
+    expect_register(REG_COUNTS, 32'h0000_0001, "COUNTS before the core reset");
+    expect_register(REG_STATUS, 32'h1, "STATUS before the core reset");
+    axi_read(REG_MAX_PASS, data);
+    if (data == 0)
+      fail("MAX_PASS reads 0 before the core reset");
+
+    // Reset in the middle of block 1's replay, while block 2's samples and polarities arrive
+    while (cycle < start_cycle[victim] + 2 * BLOCK_CYCLES + 1000)
+      @(posedge clk);
+    reset_edge = cycle;
+    rst_n = 0;
+    core_reset_active = 1;
+    core_check_from = reset_edge + 5;
+    core_check_to = 64'h7fff_ffff_ffff_ffff;
+    $display("bench: cycle %0d: core reset", reset_edge);
+
+    // Read the core's registers and write one while the core is in reset
+    repeat (4) @(posedge axi_clk);
+    expect_register(REG_COUNTS, 32'h0, "COUNTS during the core reset");
+    expect_register(REG_STATUS, 32'h0, "STATUS during the core reset");
+    expect_register(REG_MAX_PASS, 32'h0, "MAX_PASS during the core reset");
+    expect_register(REG_CONFIG, seg_words[8 * victim], "CONFIG during the core reset");
+    axi_write(REG_IRQ_ENABLE, 32'h1);
+    expect_register(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE written during the core reset");
+    while (cycle < reset_edge + 78)
+      @(posedge clk);
+
+    // Offer the new template from just before the reset ends, one tap every 96 cycles, so that the next
+    // segment's cancellation has to wait for the load to finish
+    request_template(seg_field(victim + 1, 4), 96);
+    repeat (2) @(posedge clk);
+    release_edge = cycle;
+    rst_n = 1;
+    core_check_to = release_edge + 3;
+    $display("bench: cycle %0d: core reset ends", release_edge);
+    while (cycle < release_edge + 4)
+      @(posedge clk);
+    core_reset_active = 0;
+    if (irq)
+      fail("irq is high after the core reset cleared STATUS");
+    while (result_index < result_count)
+      @(posedge clk);
+    repeat (4) @(posedge axi_clk);
+    if (!irq)
+      fail("irq is low although DONE is set and enabled");
+  endtask
+
+  // Template run: a load offered during a segment's passes
+
+  // The first segment gives the time from its last sample to its first result word. The next template is
+  // offered 300 cycles before that time in the chosen segment, which has the same blocks and passes, so
+  // the offer falls among its passes.
+  task automatic template_run();
+    longint latency;
+    longint offer;
+    int chosen;
+    chosen = -1;
+    for (int k = segment_count - 2; k >= 1; k--)
+      if (tag_of(k) & NEXT_TEMPLATE)
+        chosen = k;
+    if (chosen < 0 || seg_field(chosen, 0) != seg_field(0, 0)) begin
+      fail("the template case needs a chosen segment with the first segment's blocks and passes");
+      return;
+    end
+    while (result_index < 1)
+      @(posedge clk);
+    latency = first_result_cycle[0] - last_sample_cycle[delivered_segment[0]];
+    while (!finished[chosen])
+      @(posedge clk);
+    offer = last_sample_cycle[chosen] + latency - 300;
+    while (cycle + 2 < offer)
+      @(posedge clk);
+    $display("bench: cycle %0d: template %0d offered during the passes of segment %0d", offer,
+             seg_field(chosen + 1, 4), chosen);
+    request_template(seg_field(chosen + 1, 4), 1);
+    while (template_busy)
+      @(posedge clk);
+    if (template_first_transfer < offer + 100)
+      fail($sformatf("template offered at cycle %0d, during the passes, was taken from cycle %0d", offer,
+                     template_first_transfer));
+  endtask
+
+  // AXI run
+
+  // Take one sample with smp_start on a requested edge, which starts a trial segment and drops the one
+  // before it
+  longint trial_edge = -1;
+  int trial_segment = 0;
+
+  always @(posedge clk)
+    if (trial_edge >= 0 && cycle + 1 == trial_edge) begin
+      smp_valid = 1;
+      smp_start = 1;
+      smp_seg = seg_number(trial_segment);
+      smp_i = samples[seg_field(trial_segment, 6)][7:0];
+      smp_q = samples[seg_field(trial_segment, 6)][15:8];
+      mark_start(trial_segment, trial_edge);
+    end else if (trial_edge >= 0 && cycle == trial_edge) begin
+      smp_valid = 0;
+      smp_start = 0;
+      last_sample_cycle[trial_segment] = trial_edge;
+      finished[trial_segment] = 1;
+      trial_edge = -1;
+    end
+
+  task automatic start_trial(input int k, input longint edge_cycle);
+    trial_segment = k;
+    trial_edge = edge_cycle;
+  endtask
+
+  task automatic wait_trial(input int k);
+    while (!finished[k])
+      @(posedge clk);
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] data;
+    logic [31:0] saved [0:6];
+    logic [1:0] response;
+    logic [1:0] read_response;
+    longint effect;
+    longint read_edge;
+    int met;
+
+    // Reset values, unmapped addresses and the ignored address bits
+    expect_register(REG_CONFIG, 32'h0000_0710, "CONFIG reset value");
+    expect_register(REG_THRESHOLD, 32'h0, "THRESHOLD reset value");
+    expect_register(REG_GAIN, 32'h0000_4000, "GAIN reset value");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset value");
+    expect_register(REG_STATUS, 32'h0, "STATUS reset value");
+    expect_register(REG_COUNTS, 32'h0, "COUNTS reset value");
+    expect_register(REG_MAX_PASS, 32'h0, "MAX_PASS reset value");
+    for (int r = 0; r < 7; r++) begin
+      axi_read(8'(4 * r + 3), data);
+      if (data != (r == 0 ? 32'h710 : r == 2 ? 32'h4000 : 32'h0))
+        fail($sformatf("address %02h does not read register %02h", 4 * r + 3, 4 * r));
+    end
+    for (int a = 28; a < 256; a += 36) begin
+      axi_read(8'(a), data, SLVERR);
+      if (data != 0)
+        fail($sformatf("unmapped address %02h reads %08h", a, data));
+    end
+
+    // Unlisted bits, in all three write orders
+    axi_write(REG_CONFIG, 32'hFFFF_FFFF, 4'hF, 1);
+    expect_register(REG_CONFIG, 32'h0000_071F, "CONFIG written with ones, AW first");
+    axi_write(REG_THRESHOLD, 32'hFFFF_FFFF, 4'hF, 2);
+    expect_register(REG_THRESHOLD, 32'h001F_FFFF, "THRESHOLD written with ones, W first");
+    axi_write(REG_GAIN, 32'hFFFF_FFFF, 4'hF, 0);
+    expect_register(REG_GAIN, 32'hFFFF_FFFF, "GAIN written with ones, AW and W together");
+    axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE written with ones");
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+    axi_write(REG_CONFIG, 32'h0000_0300);
+    expect_register(REG_CONFIG, 32'h0000_0300, "CONFIG written");
+
+    // Byte strobes and ignored address bits
+    axi_write(REG_GAIN + 8'h3, 32'h1122_3344);
+    expect_register(REG_GAIN + 8'h1, 32'h1122_3344, "GAIN written at offset 0x0B");
+    axi_write(REG_GAIN, 32'hAABB_CCDD, 4'b0101);
+    expect_register(REG_GAIN, 32'h11BB_33DD, "GAIN after strobes 0101");
+    axi_write(REG_GAIN, 32'h5500_0000, 4'b1000, 1);
+    expect_register(REG_GAIN, 32'h55BB_33DD, "GAIN after strobe 1000");
+    axi_write(REG_CONFIG, 32'h0000_050C, 4'b0001, 2);
+    expect_register(REG_CONFIG, 32'h0000_030C, "CONFIG after strobe 0001");
+    axi_write(REG_CONFIG, 32'h0000_0600, 4'b0010);
+    expect_register(REG_CONFIG, 32'h0000_060C, "CONFIG after strobe 0010");
+    axi_write(REG_THRESHOLD, 32'h0015_0000, 4'b0100);
+    expect_register(REG_THRESHOLD, 32'h0015_FFFF, "THRESHOLD after strobe 0100");
+    axi_write(REG_THRESHOLD, 32'h0000_0000, 4'b0000);
+    expect_register(REG_THRESHOLD, 32'h0015_FFFF, "THRESHOLD after a write with no strobes");
+
+    // Unmapped and read-only writes change nothing
+    for (int r = 0; r < 7; r++)
+      axi_read(8'(4 * r), saved[r]);
+    axi_write(8'h1C, 32'hFFFF_FFFF, 4'hF, 0, SLVERR);
+    axi_write(8'hFC, 32'hFFFF_FFFF, 4'hF, 1, SLVERR);
+    axi_write(REG_COUNTS, 32'hFFFF_FFFF);
+    axi_write(REG_MAX_PASS, 32'hFFFF_FFFF, 4'hF, 2);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    for (int r = 0; r < 7; r++)
+      expect_register(8'(4 * r), saved[r], "register after unmapped and read-only writes");
+
+    // A read and a write that take effect on one edge: the read returns the old value. The write's
+    // channels come in all three orders.
+    met = 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      int aw_delay;
+      int w_delay;
+      old_value = 32'h0000_0100 + 32'(attempt);
+      new_value = 32'h0000_0402 + 32'(attempt);
+      axi_write(REG_CONFIG, old_value);
+      aw_delay = (attempt % 3 == 2) ? 2 : 0;
+      w_delay = (attempt % 3 == 1) ? 2 : 0;
+      axi_acquire();
+      axi_transfer(aw_delay, w_delay, REG_CONFIG, new_value, 4'hF, 2, REG_CONFIG, response, effect, data,
+                   read_response, read_edge);
+      axi_release();
+      if (read_edge == effect) begin
+        met++;
+        if (data != old_value)
+          fail($sformatf("read on the edge of a write to CONFIG returned %08h, not the old %08h", data, old_value));
+      end else if (read_edge > effect && data != new_value) begin
+        fail($sformatf("read after a write to CONFIG returned %08h, not %08h", data, new_value));
+      end else if (read_edge < effect && data != old_value) begin
+        fail($sformatf("read before a write to CONFIG returned %08h, not %08h", data, old_value));
+      end
+      expect_register(REG_CONFIG, new_value, "CONFIG after a write that met a read");
+    end
+    if (met < 3)
+      fail($sformatf("a read and a write met on one edge in only %0d of 6 attempts", met));
+    blocked_response_check();
+    axi_write(REG_GAIN, 32'h0000_4000);
+    axi_write(REG_THRESHOLD, 32'h0);
+    axi_write(REG_CONFIG, 32'h0000_0710);
+  endtask
+
+  // Hold bready low after a write: neither write channel may take another request while the response
+  // waits, and a read still goes through
+  task automatic blocked_response_check();
+    bit first_done;
+    bit second_aw;
+    bit second_w;
+    bit read_taken;
+    bit read_done;
+    bit first_response;
+    bit second_response;
+    int steps;
+    axi_acquire();
+    s_axi_bready = 0;
+    s_axi_awvalid = 1;
+    s_axi_awaddr = REG_THRESHOLD;
+    s_axi_wvalid = 1;
+    s_axi_wdata = 32'h5;
+    s_axi_wstrb = 4'hF;
+    first_done = 0;
+    second_aw = 0;
+    second_w = 0;
+    read_taken = 0;
+    read_done = 0;
+    first_response = 0;
+    second_response = 0;
+    steps = 0;
+    while (!(first_done && second_response && read_done) && steps < 200) begin
+      @(posedge axi_clk);
+      steps++;
+
+      // First write: both channels together
+      if (!first_done && s_axi_awvalid_pin && s_axi_awready && s_axi_wvalid_pin && s_axi_wready) begin
+        first_done = 1;
+        s_axi_awaddr = REG_GAIN;
+        s_axi_wdata = 32'h0000_1234;
+        s_axi_arvalid = 1;
+        s_axi_araddr = REG_THRESHOLD;
+        continue;
+      end
+      if (!first_done && ((s_axi_awvalid_pin && s_axi_awready) || (s_axi_wvalid_pin && s_axi_wready))) begin
+        fail("the first write's channels were not taken together");
+        break;
+      end
+      if (!first_done)
+        continue;
+
+      // Second write waits for the first response
+      if (s_axi_awvalid_pin && s_axi_awready) begin
+        second_aw = 1;
+        s_axi_awvalid = 0;
+        if (!first_response)
+          fail("AW taken while a write response waited");
+      end
+      if (s_axi_wvalid_pin && s_axi_wready) begin
+        second_w = 1;
+        s_axi_wvalid = 0;
+        if (!first_response)
+          fail("W taken while a write response waited");
+      end
+      if (s_axi_bvalid && s_axi_bready_pin) begin
+        if (!first_response)
+          first_response = 1;
+        else
+          second_response = 1;
+      end
+
+      // The read completes without waiting
+      if (s_axi_arvalid_pin && s_axi_arready) begin
+        read_taken = 1;
+        s_axi_arvalid = 0;
+      end else if (read_taken && s_axi_rvalid && s_axi_rready_pin) begin
+        read_done = 1;
+        if (s_axi_rdata != 32'h5)
+          fail($sformatf("read while a write response waited returned %08h", s_axi_rdata));
+        if (s_axi_bready || first_response)
+          fail("read waited for the write response");
+      end
+      if (read_done && steps > 12)
+        s_axi_bready = 1;
+    end
+    if (!(first_done && second_aw && second_w && second_response && read_done))
+      fail("writes and a read with a held response did not complete");
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 1;
+    @(posedge axi_clk);
+    axi_release();
+    expect_register(REG_GAIN, 32'h0000_1234, "GAIN after the write that waited for a response");
+    expect_register(REG_THRESHOLD, 32'h0000_0005, "THRESHOLD after the write whose response was held");
+  endtask
+
+  task automatic axi_run();
+    int first_set;
+    int same_edge;
+    bit read_set [0:15];
+    bit tried [0:15];
+    longint delta;
+    longint base;
+    longint planned;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    longint effect;
+    longint read_edge;
+    int final_segment;
+
+    register_checks();
+
+    // Find when DROP becomes visible after an early smp_start: a read taken delta cycles after the start
+    // returns DROP set exactly when delta >= first_set
+    @(posedge clk);
+    start_trial(0, cycle + 4);
+    wait_trial(0);
+    for (int i = 0; i < 16; i++) begin
+      read_set[i] = 0;
+      tried[i] = 0;
+    end
+    for (int trial = 1; trial <= 12; trial++) begin
+      axi_write(REG_STATUS, 32'h2);
+      expect_register(REG_STATUS, 32'h0, "STATUS after clearing DROP");
+      axi_acquire();
+      base = cycle;
+      start_trial(trial, base + 16 - trial);
+      axi_transfer(-1, -1, 0, 0, 0, 7, REG_STATUS, response, effect, data, read_response, read_edge);
+      axi_release();
+      wait_trial(trial);
+      delta = read_edge - start_cycle[trial];
+      if (delta < 0 || delta > 15) begin
+        fail($sformatf("trial %0d: read taken %0d cycles after smp_start", trial, delta));
+        continue;
+      end
+      read_set[delta] = data[1];
+      tried[delta] = 1;
+      $display("bench: read %0d cycles after an early smp_start: DROP %b", delta, data[1]);
+    end
+    first_set = -1;
+    for (int i = 15; i >= 0; i--)
+      if (tried[i] && read_set[i])
+        first_set = i;
+    for (int i = 0; i < 16; i++)
+      if (tried[i] && (first_set < 0 || (i >= first_set) != read_set[i]))
+        fail($sformatf("DROP is not seen steadily from one delay on (delay %0d reads %b)", i, read_set[i]));
+    $display("bench: DROP is visible to a read taken %0d cycles after an early smp_start", first_set);
+
+    // Clear DROP around the edge on which it is set. A set on the clear's own edge must win, so DROP stays
+    // set exactly when the clear takes effect less than first_set cycles after the start.
+    same_edge = 0;
+    for (int trial = 13; trial <= 23; trial++) begin
+      planned = first_set - 6 + (trial - 13);
+      if (planned > 14)
+        planned = 14;
+      axi_write(REG_STATUS, 32'h2);
+      axi_acquire();
+      base = cycle;
+      start_trial(trial, base + 16 - planned);
+      axi_transfer(0, 7, REG_STATUS, 32'h2, 4'hF, -1, 0, response, effect, data, read_response, read_edge);
+      axi_release();
+      wait_trial(trial);
+      delta = effect - start_cycle[trial];
+      repeat (4) @(posedge axi_clk);
+      axi_read(REG_STATUS, data);
+      if (delta == first_set - 1)
+        same_edge++;
+      $display("bench: clear %0d cycles after an early smp_start: DROP %b", delta, data[1]);
+      if (data[1] != (delta < first_set))
+        fail($sformatf("clear of DROP %0d cycles after an early smp_start left DROP %b", delta, data[1]));
+    end
+    if (same_edge == 0)
+      fail("no clear of DROP met the edge on which DROP was set");
+
+    // Play the last segment with its own settings and reset the AXI domain in its middle
+    final_segment = segment_count - 1;
+    write_config(final_segment);
+    axi_write(REG_IRQ_ENABLE, 32'h2);
+    released[final_segment] = 1;
+    while (!started[final_segment])
+      @(posedge clk);
+    while (cycle < start_cycle[final_segment] + 12000)
+      @(posedge clk);
+    if (!irq)
+      fail("irq is low with DROP set and enabled");
+    axi_reset_sequence();
+  endtask
+
+  // Reset the AXI domain alone, offer a read during the reset and a write in the first cycle after it
+  task automatic axi_reset_sequence();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    longint effect;
+    longint read_edge;
+    longint base;
+    axi_acquire();
+    base = cycle;
+    axi_rst_n = 0;
+    axi_check_from = base + 10;
+    axi_check_to = base + 42;
+    axi_reset_release = base + 40;
+    $display("bench: cycle %0d: AXI reset, ends at cycle %0d", base, axi_reset_release);
+    axi_transfer(20, 20, REG_THRESHOLD, 32'h0000_1234, 4'hF, 4, REG_CONFIG, response, effect, data, read_response,
+                 read_edge);
+    axi_release();
+    if (read_edge <= axi_reset_release || effect <= axi_reset_release)
+      fail("an AXI transfer completed during the AXI reset");
+    if (data != 32'h0000_0710 || read_response != OKAY)
+      fail($sformatf("CONFIG read across the AXI reset returned %08h (%b), not the reset value", data,
+                     read_response));
+    if (response != OKAY)
+      fail("write in the first cycle after the AXI reset was not OKAY");
+    expect_register(REG_THRESHOLD, 32'h0000_1234, "THRESHOLD written right after the AXI reset");
+    expect_register(REG_GAIN, 32'h0000_4000, "GAIN after the AXI reset");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the AXI reset");
+    expect_register(REG_STATUS, 32'h2, "STATUS after the AXI reset");
+    expect_register(REG_COUNTS, {16'(segment_count - 1), 16'h0}, "COUNTS after the AXI reset");
+    if (irq)
+      fail("irq is high after the AXI reset");
+  endtask
+
+  // Run the test's own steps beside the segment player
+  task automatic scenario();
+    case (test_name)
+      "overflow": overflow_run();
+      "core_reset": core_reset_run();
+      "template": template_run();
+      "axi": axi_run();
+      default: ;
+    endcase
+  endtask
+
+  // Processes started together once both resets are released
+  bit go = 0;
+  bit config_done = 0;
+  bit player_done = 0;
+  bit scenario_done = 0;
+
+  initial begin
+    wait (go);
+    config_writer();
+    config_done = 1;
+  end
+
+  initial begin
+    wait (go);
+    player();
+    player_done = 1;
+  end
+
+  initial begin
+    wait (go);
+    scenario();
+    scenario_done = 1;
+  end
+
+  // Main sequence
+  initial begin
+    for (int k = 0; k < MAX_SEGMENTS; k++)
+      released[k] = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test=NAME given");
+      errors++;
+      verdict();
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("bench: no +period_ns, using %f ns", period_ns);
+    load_case();
+    clocks_on = 1;
+
+    // Release both resets on an axi_clk edge
+    repeat (16) @(posedge clk);
+    while (!axi_clk)
+      @(posedge clk);
+    rst_n = 1;
+    axi_rst_n = 1;
+    repeat (64) @(posedge clk);
+    judging = 1;
+
+    random_stalls = !(test_name == "workload" || test_name == "pass_pair" || test_name == "template");
+    request_template(0, 1);
+    go = 1;
+    wait (config_done && player_done && scenario_done);
+
+    // Wait for the last result, then make sure nothing more comes
+    @(posedge clk);
+    while (result_index < result_count)
+      @(posedge clk);
+    repeat (3000) @(posedge clk);
+    $display("bench: %0d of %0d result words checked, %0d differ", result_index, result_count, mismatches);
+    final_checks();
+    if (test_name == "workload")
+      workload_figures();
+    if (test_name == "pass_pair")
+      pass_pair_figures();
+    verdict();
+  end
+
+endmodule

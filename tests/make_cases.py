@@ -1,0 +1,139 @@
+# Case list for the testbench
+
+import json
+import os
+
+def seg(blocks, passes, seg, samples, pols, threshold=0, gain=(16384, 0), template=0,
+        delivered=True, reset_before=False, tag=0):
+    return {"blocks": blocks, "passes": passes, "threshold": threshold, "gain_i": gain[0], "gain_q": gain[1],
+            "seg": seg, "template": template, "delivered": delivered, "reset_before": reset_before, "tag": tag,
+            "samples": samples, "pols": pols}
+
+def paths(p, noise, seed):
+    return {"kind": "paths", "paths": p, "noise": noise, "seed": seed}
+
+def rnd(seed):
+    return {"kind": "random", "seed": seed}
+
+def const_pol(v):
+    return {"kind": "const", "value": v}
+
+# tag bits, read by the testbench
+BACK, IDLE, CUT, GAP, TRIAL = 0, 1, 2, 3, 4
+LATE_POLS, CONFIG_EARLY, NEXT_TEMPLATE, SLOW_POLS, NO_CONFIG = 8, 16, 32, 64, 128
+
+channel = {"kind": "paths", "paths": [[12, 1600, -800], [20, 960, -480], [27, 400, 560], [33, -640, 480],
+                                      [45, -640, 960], [61, -320, 240], [99, 480, 480], [130, 160, 160],
+                                      [150, 2047, -2048], [201, -1200, 300], [206, -240, -80]]}
+cases = {}
+
+cases["workload"] = {
+    "templates": [channel],
+    "segments": [
+        seg(8, 16, 0, paths([[20, 60, -30], [27, 25, 35], [61, -20, 15], [130, 10, 10], [206, -15, -5]], 24, 101),
+            rnd(102), gain=(1024, 0)),
+        seg(8, 16, 1, paths([[20, 55, 20], [33, -40, 30], [61, 25, 25], [206, 12, -18]], 30, 111),
+            rnd(112), gain=(1000, -200)),
+        seg(8, 16, 2, paths([[27, -50, 45], [61, 30, -60], [99, 20, 20]], 30, 121),
+            rnd(122), gain=(960, 300)),
+    ]}
+
+pair_samples = paths([[12, 100, -50], [45, -40, 60], [99, 30, 30], [201, -70, 20]], 20, 201)
+cases["pass_pair"] = {
+    "templates": [channel],
+    "segments": [
+        seg(1, 0, 0, pair_samples, rnd(202), gain=(1024, 0)),
+        seg(1, 16, 1, pair_samples, {"kind": "same_as", "segment": 0}, gain=(1024, 0)),
+    ]}
+
+cases["back_to_back"] = {
+    "templates": [channel],
+    "segments": [
+        seg(1, 16, 0, paths([[12, 100, -50], [45, -40, 60], [99, 30, 30]], 20, 31), rnd(32), gain=(1024, 0)),
+        seg(2, 5, 1, paths([[45, -40, 60], [150, 50, -50]], 15, 41), rnd(42), gain=(1000, 150), tag=CONFIG_EARLY),
+        seg(1, 16, 2, paths([[12, 100, -50], [99, 30, 30], [201, -75, 19]], 20, 51), rnd(52), threshold=20000,
+            gain=(1024, 0)),
+        seg(2, 0, 3, rnd(61), const_pol(1), gain=(32767, -32768)),
+        seg(1, 31, 0, paths([[150, -60, 70], [206, 40, 40]], 40, 71), rnd(72), threshold=1000,
+            gain=(-2000, 3000), tag=CONFIG_EARLY),
+    ]}
+
+cases["saturation"] = {
+    "templates": [{"kind": "paths", "paths": [[0, -2048, -2048], [77, -2048, -2048]]}],
+    "segments": [
+        seg(8, 2, 0, {"kind": "const", "i": -128, "q": -128}, const_pol(1), gain=(-32768, -32768)),
+        seg(1, 3, 1, paths([[77, 100, 60], [3, 20, 20]], 5, 81), rnd(82), gain=(-32768, 32767)),
+    ]}
+
+tie_template = {"kind": "paths", "paths": [[0, 5, -3], [5, 62, -62], [100, 98, -98], [130, 64, 64],
+                                           [132, -100, 28], [182, 100, 100]]}
+cases["ties"] = {
+    "templates": [tie_template],
+    "segments": [
+        seg(1, 4, 0, paths([[5, 62, -62], [130, 64, 64], [132, -100, 28]], 0, 1), rnd(91)),
+        seg(1, 3, 1, paths([[100, 98, -98], [182, 100, 100]], 0, 1), rnd(92)),
+        seg(1, 3, 2, {"kind": "const", "i": 5, "q": -3}, const_pol(0)),
+    ]}
+
+cases["overflow"] = {
+    "templates": [channel],
+    "segments": [
+        seg(1, 16, 0, paths([[12, 100, -50], [45, -40, 60]], 20, 301), rnd(302), gain=(1024, 0)),
+        seg(1, 16, 1, paths([[27, 50, 40], [99, 30, 30]], 20, 311), rnd(312), gain=(1024, 0)),
+        seg(1, 3, 2, paths([[12, 90, -40], [150, 50, -50], [201, -70, 20]], 20, 321), rnd(322), threshold=5000,
+            gain=(1100, -90)),
+        seg(1, 7, 3, rnd(331), rnd(332), threshold=100, gain=(-500, 700), delivered=False),
+        seg(1, 16, 0, paths([[33, -40, 30], [61, 25, 25]], 20, 341), rnd(342), gain=(1024, 0),
+            tag=IDLE | LATE_POLS),
+        seg(1, 16, 1, paths([[20, 55, 20], [130, 10, 10]], 20, 351), rnd(352), gain=(990, 60)),
+        seg(1, 9, 2, rnd(361), rnd(362), gain=(700, 700), delivered=False),
+        seg(1, 11, 3, rnd(371), rnd(372), gain=(-700, 700), delivered=False, tag=IDLE | SLOW_POLS),
+        seg(1, 16, 0, paths([[45, -40, 60], [206, -15, -5]], 20, 381), rnd(382), gain=(1024, 0), tag=CUT),
+    ]}
+
+cases["core_reset"] = {
+    "templates": [channel, rnd(5)],
+    "segments": [
+        seg(1, 16, 0, paths([[12, 100, -50], [45, -40, 60]], 20, 401), rnd(402), gain=(1024, 0)),
+        seg(3, 16, 1, paths([[27, 50, 40], [99, 30, 30]], 20, 411), rnd(412), gain=(1024, 0), delivered=False,
+            tag=SLOW_POLS),
+        seg(1, 16, 2, paths([[12, 100, -50], [150, 50, -50]], 20, 421), rnd(422), gain=(20, -12), template=1,
+            reset_before=True),
+    ]}
+
+trials = [seg(1, 16, 1 + index % 3, rnd(500 + index), rnd(600 + index), delivered=False, tag=TRIAL | NO_CONFIG)
+          for index in range(24)]
+cases["axi"] = {
+    "templates": [channel],
+    "segments": trials + [
+        seg(2, 5, 0, paths([[12, 100, -50], [45, -40, 60], [201, -75, 19]], 20, 431), rnd(432), threshold=300,
+            gain=(1010, -40), tag=TRIAL),
+    ]}
+
+cases["template"] = {
+    "templates": [{"kind": "paths", "paths": [[12, 1600, -800], [45, -640, 960], [99, 480, 480]]},
+                  {"kind": "paths", "paths": [[12, -1600, 800], [45, 640, 960], [99, 0, 480], [150, 800, 800]]}],
+    "segments": [
+        seg(1, 16, 0, paths([[12, 100, -50], [45, -40, 60], [99, 30, 30]], 20, 451), rnd(452), gain=(1024, 0)),
+        seg(1, 16, 1, paths([[12, 100, -50], [45, -40, 60], [150, 50, 50]], 20, 461), rnd(462), gain=(1024, 0),
+            tag=NEXT_TEMPLATE),
+        seg(1, 16, 2, paths([[12, -100, 50], [45, 40, 60], [150, 50, 50]], 20, 471), rnd(472), gain=(1024, 0),
+            template=1),
+    ]}
+
+lines = ["{", '  "_generator": "written by tests/make_cases.py; edit that script, not this file",']
+for number, (name, case) in enumerate(cases.items()):
+    lines.append(f'  "{name}": {{')
+    lines.append('    "templates": [')
+    lines.append(",\n".join("      " + json.dumps(t) for t in case["templates"]))
+    lines.append('    ],')
+    lines.append('    "segments": [')
+    lines.append(",\n".join("      " + json.dumps(s) for s in case["segments"]))
+    lines.append('    ]')
+    lines.append("  }" + ("," if number < len(cases) - 1 else ""))
+lines.append("}")
+text = "\n".join(lines) + "\n"
+json.loads(text)
+target = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", "cases.json")
+open(target, "w").write(text)
+print(f"wrote {target}: {len(cases)} cases")
