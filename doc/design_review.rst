@@ -31,14 +31,14 @@ run is named by its plusarg, and ``runs/`` holds the records of layout and synth
      - A finished table moves into a held set and is loaded into the tiles when its own
        segment's cancellation begins. A table that finds the held set busy waits, with
        ``pol_ready`` low.
-     - ``+test=r2_acf``
+     - ``+test=back_to_back``
    * - R3
      - A core reset in mid-replay left the partial sums in the register files, because no entry
        is clocked while no write selects it, and the next segment accumulated onto them.
      - high
      - Entries have no reset. Every tile runs a CLEAR after every reset, and no replay starts
        until all tiles have reported it.
-     - ``+test=core_reset``, four-state simulation after reset
+     - ``+test=core_reset``. The four-state simulation after reset is not written yet
    * - R4
      - Settings written during a segment for the next one were latched at the next
        ``smp_start`` while the current segment's last block and passes were still to run, so
@@ -47,7 +47,7 @@ run is named by its plusarg, and ``runs/`` holds the records of layout and synth
      - high
      - Configuration is latched at ``smp_start`` into a descriptor that travels with its
        segment. The feeder clears its window when the replay of a segment's block 0 starts.
-     - ``+test=r4_config``
+     - ``+test=back_to_back``
    * - R5
      - At ``TILE_TAPS = 40`` a tile reads 40 entries in each search, so a pass takes
        44 + 4 + 5 + 2 + 7 = 62 cycles against the limit of 56, and the 256-tap template cannot
@@ -64,7 +64,7 @@ run is named by its plusarg, and ``runs/`` holds the records of layout and synth
      - medium
      - The amplitude ``a`` and ``svc_amp_i``, ``svc_amp_q`` are 15-bit signed, in the RTL and
        in the model.
-     - ``+test=r6_saturation``
+     - ``+test=saturation``
    * - R7
      - At FF the 100 ps skew limit allowed a boundary path to be captured 100 ps after launch.
        Hold then needed about 130 ps of data delay against about 70 available, on every
@@ -120,7 +120,7 @@ run is named by its plusarg, and ``runs/`` holds the records of layout and synth
      - high
      - Three descriptors: the segment being filled, a full segment waiting for its replay, and
        the segment being replayed or cancelled.
-     - ``+test=overflow``, ``+test=r4_config``
+     - ``+test=overflow``, ``+test=back_to_back``
    * - S6
      - The top's IR-drop analysis had no load for the eight tiles, so their current through the
        top's M7 to M9 grid was missing from the top's 2% share.

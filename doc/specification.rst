@@ -536,12 +536,10 @@ together take under 40 s in Verilator.
    * - ``pass_pair``
      - One segment with 0 and then 16 passes. Prints ``FIGURE pass_cycles`` from the difference
        in latency, which must be at most 56 and equal MAX_PASS
-   * - ``r2_acf``
+   * - ``back_to_back``
      - Back-to-back one-block and two-block segments with polarities at the earliest
-       ``pol_ready``
-   * - ``r4_config``
-     - Configuration written during every segment for the next one
-   * - ``r6_saturation``
+       ``pol_ready`` and configuration written during every segment for the next one
+   * - ``saturation``
      - The largest amplitude, accumulator saturation and correction saturation
    * - ``ties``
      - Equal magnitudes within a tile and across tiles
@@ -551,11 +549,10 @@ together take under 40 s in Verilator.
    * - ``core_reset``
      - ``rst_n`` in mid-replay with AXI traffic, a transfer in the first cycle after the reset,
        old polarities offered after it, then a clean segment
-   * - ``axi_reset``
-     - ``axi_rst_n`` in mid-segment and an access in the first cycle after it
    * - ``axi``
      - Requests that meet on one register, both orders of address and data, byte strobes,
-       unmapped addresses, STATUS clear against a set
+       unmapped addresses, STATUS clear against a set, and ``axi_rst_n`` in mid-segment with an
+       access in the first cycle after it
    * - ``template``
      - A template offered during a segment's passes
 
