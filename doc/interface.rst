@@ -114,7 +114,7 @@ Polarities
      - With ``pol_first``, the segment number, equal to the ``smp_seg`` of the same segment
 
 A segment has ``512 * BLOCKS`` polarities, pulse 0 first. The block takes the polarities of a
-block only after that block's first sample has arrived, so polarities run at most one block
+block from the edge that takes that block's first sample, so polarities run at most one block
 ahead of the samples, and ``pol_ready`` is low while no block is waiting for polarities.
 
 The first polarity taken for a segment must have ``pol_first = 1`` and ``pol_seg`` equal to

@@ -21,6 +21,7 @@ module core_status (
   logic       pass_seen;
   logic [7:0] pass_length;
   logic [1:0] clear_seen;
+  logic [1:0] last_set;
   logic [1:0] clear;
 
   // Register the events before they reach the status
@@ -40,19 +41,22 @@ module core_status (
     pass_length <= pass_cycles;
   end
 
-  // Apply each write of 1 once, on the first clk edge of its axi_clk pulse. Because the
-  // events are registered once, a bit set on the edge of the write stays set.
-  assign clear = status_clear & ~clear_seen;
+  // Apply each write of 1 once, on the first clk edge of its axi_clk pulse, which is one edge
+  // after the write takes effect. Spare the bits set on the write's own edge, because a set on
+  // that edge must win over the clear.
+  assign clear = status_clear & ~clear_seen & ~last_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_seen <= 2'b00;
+      last_set <= 2'b00;
       status <= 2'b00;
       done_count <= 16'd0;
       drop_count <= 16'd0;
       max_pass <= 8'd0;
     end else begin
       clear_seen <= status_clear;
+      last_set <= {drop_seen, done_seen};
       status <= (status & ~clear) | {drop_seen, done_seen};
       done_count <= done_count + 16'(done_seen);
       drop_count <= drop_count + 16'(drop_seen);

@@ -111,6 +111,8 @@ module input_stage (
   logic            pointer_after_drop;
   logic            replay_restart;
   logic            polarity_restart;
+  logic            restart_take;
+  logic            restart_match;
   logic            start_ok;
   logic            allocate;
   logic            immediate_drop;
@@ -305,7 +307,7 @@ module input_stage (
 
       if (polarity_restart) begin
         polarity_pointer <= pointer_after_drop;
-        polarity_count <= 9'd0;
+        polarity_count <= 9'(restart_match);
       end else if (polarity_complete) begin
         polarity_pointer <= !polarity_pointer;
         polarity_count <= 9'd0;
@@ -363,13 +365,16 @@ module input_stage (
   assign replay_owner = side_owner[replay_pointer];
   assign replay_stop = freed[replay_pointer];
 
-  // Register the polarity port. A take on the edge of a drop that restarts the target
-  // belongs to the dropped segment, so it is discarded.
+  // Register the polarity port. A take on the edge of an overflow drop that restarts the
+  // target belongs to the dropped segment, so it is discarded. At an early start the source
+  // may already have moved on to the new segment, so that take goes to the new segment's match.
+  assign restart_take = polarity_restart & !early_drop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_take <= 1'b0;
     end else begin
-      port_take <= pol_valid & pol_ready & !polarity_restart;
+      port_take <= pol_valid & pol_ready & !restart_take;
     end
   end
 
@@ -384,6 +389,10 @@ module input_stage (
   assign polarity_match = port_first & (port_pol_seg == side_seg[polarity_pointer]);
   assign polarity_store_now = port_take & (!match_mode | polarity_match);
   assign polarity_complete = polarity_store_now & (polarity_count == 9'(POLARITIES - 1));
+
+  // Match a take that is in flight at an early start against the new segment, which starts on
+  // the side that the restart points at. It came on the edge of the smp_start sample.
+  assign restart_match = polarity_restart & early_drop & port_take & port_first & (port_pol_seg == port_seg);
 
   // Count a take in flight and one on the coming edge as stored, so that pol_ready falls
   // before the block is complete. Keep it low after a drop and while a finished table waits.
@@ -405,17 +414,17 @@ module input_stage (
     if (!rst_n) begin
       polarity_valid <= 1'b0;
     end else begin
-      polarity_valid <= polarity_store_now & !polarity_restart;
+      polarity_valid <= (polarity_store_now & !polarity_restart) | restart_match;
     end
   end
 
   always_ff @(posedge clk) begin
     polarity_sign <= port_sign;
-    polarity_side <= polarity_pointer;
-    polarity_first <= match_mode;
-    polarity_last <= polarity_complete & side_last[polarity_pointer];
-    polarity_block_done <= polarity_complete;
-    polarity_owner <= side_owner[polarity_pointer];
+    polarity_side <= restart_match ? pointer_after_drop : polarity_pointer;
+    polarity_first <= match_mode | restart_match;
+    polarity_last <= polarity_complete & !polarity_restart & side_last[polarity_pointer];
+    polarity_block_done <= polarity_complete & !polarity_restart;
+    polarity_owner <= restart_match ? fill_slot : side_owner[polarity_pointer];
   end
 
   // Shift polarities into a side as they are stored, and out of it as they are replayed
