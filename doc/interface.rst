@@ -472,7 +472,7 @@ Service operations
         - READ: ``svc_tap[4:0]`` is a local entry. Return it on ``rd_*`` and write zero into it
 
    A SEARCH may follow a CORRECT on the next cycle; it reads each entry after that entry's
-   correction. READs may come on every cycle and return in order, at a fixed latency. No other
+   correction. Any other command must come at least 6 cycles after a CORRECT. READs may come on every cycle and return in order, at a fixed latency. No other
    command may start while a CLEAR or SEARCH runs, and no command may be given while samples
    are in the tile or within 8 cycles before the first sample of a replay. After every reset
    the tile runs a CLEAR by itself and reports it on ``srch_valid``.

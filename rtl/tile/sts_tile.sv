@@ -88,7 +88,8 @@ module sts_tile #(
     tile_position <= tile_index;
   end
 
-  // Scan chains are stitched after synthesis
+  // Tie off the scan outputs
+  // The chains are stitched by the flow after synthesis.
   assign scan_out = '0;
 
   tile_stream #(

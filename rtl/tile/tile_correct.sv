@@ -87,6 +87,7 @@ module tile_correct #(
   end
 
   // Write each lag at both positions that use it
+  // A position outside the table matches no entry and is dropped.
   assign position_low = center - POSITION_WIDTH'(load_lag);
   assign position_high = center + POSITION_WIDTH'(load_lag);
 
@@ -168,7 +169,7 @@ module tile_correct #(
     end
   end
 
-  // Multiply
+  // Multiply by the amplitude
   // Each partial product carries its sign as an inverted top bit, and one
   // constant removes the offsets, so no sign bit fans out over the word.
   function automatic logic [PRODUCT_WIDTH-1:0] partial_product(
@@ -254,18 +255,35 @@ module tile_correct #(
   end
 
   // Add to the entry with saturation
+  // Only the low bits take a carry chain. The upper product bits can move
+  // by at most one, so overflow follows from the low carry and from
+  // whether those bits read -2, -1, 0 or 1, which is found alongside.
   function automatic logic [ACCUMULATOR_WIDTH-1:0] add_saturated(
     input logic [ACCUMULATOR_WIDTH-1:0] accumulator,
-    input logic [PRODUCT_WIDTH-1:0]  product
+    input logic [PRODUCT_WIDTH-1:0]     product
   );
-    logic [PRODUCT_WIDTH-1:0] sum;
-    logic                        overflow;
-    sum = PRODUCT_WIDTH'($signed(accumulator)) + product;
-    overflow = !(&sum[PRODUCT_WIDTH-1:ACCUMULATOR_WIDTH-1]) && (|sum[PRODUCT_WIDTH-1:ACCUMULATOR_WIDTH-1]);
-    if (overflow) begin
-      add_saturated = {sum[PRODUCT_WIDTH-1], {(ACCUMULATOR_WIDTH - 1){~sum[PRODUCT_WIDTH-1]}}};
+    localparam int LOW_WIDTH = ACCUMULATOR_WIDTH - 1;
+    localparam int HIGH_WIDTH = PRODUCT_WIDTH - LOW_WIDTH;
+    logic [LOW_WIDTH:0]    low_sum;
+    logic [HIGH_WIDTH-1:0] high;
+    logic                  carry;
+    logic                  borrow;
+    logic                  in_range;
+    high = product[PRODUCT_WIDTH-1:LOW_WIDTH];
+    low_sum = {1'b0, accumulator[LOW_WIDTH-1:0]} + {1'b0, product[LOW_WIDTH-1:0]};
+    carry = low_sum[LOW_WIDTH];
+    borrow = accumulator[ACCUMULATOR_WIDTH-1];
+    if (carry == borrow) begin
+      in_range = high == '0 || high == '1;
+    end else if (carry) begin
+      in_range = high == '1 || high == HIGH_WIDTH'(-2);
     end else begin
-      add_saturated = sum[ACCUMULATOR_WIDTH-1:0];
+      in_range = high == '0 || high == HIGH_WIDTH'(1);
+    end
+    if (in_range) begin
+      add_saturated = {accumulator[ACCUMULATOR_WIDTH-1] ^ product[LOW_WIDTH] ^ carry, low_sum[LOW_WIDTH-1:0]};
+    end else begin
+      add_saturated = {high[HIGH_WIDTH-1], {(ACCUMULATOR_WIDTH - 1){~high[HIGH_WIDTH-1]}}};
     end
   endfunction
 

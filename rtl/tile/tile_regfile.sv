@@ -18,7 +18,7 @@ module tile_regfile #(
 
   logic [WIDTH-1:0] entry [ENTRIES];
 
-  // Entries
+  // Build one entry per tap
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic [PORTS-1:0] select;
     logic [WIDTH-1:0] next_value;
@@ -39,6 +39,7 @@ module tile_regfile #(
       end
     end
 
+    // Gate the entry clock
     clock_gate u_gate (
       .clk        (clk),
       .enable     (|select || clear),
@@ -53,7 +54,7 @@ module tile_regfile #(
     assign entry[e] = value;
   end
 
-  // Read ports
+  // Register each read port
   for (genvar p = 0; p < PORTS; p++) begin : g_read
     always_ff @(posedge clk) begin
       read_data[p] <= entry[read_address[p]];
