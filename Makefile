@@ -1,0 +1,21 @@
+# Grasmere-STS build
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad -exit -no_init -threads $(THREADS)
+OPENROAD_PYTHON ?= openroad -python -exit
+THREADS := 4
+STAGE := flow/common/stage.sh
+
+# Keep build outputs outside the checkout where the cache exists
+$(shell [ -e build ] || mkdir -p build)
+
+include flow/sts_tile/rules.mk
+-include flow/grasmere_sts/rules.mk
+
+.PHONY: help
+help:
+	@echo "Tile: make tile-synth | tile-floorplan | tile-pdn | tile-place | tile-ci | tile-check"

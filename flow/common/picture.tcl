@@ -1,0 +1,23 @@
+# Placement picture with one colour a module
+
+read_db $::env(FLOW_PICTURE_DB)
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Layers/M4" visible true
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Layers/M6" visible false
+
+# Highlight each module's cells in a group of its own
+set group 0
+foreach pattern $::env(FLOW_PICTURE_GROUPS) {
+  set count [select -type Inst -name $pattern -highlight $group]
+  puts "Picture: group $group $pattern $count cells"
+  incr group
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -resolution 0.05 -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] \
+  $::env(FLOW_PICTURE)

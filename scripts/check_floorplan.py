@@ -1,0 +1,264 @@
+"""Floorplan and scan rules for a placed level."""
+
+import fnmatch
+import json
+import sys
+
+import odb
+
+PASS_THROUGH = ("BUF", "INV", "HB")
+
+results = []
+
+
+def check(name, passed, detail):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def top_layer_of(range_text):
+    return range_text.split("-")[-1]
+
+
+def pin_edge(block, box):
+    die = block.getDieArea()
+    edges = []
+    if box.xMin() <= die.xMin():
+        edges.append("west")
+    if box.xMax() >= die.xMax():
+        edges.append("east")
+    if box.yMin() <= die.yMin():
+        edges.append("south")
+    if box.yMax() >= die.yMax():
+        edges.append("north")
+    return edges
+
+
+def is_pass_through(inst):
+    return inst.getMaster().getName().startswith(PASS_THROUGH)
+
+
+def reached_sinks(net, seen=None):
+    """Input pins and ports that a net reaches, through buffers and inverters."""
+    seen = seen if seen is not None else set()
+    sinks = []
+    if net is None or net.getId() in seen:
+        return sinks
+    seen.add(net.getId())
+    for term in net.getBTerms():
+        if term.getIoType() == "OUTPUT":
+            sinks.append(term)
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_pass_through(inst):
+            for out in inst.getITerms():
+                if out.isOutputSignal():
+                    sinks.extend(reached_sinks(out.getNet(), seen))
+        else:
+            sinks.append(iterm)
+    return sinks
+
+
+def check_settings(targets, settings):
+    floorplan = settings["floorplan"]
+    wanted = targets["utilization"]
+    check("settings utilization",
+          abs(floorplan["utilization"] - wanted["start"]) <= wanted["tolerance"],
+          f"{floorplan['utilization']} for {wanted['start']}")
+    aspect = targets["aspect"]
+    ratio = aspect["height"] / aspect["width"]
+    check("settings aspect",
+          abs(floorplan["height_to_width"] - ratio) <= aspect["tolerance"] * ratio,
+          f"height {floorplan['height_to_width']} x width")
+    top = targets["routing"]["top_layer"]
+    for key in ("signal_layers", "clock_layers"):
+        check(f"settings {key}", top_layer_of(floorplan[key]) == top,
+              f"{floorplan[key]}, top layer {top}")
+    check("settings power pins", settings["pdn"]["pin_layer"] == targets["power_pins"]["layer"],
+          settings["pdn"]["pin_layer"])
+    check("settings scan chains", settings["place"]["scan_chains"] == targets["scan"]["chains"],
+          str(settings["place"]["scan_chains"]))
+
+
+def check_outline(targets, block):
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    core_area = microns(block, core.dx()) * microns(block, core.dy())
+    prop = odb.dbDoubleProperty.find(block, "synth_cell_area_um2")
+    if prop is None:
+        check("starting utilization", False, "the database has no synth_cell_area_um2")
+    else:
+        start = prop.getValue() / core_area
+        wanted = targets["utilization"]
+        check("starting utilization", abs(start - wanted["start"]) <= wanted["tolerance"],
+              f"{100 * start:.1f}% of a {core_area:.0f} um2 core")
+    aspect = targets["aspect"]
+    for name, box in (("core", core), ("die", die)):
+        width = microns(block, box.dx())
+        height = microns(block, box.dy())
+        ratio = (height / width) / (aspect["height"] / aspect["width"])
+        check(f"{name} aspect", abs(ratio - 1) <= aspect["tolerance"],
+              f"{width:.2f} x {height:.2f} um")
+
+
+def check_pins(targets, block):
+    wrong = []
+    count = 0
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = term.getName()
+        edge = next(rule["edge"] for rule in targets["pins"]
+                    if fnmatch.fnmatchcase(name, rule["ports"]))
+        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+        count += 1
+        if not boxes:
+            wrong.append(f"{name} has no pin")
+            continue
+        sides = set()
+        for box in boxes:
+            sides.update(pin_edge(block, box))
+        if sides != {edge}:
+            wrong.append(f"{name} on {'/'.join(sorted(sides)) or 'no edge'}, not {edge}")
+    check("pin sides", not wrong, f"{count} ports" if not wrong else "; ".join(wrong[:10]))
+
+
+def check_layers(targets, block, tech):
+    top = tech.findLayer(targets["routing"]["top_layer"])
+    level = block.getMaxRoutingLayer()
+    found = tech.findRoutingLayer(level) if level > 0 else None
+    check("routing layers", found is not None and found.getName() == top.getName(),
+          f"top routing layer {found.getName() if found else 'unset'}")
+    high = [term.getName() for term in block.getBTerms()
+            for pin in term.getBPins() for box in pin.getBoxes()
+            if box.getTechLayer().getRoutingLevel() > top.getRoutingLevel()]
+    check("pin layers", not high, f"all at or below {top.getName()}" if not high
+          else f"above {top.getName()}: {', '.join(high[:10])}")
+
+
+def check_power_pins(targets, block):
+    rule = targets["power_pins"]
+    for net_name in rule["nets"]:
+        net = block.findNet(net_name)
+        layers = set()
+        if net is not None:
+            for term in net.getBTerms():
+                for pin in term.getBPins():
+                    layers.update(box.getTechLayer().getName() for box in pin.getBoxes())
+        check(f"power pins {net_name}", layers == {rule["layer"]},
+              f"on {', '.join(sorted(layers)) or 'no layer'}")
+
+
+def check_scan(targets, block):
+    rule = targets["scan"]
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if fnmatch.fnmatchcase(inst.getMaster().getName(), rule["cell"])}
+    others = [inst.getName() for inst in block.getInsts()
+              if inst.getMaster().isSequential()
+              and not inst.getMaster().getName().startswith("ICG")
+              and inst.getName() not in scan_flops]
+    check("scan flops", not others and scan_flops,
+          f"{len(scan_flops)} scan flops" if not others
+          else f"not scan flops: {', '.join(others[:10])}")
+
+    enable = block.findBTerm(rule["enable"])
+    enabled = {iterm.getInst().getName() for iterm in reached_sinks(enable.getNet())
+               if isinstance(iterm, odb.dbITerm) and iterm.getMTerm().getName() == "SE"}
+    missing = scan_flops - enabled
+    check("scan enable", not missing, f"{rule['enable']} reaches every SE" if not missing
+          else f"{len(missing)} flops without {rule['enable']}")
+
+    chained = set()
+    lengths = []
+    for chain in range(rule["chains"]):
+        scan_in = block.findBTerm(rule["scan_in"].format(chain))
+        scan_out = rule["scan_out"].format(chain)
+        length = 0
+        last = None
+        net = scan_in.getNet() if scan_in else None
+        problem = None if scan_in else "no scan_in port"
+        while problem is None:
+            sinks = reached_sinks(net)
+            scan_pins = [sink for sink in sinks if isinstance(sink, odb.dbITerm)
+                         and sink.getMTerm().getName() == "SI"
+                         and sink.getInst().getName() in scan_flops]
+            ports = [sink for sink in sinks if isinstance(sink, odb.dbBTerm)]
+            if len(scan_pins) > 1:
+                problem = f"fans out to {len(scan_pins)} SI pins after {length} flops"
+            elif scan_pins:
+                inst = scan_pins[0].getInst()
+                if inst.getName() in chained:
+                    problem = f"loops back to {inst.getName()}"
+                    break
+                chained.add(inst.getName())
+                length += 1
+                last = inst
+                net = inst.findITerm("QN").getNet()
+            elif any(port.getName() == scan_out for port in ports):
+                break
+            else:
+                problem = f"ends after {length} flops without reaching {scan_out}"
+        if problem is None and last is not None:
+            for pattern in rule["never_last"]:
+                if fnmatch.fnmatchcase(last.getName(), pattern):
+                    problem = f"ends on {last.getName()}, a synchronizer's first stage"
+        lengths.append(length)
+        check(f"scan chain {chain}", problem is None,
+              f"{length} flops to {scan_out}" if problem is None else problem)
+
+    unchained = scan_flops - chained
+    check("scan coverage", not unchained,
+          f"every scan flop is on a chain" if not unchained
+          else f"{len(unchained)} scan flops on no chain")
+    if lengths and max(lengths) > 0:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        check("scan balance", spread <= rule["length_spread"],
+              f"{min(lengths)} to {max(lengths)} flops")
+
+
+def check_macros(targets, block):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    allowed = targets["macros"]["orientations"]
+    wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in macros
+             if inst.getOrient() not in allowed]
+    check("macro orientation", not wrong,
+          f"{len(macros)} macros, each {' or '.join(allowed)}" if not wrong
+          else "; ".join(wrong))
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: check_floorplan.py TARGETS SETTINGS ODB")
+    with open(sys.argv[1]) as file:
+        targets = json.load(file)
+    with open(sys.argv[2]) as file:
+        settings = json.load(file)
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, sys.argv[3]) is None:
+        sys.exit(f"cannot read {sys.argv[3]}")
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    if block.getName() != targets["level"]:
+        sys.exit(f"{sys.argv[3]} holds {block.getName()}, not {targets['level']}")
+    print(f"Checking {sys.argv[3]} against {sys.argv[1]}")
+
+    check_settings(targets, settings)
+    check_outline(targets, block)
+    check_pins(targets, block)
+    check_layers(targets, block, tech)
+    check_power_pins(targets, block)
+    check_scan(targets, block)
+    check_macros(targets, block)
+
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+main()
