@@ -395,11 +395,17 @@ module grasmere_sts_tb;
   // Sample source
 
   // Drive a segment's samples, one every second cycle. Call it at a clk edge; the first sample is taken
-  // on the next edge, which is recorded as the segment's start.
+  // on the next edge, which is recorded as the segment's start. With late_sample set, the middle sample
+  // of every odd-numbered segment comes a cycle late, so that the segments' passes begin an even number of
+  // cycles after their start in some segments and an odd number in others.
+  bit late_sample = 0;
+
   task automatic play_segment(input int k, input int count);
     int base;
     base = seg_field(k, 6);
     for (int n = 0; n < count; n++) begin
+      if (late_sample && k % 2 == 1 && n == count / 2)
+        @(posedge clk);
       smp_valid = 1;
       smp_start = (n == 0);
       smp_seg = seg_number(k);
@@ -407,12 +413,13 @@ module grasmere_sts_tb;
       smp_q = samples[base + n][15:8];
       if (n == 0)
         mark_start(k, cycle + 1);
+      if (n == count - 1)
+        last_sample_cycle[k] = cycle + 1;
       @(posedge clk);
       smp_valid = 0;
       smp_start = 0;
       @(posedge clk);
     end
-    last_sample_cycle[k] = start_cycle[k] + 2 * (count - 1);
     finished[k] = 1;
   endtask
 
@@ -1138,6 +1145,7 @@ module grasmere_sts_tb;
 
   task automatic register_checks();
     logic [31:0] data;
+    logic [31:0] unused_data;
     logic [31:0] saved [0:6];
     logic [1:0] response;
     logic [1:0] read_response;
@@ -1192,6 +1200,27 @@ module grasmere_sts_tb;
     expect_register(REG_THRESHOLD, 32'h0015_FFFF, "THRESHOLD after strobe 0100");
     axi_write(REG_THRESHOLD, 32'h0000_0000, 4'b0000);
     expect_register(REG_THRESHOLD, 32'h0015_FFFF, "THRESHOLD after a write with no strobes");
+
+    // Partial strobes of a write whose data waits one to three cycles for its address. Every byte value
+    // is new, so a strobe bit taken wrongly from the held data leaves a wrong byte.
+    axi_write(REG_GAIN, 32'h0000_0000);
+    data = 32'h0;
+    for (int gap = 1; gap <= 3; gap++)
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        logic [3:0] strobes;
+        logic [31:0] value;
+        logic [31:0] mask;
+        strobes = pattern ? 4'b1110 : 4'b0001;
+        value = {4{8'(16 * gap + 4 * pattern + 1)}};
+        mask = {{8{strobes[3]}}, {8{strobes[2]}}, {8{strobes[1]}}, {8{strobes[0]}}};
+        axi_acquire();
+        axi_transfer(gap, 0, REG_GAIN, value, strobes, -1, 0, response, effect, unused_data, read_response, read_edge);
+        axi_release();
+        if (response !== OKAY)
+          fail($sformatf("write to GAIN with W %0d cycles ahead of AW gave response %b", gap, response));
+        data = (data & ~mask) | (value & mask);
+        expect_register(REG_GAIN, data, $sformatf("GAIN after strobes %b with W %0d cycles ahead of AW", strobes, gap));
+      end
 
     // Unmapped and read-only writes change nothing
     for (int r = 0; r < 7; r++)
@@ -1518,6 +1547,7 @@ module grasmere_sts_tb;
     judging = 1;
 
     random_stalls = !(test_name == "workload" || test_name == "pass_pair" || test_name == "template");
+    late_sample = test_name == "back_to_back";
     request_template(0, 1);
     go = 1;
     wait (config_done && player_done && scenario_done);
