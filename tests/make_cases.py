@@ -59,11 +59,11 @@ cases["back_to_back"] = {
         # Every pass at tap 150 (template Q = -2048) moves a_i by one when bit 3 of GAIN_Q changes.
         # Segments 5 and 9 take the third descriptor.
         seg(1, 6, 1, paths([[150, 90, -70], [12, -30, 40]], 20, 73), rnd(74), gain=(700, 200)),
-        # Segment 7 is cut short while segment 6 replays from the other buffer side, before its last
-        # polarity has come. Segment 6's one correction at tap 150 leaves residue 6, so the first search
+        # Segment 7 is cut short while segment 6 replays from the other buffer side, after all its
+        # polarities have come. Segment 6's one correction at tap 150 leaves residue 6, so the first search
         # of segment 8 must not skip tap 238 (tile 7, lane 1).
         seg(1, 1, 2, paths([[150, 100, -60]], 20, 75), rnd(76), gain=(1024, 0)),
-        seg(1, 16, 3, rnd(77), rnd(78), delivered=False, tag=SLOW_POLS),
+        seg(1, 16, 3, rnd(77), rnd(78), delivered=False),
         seg(1, 1, 0, paths([[238, 90, 80], [150, -40, 30]], 20, 79), rnd(80), gain=(1024, 0), tag=CUT),
         seg(1, 6, 1, paths([[150, -80, 90], [201, 40, 40]], 20, 83), rnd(84), gain=(-650, 308)),
     ]}

@@ -109,6 +109,7 @@ module input_stage (
   logic            drop_fill;
   logic [1:0]      freed;
   logic            pointer_after_drop;
+  logic            polarity_waiting;
   logic            replay_restart;
   logic            polarity_restart;
   logic            restart_take;
@@ -164,12 +165,18 @@ module input_stage (
     assign freed[side] = drop_fill & side_busy[side] & (side_owner[side] == fill_slot);
   end
 
+  // Busy sides hold blocks in claim order. The replay pointer names the oldest busy side, and the
+  // polarity pointer the oldest one still waiting for polarities. With no such side, each names
+  // the side that the next block takes, which is the fill pointer (the older side when both are
+  // busy). A drop leaves only older segments' sides busy, so keep a pointer only on a side of
+  // that kind, and otherwise restart it at the side that the next block takes. The polarity
+  // pointer also restarts from a busy side whose polarities are done, because it lands there
+  // only after both sides have all their polarities.
   assign pointer_after_drop = fill_pointer ^ freed[0] ^ freed[1];
+  assign polarity_waiting = side_busy[polarity_pointer] & !side_polarities_done[polarity_pointer];
 
-  // Point the replay and polarity pointers at that side too when they pointed at a freed side
-  // or at the side that the next block would have taken
   assign replay_restart = drop_fill & (freed[replay_pointer] | !side_busy[replay_pointer]);
-  assign polarity_restart = drop_fill & (freed[polarity_pointer] | !side_busy[polarity_pointer]);
+  assign polarity_restart = drop_fill & !(polarity_waiting & !freed[polarity_pointer]);
 
   // An early start always finds the side that its dropped segment gave back
   assign start_ok = early_drop | !side_busy[fill_pointer];
@@ -404,8 +411,7 @@ module input_stage (
     if (!rst_n) begin
       pol_ready <= 1'b0;
     end else begin
-      pol_ready <= core_ready & side_busy[polarity_pointer] & !side_polarities_done[polarity_pointer]
-                 & room & !polarity_complete & !drop_fill & !acf_waiting;
+      pol_ready <= core_ready & polarity_waiting & room & !polarity_complete & !drop_fill & !acf_waiting;
     end
   end
 
