@@ -937,7 +937,7 @@ module grasmere_sts_tb;
       fail($sformatf("MAX_PASS reads %0d, but 16 passes took %0d cycles (%0d each)", data, difference, pass_cycles));
   endtask
 
-  // Overflow run: output stall, late polarities, early start
+  // Overflow run: output stall, late polarities, early start, a drop at a second block
 
   task automatic overflow_run();
     logic [1:0] response;
@@ -947,6 +947,8 @@ module grasmere_sts_tb;
     longint unused_edge;
     int first_drop;
     int second_drop;
+    int block_drop;
+    int dropped_before;
 
     // Find the segments dropped for the stall and for the late polarities
     first_drop = -1;
@@ -1005,6 +1007,49 @@ module grasmere_sts_tb;
                     "COUNTS after the drop for late polarities");
     if (!irq)
       fail("irq is low after the second drop");
+
+    // Find the last dropped segment of two or more blocks, after two delivered ones and before a third
+    block_drop = -1;
+    for (int k = segment_count - 2; k >= 2; k--)
+      if (block_drop < 0 && !is_delivered(k) && blocks_of(k) > 1)
+        block_drop = k;
+    if (block_drop < 0 || !is_delivered(block_drop - 2) || !is_delivered(block_drop - 1)
+        || !is_delivered(block_drop + 1) || start_mode(block_drop - 1) != START_BACK
+        || start_mode(block_drop) != START_BACK) begin
+      fail("the overflow case needs two delivered segments, a dropped one of two blocks and a delivered one");
+      return;
+    end
+    dropped_before = 0;
+    for (int k = 0; k < block_drop; k++)
+      if (!is_delivered(k))
+        dropped_before++;
+
+    // Hold the result of the segment two before it. The segment just before it then waits on one buffer
+    // side, and the dropped segment's first block takes the other side with all its polarities. Its second
+    // block needs the held side, which drops it, and the segments after it must come through.
+    while (!finished[block_drop - 2])
+      @(posedge clk);
+    if (result_index != words_before(block_drop - 2))
+      fail($sformatf("%0d result words taken before the hold, not %0d", result_index,
+                     words_before(block_drop - 2)));
+    hold_results = 1;
+    while (!started[block_drop])
+      @(posedge clk);
+    while (cycle < start_cycle[block_drop] + BLOCK_CYCLES - 400)
+      @(posedge clk);
+    if (pols_taken[block_drop] != 512)
+      fail($sformatf("segment %0d took %0d polarities before its second block, not 512", block_drop,
+                     pols_taken[block_drop]));
+    axi_write(REG_STATUS, 32'h2);
+    expect_register(REG_STATUS, 32'h1, "STATUS before the drop at a second block");
+    expect_register(REG_COUNTS, {16'(dropped_before), 16'(words_before(block_drop - 2) / words_per_segment)},
+                    "COUNTS before the drop at a second block");
+    while (cycle < start_cycle[block_drop] + BLOCK_CYCLES + 200)
+      @(posedge clk);
+    expect_register(REG_STATUS, 32'h3, "STATUS after the drop at a second block");
+    expect_register(REG_COUNTS, {16'(dropped_before + 1), 16'(words_before(block_drop - 2) / words_per_segment)},
+                    "COUNTS after the drop at a second block");
+    hold_results = 0;
   endtask
 
   // Core reset run

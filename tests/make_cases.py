@@ -99,6 +99,11 @@ cases["overflow"] = {
         seg(1, 9, 2, rnd(361), rnd(362), gain=(700, 700), delivered=False),
         seg(1, 11, 3, rnd(371), rnd(372), gain=(-700, 700), delivered=False, tag=IDLE | SLOW_POLS),
         seg(1, 16, 0, paths([[45, -40, 60], [206, -15, -5]], 20, 381), rnd(382), gain=(1024, 0), tag=CUT),
+        # Segment 8's result is held until segment 10 reaches its second block. Segment 9 then still holds
+        # the other buffer side, so segment 10 is dropped there after taking all its first block's polarities.
+        seg(1, 16, 1, paths([[27, 50, 40], [150, 50, -50]], 20, 391), rnd(392), gain=(990, 60)),
+        seg(2, 16, 2, rnd(393), rnd(394), gain=(700, -700), delivered=False),
+        seg(1, 16, 3, paths([[12, 100, -50], [201, -70, 20]], 20, 395), rnd(396), gain=(1024, 0)),
     ]}
 
 cases["core_reset"] = {
