@@ -19,3 +19,10 @@ include flow/sts_tile/rules.mk
 .PHONY: help
 help:
 	@echo "Tile: make tile-synth | tile-floorplan | tile-pdn | tile-place | tile-ci | tile-check"
+	@echo "      make tile-cts | tile-grt | tile-route | tile-final | tile-gds | tile-views"
+	@echo "      make tile-scan | tile-clock"
+
+# Continuous integration: function checks, the tile through placement, early constraint runs
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
