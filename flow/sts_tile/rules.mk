@@ -19,7 +19,8 @@ tile_openroad = env FLOW_LEVEL=sts_tile FLOW_BUILD=$(TILE_BUILD) FLOW_COMMON=flo
   FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_VT="$(TILE_VT)" FLOW_DONT_USE="$(TILE_DONT_USE)" \
   FLOW_SDC=$(1) $(OPENROAD)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-picture tile-ci tile-check
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-picture tile-ci tile-check \
+  tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-scan tile-clock
 
 # Synthesis in ORFS, from a clean work folder every time it runs
 tile-synth:
@@ -80,3 +81,76 @@ tile-picture: tile-place
 tile-check: tile-place
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py flow/sts_tile/targets.json \
 	  $(TILE_SETTINGS) $(TILE_CHECK_DB)
+
+# Clock tree, with the port budgets moved to the tree and both corners repaired
+tile-cts: tile-place
+	@$(STAGE) $(TILE_BUILD)/4_cts \
+	  --in "$(TILE_BUILD)/4_place.odb flow/sts_tile/cts.tcl $(TILE_TCL)" \
+	  --out $(TILE_BUILD)/4_cts.odb \
+	  -- '$(call tile_openroad,$(TILE_FUNC_SDC)) flow/sts_tile/cts.tcl'
+
+# Global route with repair; judge congestion and timing here before routing
+tile-grt: tile-cts
+	@$(STAGE) $(TILE_BUILD)/5_1_grt \
+	  --in "$(TILE_BUILD)/4_cts.odb flow/sts_tile/grt.tcl flow/common/open_tree.tcl $(TILE_TCL)" \
+	  --out $(TILE_BUILD)/5_1_grt.odb \
+	  -- '$(call tile_openroad,$(TILE_FUNC_SDC)) flow/sts_tile/grt.tcl'
+
+tile-route: tile-grt
+	@$(STAGE) $(TILE_BUILD)/5_2_route \
+	  --in "$(TILE_BUILD)/5_1_grt.odb flow/sts_tile/route.tcl flow/common/open_tree.tcl $(TILE_TCL)" \
+	  --out $(TILE_BUILD)/5_2_route.odb \
+	  -- '$(call tile_openroad,$(TILE_FUNC_SDC)) flow/sts_tile/route.tcl'
+
+# Fill, final database, DEF and netlist, timed on extracted wires
+tile-final: tile-route
+	@$(STAGE) $(TILE_BUILD)/6_final \
+	  --in "$(TILE_BUILD)/5_2_route.odb flow/sts_tile/final.tcl flow/common/open_tree.tcl $(TILE_TCL)" \
+	  --out "$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v" \
+	  -- '$(call tile_openroad,$(TILE_FUNC_SDC)) flow/sts_tile/final.tcl'
+
+tile-gds: tile-final
+	@$(STAGE) $(TILE_BUILD)/6_gds \
+	  --in "$(TILE_BUILD)/6_final.def flow/common/stream_gds.sh" \
+	  --out $(TILE_BUILD)/6_final.gds \
+	  -- 'FLOW_HOME=$(FLOW_HOME) flow/common/stream_gds.sh sts_tile $(TILE_BUILD)/6_final.def \
+	      $(TILE_BUILD)/6_final.gds "L R SL"'
+
+# Hand-off views, one corner a session
+TILE_VIEWS := $(TILE_BUILD)/views
+tile_view = env FLOW_BUILD=$(TILE_BUILD) FLOW_CORNER=$(1) FLOW_VT="$(TILE_VT)" \
+  FLOW_VIEWS_SDC=constraints/sts_tile_views.sdc $(OPENROAD) flow/sts_tile/views.tcl
+
+tile-views: tile-gds
+	@$(STAGE) $(TILE_BUILD)/7_views_ss \
+	  --in "$(TILE_BUILD)/6_final.odb flow/sts_tile/views.tcl constraints/sts_tile_views.sdc" \
+	  --out "$(TILE_VIEWS)/sts_tile_ss.lib $(TILE_VIEWS)/sts_tile.lef $(TILE_VIEWS)/sts_tile.v" \
+	  -- '$(call tile_view,ss)'
+	@$(STAGE) $(TILE_BUILD)/7_views_tt \
+	  --in "$(TILE_BUILD)/6_final.odb flow/sts_tile/views.tcl constraints/sts_tile_views.sdc" \
+	  --out $(TILE_VIEWS)/sts_tile_tt.lib \
+	  -- '$(call tile_view,tt)'
+	@$(STAGE) $(TILE_BUILD)/7_views_ff \
+	  --in "$(TILE_BUILD)/6_final.odb flow/sts_tile/views.tcl constraints/sts_tile_views.sdc" \
+	  --out $(TILE_VIEWS)/sts_tile_ff.lib \
+	  -- '$(call tile_view,ff)'
+	cp $(TILE_BUILD)/6_final.gds $(TILE_VIEWS)/sts_tile.gds
+	cp $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_VIEWS)/
+
+# Scan flush through the four chains of the final netlist
+tile-scan: tile-final
+	python3 scripts/scan_flush.py $(TILE_BUILD)/6_final.v --top sts_tile --chains 4 \
+	  --flavours "$(TILE_VT)" --work $(TILE_BUILD)/scan_flush
+
+# Insertion delay and skew to every flop, on the extracted views. The tile
+# may take 595 ps less the top's 300 ps trunk, and the skew over both levels
+# stays within 100 ps.
+TILE_CLOCK_LIMITS := 295 100
+tile-clock: tile-views
+	@for corner in ss ff; do \
+	  env CLOCK_DB=$(TILE_BUILD)/6_final.odb CLOCK_SPEF=$(TILE_VIEWS)/sts_tile_$$corner.spef \
+	    CLOCK_SDC=$(TILE_FUNC_SDC) CLOCK_CORNER=$$corner CLOCK_VT="$(TILE_VT)" \
+	    CLOCK_LIMITS="$(TILE_CLOCK_LIMITS)" CLOCK_TABLE=$(TILE_BUILD)/reports/clock_$$corner.txt \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/clock_tree_report.tcl \
+	    | grep -E '^(Clock tree|PASS|FAIL)' || exit 1; \
+	done

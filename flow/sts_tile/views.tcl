@@ -1,0 +1,40 @@
+# sts_tile hand-off views at one corner
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(FLOW_BUILD)
+set corner $::env(FLOW_CORNER)
+set views $build_dir/views
+file mkdir $views
+suppress_message STA 1212
+
+# Load the routed tile with this corner's cells only, because with several
+# corners loaded every view takes the slow clock-to-output
+read_db $build_dir/6_final.odb
+set kit_corner [string toupper $corner]
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $::env(FLOW_VT) {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+}
+
+# Extract the wires and propagate the clock through the tile's tree
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/sts_tile_$corner.spef
+read_spef $views/sts_tile_$corner.spef
+read_sdc $::env(FLOW_VIEWS_SDC)
+set_propagated_clock [all_clocks]
+
+# Write the timing model
+write_timing_model -library_name sts_tile_$corner -cell_name sts_tile $views/sts_tile_$corner.lib
+puts "Wrote $views/sts_tile_$corner.lib and sts_tile_$corner.spef"
+
+# Write the corner-free views once, with the slow corner
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/sts_tile.lef
+  write_verilog $views/sts_tile.v
+  puts "Wrote $views/sts_tile.lef and sts_tile.v"
+}

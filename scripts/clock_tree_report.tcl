@@ -1,0 +1,110 @@
+# Clock insertion delay and skew at one corner
+
+# Stop on any failure, with a nonzero exit
+proc fail {message} {
+  puts "FAIL clock tree: $message"
+  exit 1
+}
+
+# Take the database, its SPEF, the mode's SDC, one corner, the cell flavours,
+# the limits ("insertion_ps skew_ps") and the table's path from the environment
+foreach name {CLOCK_DB CLOCK_SPEF CLOCK_SDC CLOCK_CORNER CLOCK_VT CLOCK_LIMITS CLOCK_TABLE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+foreach name {CLOCK_DB CLOCK_SPEF CLOCK_SDC} {
+  if {![file readable $::env($name)]} {
+    fail "cannot read $::env($name)"
+  }
+}
+set corner $::env(CLOCK_CORNER)
+lassign $::env(CLOCK_LIMITS) max_insertion max_skew
+suppress_message STA 1212
+
+# Load one corner, the extracted wires and the built tree
+puts "Clock tree: reading $::env(CLOCK_DB) at $corner"
+read_db $::env(CLOCK_DB)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set kit_corner [string toupper $corner]
+foreach vt $::env(CLOCK_VT) {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+}
+read_spef $::env(CLOCK_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+
+# Count the flops in the database, clock gates aside
+set block [ord::get_db_block]
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    incr flop_count
+  }
+}
+if {$flop_count == 0} {
+  fail "the database has no flops"
+}
+
+# Take each flop's latency midway between its early and late arrival
+set table [open $::env(CLOCK_TABLE) w]
+puts $table "pin early_ps late_ps latency_ps"
+set latencies {}
+set unclocked {}
+foreach pin [sta::all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || $late > 1e6 || $early <= 0} {
+    lappend unclocked $name
+    continue
+  }
+  set latency [expr {($early + $late) / 2.0}]
+  lappend latencies [list $latency $name]
+  puts $table [format "%s %.1f %.1f %.1f" $name $early $late $latency]
+}
+close $table
+
+# Every flop must be reached by the clock
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] flops have no clock arrival, first [lindex $unclocked 0]"
+}
+if {[llength $latencies] != $flop_count} {
+  fail "[llength $latencies] clocked flops found, the database has $flop_count"
+}
+
+# Report and hold the figures to the limits
+set sorted [lsort -real -index 0 $latencies]
+lassign [lindex $sorted 0] low low_pin
+lassign [lindex $sorted end] high high_pin
+set total 0.0
+foreach entry $latencies {
+  set total [expr {$total + [lindex $entry 0]}]
+}
+set mean [expr {$total / [llength $latencies]}]
+set skew [expr {$high - $low}]
+puts [format "Clock tree: %s, %d flops, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+        $corner [llength $latencies] $low $high $mean $skew]
+puts "Clock tree: earliest $low_pin, latest $high_pin"
+set failed 0
+if {$high > $max_insertion} {
+  puts [format "FAIL clock tree: insertion %.1f ps over %s ps" $high $max_insertion]
+  set failed 1
+}
+if {$skew > $max_skew} {
+  puts [format "FAIL clock tree: skew %.1f ps over %s ps" $skew $max_skew]
+  set failed 1
+}
+if {$failed} {
+  exit 1
+}
+puts "PASS clock tree at $corner"
