@@ -16,8 +16,14 @@ foreach pattern $::env(FLOW_PICTURE_GROUPS) {
   incr group
 }
 
+# Default to 0.05 um a pixel; a README picture takes a coarser one
+set resolution 0.05
+if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} {
+  set resolution $::env(FLOW_PICTURE_RESOLUTION)
+}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-save_image -resolution 0.05 -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] \
+save_image -resolution $resolution -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] \
   $::env(FLOW_PICTURE)

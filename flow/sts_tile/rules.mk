@@ -14,10 +14,16 @@ TILE_TCL := flow/common/open.tcl flow/common/report.tcl $(TILE_SETTINGS) $(TILE_
 
 TILE_CHECK_DB ?= $(TILE_BUILD)/4_place.odb
 
+# Detailed routing takes most of the run time, so it gets more threads than the other stages
+ROUTE_THREADS := 10
+
 # OpenROAD in one mode: $(call tile_openroad,SDC)
 tile_openroad = env FLOW_LEVEL=sts_tile FLOW_BUILD=$(TILE_BUILD) FLOW_COMMON=flow/common \
   FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_VT="$(TILE_VT)" FLOW_DONT_USE="$(TILE_DONT_USE)" \
   FLOW_SDC=$(1) $(OPENROAD)
+tile_openroad_threads = env FLOW_LEVEL=sts_tile FLOW_BUILD=$(TILE_BUILD) FLOW_COMMON=flow/common \
+  FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_VT="$(TILE_VT)" FLOW_DONT_USE="$(TILE_DONT_USE)" \
+  FLOW_SDC=$(1) openroad -exit -no_init -threads $(2)
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-picture tile-ci tile-check \
   tile-cts tile-grt tile-route tile-final tile-gds tile-views tile-scan tile-clock
@@ -100,7 +106,7 @@ tile-route: tile-grt
 	@$(STAGE) $(TILE_BUILD)/5_2_route \
 	  --in "$(TILE_BUILD)/5_1_grt.odb flow/sts_tile/route.tcl flow/common/open_tree.tcl $(TILE_TCL)" \
 	  --out $(TILE_BUILD)/5_2_route.odb \
-	  -- '$(call tile_openroad,$(TILE_FUNC_SDC)) flow/sts_tile/route.tcl'
+	  -- '$(call tile_openroad_threads,$(TILE_FUNC_SDC),$(ROUTE_THREADS)) flow/sts_tile/route.tcl'
 
 # Fill, final database, DEF and netlist, timed on extracted wires
 tile-final: tile-route
