@@ -21,6 +21,7 @@ help:
 	@echo "Tile: make tile-synth | tile-floorplan | tile-pdn | tile-place | tile-ci | tile-check"
 	@echo "      make tile-cts | tile-grt | tile-route | tile-final | tile-gds | tile-views"
 	@echo "      make tile-scan | tile-clock"
+	@echo "Top:  make top-views | top-synth | top-floorplan | top-pdn | top-global-place | top-place | top-picture | top-check"
 
 # Continuous integration: function checks, the tile through placement, early constraint runs
 .PHONY: ci

@@ -67,10 +67,14 @@ def reached_sinks(net, seen=None):
 
 def check_settings(targets, settings):
     floorplan = settings["floorplan"]
-    wanted = targets["utilization"]
-    check("settings utilization",
-          abs(floorplan["utilization"] - wanted["start"]) <= wanted["tolerance"],
-          f"{floorplan['utilization']} for {wanted['start']}")
+    if "utilization" in targets:
+        wanted = targets["utilization"]
+        check("settings utilization",
+              abs(floorplan["utilization"] - wanted["start"]) <= wanted["tolerance"],
+              f"{floorplan['utilization']} for {wanted['start']}")
+    if "channels" in targets:
+        check("settings channels", floorplan["channel_um"] <= targets["channels"]["max_um"],
+              f"{floorplan['channel_um']} um")
     aspect = targets["aspect"]
     ratio = aspect["height"] / aspect["width"]
     check("settings aspect",
@@ -91,7 +95,9 @@ def check_outline(targets, block):
     die = block.getDieArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     prop = odb.dbDoubleProperty.find(block, "synth_cell_area_um2")
-    if prop is None:
+    if "utilization" not in targets:
+        pass
+    elif prop is None:
         check("starting utilization", False, "the database has no synth_cell_area_um2")
     else:
         start = prop.getValue() / core_area
@@ -136,6 +142,7 @@ def check_layers(targets, block, tech):
     check("routing layers", found is not None and found.getName() == top.getName(),
           f"top routing layer {found.getName() if found else 'unset'}")
     high = [term.getName() for term in block.getBTerms()
+            if term.getSigType() not in ("POWER", "GROUND")
             for pin in term.getBPins() for box in pin.getBoxes()
             if box.getTechLayer().getRoutingLevel() > top.getRoutingLevel()]
     check("pin layers", not high, f"all at or below {top.getName()}" if not high
@@ -160,7 +167,7 @@ def check_scan(targets, block):
     scan_flops = {inst.getName() for inst in block.getInsts()
                   if fnmatch.fnmatchcase(inst.getMaster().getName(), rule["cell"])}
     others = [inst.getName() for inst in block.getInsts()
-              if inst.getMaster().isSequential()
+              if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
               and not inst.getMaster().getName().startswith("ICG")
               and inst.getName() not in scan_flops]
     check("scan flops", not others and scan_flops,
@@ -175,12 +182,14 @@ def check_scan(targets, block):
           else f"{len(missing)} flops without {rule['enable']}")
 
     chained = set()
-    lengths = []
-    for chain in range(rule["chains"]):
+    lengths = {}
+    chains = rule["chains"] if isinstance(rule["chains"], list) else list(range(rule["chains"]))
+    for chain in chains:
         scan_in = block.findBTerm(rule["scan_in"].format(chain))
         scan_out = rule["scan_out"].format(chain)
         length = 0
         last = None
+        clocks = set()
         net = scan_in.getNet() if scan_in else None
         problem = None if scan_in else "no scan_in port"
         while problem is None:
@@ -197,6 +206,7 @@ def check_scan(targets, block):
                     problem = f"loops back to {inst.getName()}"
                     break
                 chained.add(inst.getName())
+                clocks.add(source_port(inst.findITerm("CLK").getNet()))
                 length += 1
                 last = inst
                 net = inst.findITerm("QN").getNet()
@@ -208,7 +218,12 @@ def check_scan(targets, block):
             for pattern in rule["never_last"]:
                 if fnmatch.fnmatchcase(last.getName(), pattern):
                     problem = f"ends on {last.getName()}, a synchronizer's first stage"
-        lengths.append(length)
+            if source_port(last.findITerm("D").getNet()) in rule.get("never_last_from", []):
+                problem = f"ends on {last.getName()}, a synchronizer's first stage"
+        wanted_clock = rule.get("clocks", {}).get(str(chain))
+        if problem is None and wanted_clock is not None and clocks != {wanted_clock}:
+            problem = f"clocked from {', '.join(sorted(map(str, clocks)))}, not {wanted_clock} alone"
+        lengths[chain] = length
         check(f"scan chain {chain}", problem is None,
               f"{length} flops to {scan_out}" if problem is None else problem)
 
@@ -216,10 +231,64 @@ def check_scan(targets, block):
     check("scan coverage", not unchained,
           f"every scan flop is on a chain" if not unchained
           else f"{len(unchained)} scan flops on no chain")
-    if lengths and max(lengths) > 0:
-        spread = (max(lengths) - min(lengths)) / max(lengths)
-        check("scan balance", spread <= rule["length_spread"],
-              f"{min(lengths)} to {max(lengths)} flops")
+    for group in rule.get("balanced", [chains]):
+        counts = [lengths[chain] for chain in group]
+        if counts and max(counts) > 0:
+            spread = (max(counts) - min(counts)) / max(counts)
+            check(f"scan balance {'/'.join(map(str, group))}", spread <= rule["length_spread"],
+                  f"{min(counts)} to {max(counts)} flops")
+
+
+def source_port(net, depth=0):
+    """The input port that drives a net, through buffers and inverters."""
+    if net is None or depth > 32:
+        return None
+    for term in net.getBTerms():
+        if term.getIoType() == "INPUT":
+            return term.getName()
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            if not is_pass_through(inst):
+                return None
+            inputs = [pin for pin in inst.getITerms() if pin.isInputSignal()]
+            if len(inputs) == 1:
+                return source_port(inputs[0].getNet(), depth + 1)
+    return None
+
+
+def check_channels(targets, block):
+    rule = targets.get("channels")
+    if rule is None:
+        return
+    boxes = sorted((inst.getBBox().xMin(), inst.getBBox().xMax(), inst.getBBox().yMin())
+                   for inst in block.getInsts() if inst.getMaster().getName() == rule["master"])
+    gaps = [microns(block, right[0] - left[1]) for left, right in zip(boxes, boxes[1:])]
+    same_row = all(box[2] == boxes[0][2] for box in boxes)
+    check("channels", same_row and gaps and max(gaps) <= rule["max_um"],
+          f"{len(boxes)} {rule['master']} in one row, channels {min(gaps):.3f} to {max(gaps):.3f} um"
+          if gaps else "no macros")
+
+
+def check_keepout(targets, block):
+    rule = targets.get("keepout")
+    if rule is None:
+        return
+    halo = int(rule["halo_um"] * block.getDbUnitsPerMicron())
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    inside = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for macro in macros:
+            if (box.xMax() > macro.xMin() - halo and box.xMin() < macro.xMax() + halo
+                    and box.yMax() > macro.yMin() - halo and box.yMin() < macro.yMax() + halo):
+                inside.append(inst.getName())
+                break
+    check("keep-outs", not inside, f"no cell within {rule['halo_um']} um of a macro" if not inside
+          else f"{len(inside)} cells in a halo: {', '.join(inside[:5])}")
 
 
 def check_macros(targets, block):
@@ -255,6 +324,8 @@ def main():
     check_power_pins(targets, block)
     check_scan(targets, block)
     check_macros(targets, block)
+    check_channels(targets, block)
+    check_keepout(targets, block)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

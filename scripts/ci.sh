@@ -72,14 +72,14 @@ step vectors bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat 
 signoff_step top_function signoff/grasmere_sts.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function -j "$JOBS"
 signoff_step tile_function signoff/sts_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function -j "$JOBS"
 
-# Top synthesis and its constraints before placement
-step top_synth make top-synth
-signoff_step top_early signoff/grasmere_sts.toml --early build/grasmere_sts/1_synth.v --out build/signoff/ci_top_early -j 4
-
 # Tile flow, its gate checks, the floorplan rules and the tile's constraints on the placed database
 wait "$flow_pid"
 step tile_flow bash -c "cat $OUT/tile_flow.log $OUT/tile_check.log 2>/dev/null; test \"\$(cat $OUT/tile_flow.rc)\" = 0"
 signoff_step tile_early signoff/sts_tile.toml --early build/sts_tile/4_place.odb --out build/signoff/ci_tile_early -j 4
+
+# Top synthesis on the placed tile's views, and its constraints before placement
+step top_synth make top-synth
+signoff_step top_early signoff/grasmere_sts.toml --early build/grasmere_sts/1_synth.v --out build/signoff/ci_top_early -j 4
 
 # Show that the floorplan check fails on a bad input
 sed 's/"start": 0.52/"start": 0.60/' flow/sts_tile/targets.json > "$OUT/bad_targets.json"

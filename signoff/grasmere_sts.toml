@@ -27,4 +27,4 @@ name = "fakeram7_256x32"
 name = "sts_tile"
 lef = "build/sts_tile/views/sts_tile.lef"
 gds = "build/sts_tile/6_final.gds"
-lib = { slow = "build/sts_tile/views/sts_tile_ss.lib", fast = "build/sts_tile/views/sts_tile_ff.lib" }
+lib = { slow = "build/sts_tile/views/sts_tile_ss.lib", typical = "build/sts_tile/views/sts_tile_tt.lib", fast = "build/sts_tile/views/sts_tile_ff.lib" }

@@ -1,0 +1,36 @@
+# grasmere_sts global placement and scan stitching
+
+source $::env(FLOW_TOP)/open.tcl
+source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_TOP)/scan.tcl
+
+open_top $build_dir/3_pdn.odb
+set place [dict get $settings place]
+
+# Buffer the ports, so each one sees a single cell
+buffer_ports -inputs -outputs
+
+# Place timing-driven
+global_placement -timing_driven -density [dict get $place density]
+
+# Stitch the top's own chains by clock and location
+stitch_top_chains {rst_n axi_rst_n}
+
+# Split the tie cells and connect new cells to the supplies
+foreach {master pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  if {[llength [get_cells -quiet -filter "ref_name == $master" *]]} {
+    repair_tie_fanout -separation 2 [get_lib_pins $master/$pin]
+  }
+}
+global_connect
+
+# Stop on timing that is not constrained
+estimate_parasitics -placement
+require_constrained
+
+write_stage 4_1_global_place
+
+# Legalize a copy of the placement for the gate checks: every instance,
+# macros included, must be legal
+detailed_placement
+check_placement -verbose

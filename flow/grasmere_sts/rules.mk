@@ -1,0 +1,114 @@
+# grasmere_sts flow targets
+
+TOP_BUILD := build/grasmere_sts
+TOP_ORFS := $(TOP_BUILD)/orfs
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_SYNTH_VT := LVT RVT
+TOP_VT := $(TOP_SYNTH_VT) SLVT
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
+TOP_RTL := rtl/sts_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_FUNC_SDC := constraints/grasmere_sts_func.sdc
+TOP_SHIFT_SDC := constraints/grasmere_sts_shift.sdc
+TOP_SETTINGS := flow/grasmere_sts/settings.json
+TOP_VIEW_FILES := $(TOP_VIEWS)/sts_tile.lef $(TOP_VIEWS)/sts_tile_ss.lib $(TOP_VIEWS)/sts_tile_ff.lib \
+  $(TOP_VIEWS)/sts_tile_tt.lib
+TOP_TCL := flow/common/open.tcl flow/common/report.tcl flow/grasmere_sts/open.tcl $(TOP_SETTINGS) \
+  $(TOP_FUNC_SDC) $(TOP_VIEW_FILES)
+
+# The tile database that the views come from, and the target that builds it
+TOP_TILE_DB ?= $(TILE_BUILD)/4_place.odb
+TOP_TILE_STAGE ?= tile-place
+
+TOP_CHECK_DB ?= $(TOP_BUILD)/4_place.odb
+
+# OpenROAD in one mode: $(call top_openroad,SDC)
+top_openroad = env FLOW_LEVEL=grasmere_sts FLOW_BUILD=$(TOP_BUILD) FLOW_COMMON=flow/common \
+  FLOW_TOP=flow/grasmere_sts FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_VT="$(TOP_VT)" \
+  FLOW_DONT_USE="$(TOP_DONT_USE)" FLOW_TILE_VIEWS=$(TOP_VIEWS) FLOW_SDC=$(1) $(OPENROAD)
+
+# Tile views at one corner: $(call top_view,CORNER)
+top_view = env FLOW_CORNER=$(1) FLOW_TILE_DB=$(TOP_TILE_DB) FLOW_TILE_VIEWS=$(TOP_VIEWS) \
+  FLOW_VT="$(TILE_VT)" FLOW_VIEWS_SDC=flow/grasmere_sts/tile_views.sdc $(OPENROAD) flow/grasmere_sts/views.tcl
+
+.PHONY: top-views top-synth top-floorplan top-pdn top-global-place top-place top-shift
+.PHONY: top-picture top-ci top-check
+
+# Tile abstract and timing views, one corner a session, because with several
+# corners loaded the fast view takes the slow clock-to-output. Sign-off also
+# reads the typical view.
+top-views: $(TOP_TILE_STAGE)
+	@$(STAGE) $(TOP_BUILD)/0_views_ss \
+	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/grasmere_sts/tile_views.sdc" \
+	  --out "$(TOP_VIEWS)/sts_tile.lef $(TOP_VIEWS)/sts_tile_ss.lib" \
+	  -- '$(call top_view,ss)'
+	@$(STAGE) $(TOP_BUILD)/0_views_ff \
+	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/grasmere_sts/tile_views.sdc" \
+	  --out $(TOP_VIEWS)/sts_tile_ff.lib \
+	  -- '$(call top_view,ff)'
+	@$(STAGE) $(TOP_BUILD)/0_views_tt \
+	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/grasmere_sts/tile_views.sdc" \
+	  --out $(TOP_VIEWS)/sts_tile_tt.lib \
+	  -- '$(call top_view,tt)'
+
+# Synthesis in ORFS with the tile and the SRAMs as macros, from a clean
+# work folder every time it runs
+top-synth: top-views
+	@$(STAGE) $(TOP_BUILD)/1_synth \
+	  --in "$(TOP_RTL) flow/grasmere_sts/config.mk $(TOP_VIEW_FILES)" \
+	  --out $(TOP_BUILD)/1_synth.v \
+	  -- 'rm -rf $(TOP_ORFS) \
+	      && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	           DESIGN_CONFIG=flow/grasmere_sts/config.mk WORK_HOME=$(TOP_ORFS) NUM_CORES=$(THREADS) \
+	           TILE_VIEWS=$(abspath $(TOP_VIEWS)) ASAP7_USE_VT="$(TOP_SYNTH_VT)" \
+	           DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" synth \
+	      && cp $(TOP_ORFS)/results/asap7/grasmere_sts/base/1_2_yosys.v $(TOP_BUILD)/1_synth.v \
+	      && mkdir -p $(TOP_BUILD)/reports \
+	      && cp $(TOP_ORFS)/reports/asap7/grasmere_sts/base/synth_stat.txt $(TOP_BUILD)/reports/1_synth_stat.txt \
+	      && sed -n "s/^ *Chip area for top module.*: */Synthesis: area um2 /p" $(TOP_BUILD)/reports/1_synth_stat.txt'
+
+top-floorplan: top-synth
+	@$(STAGE) $(TOP_BUILD)/2_floorplan \
+	  --in "$(TOP_BUILD)/1_synth.v flow/grasmere_sts/floorplan.tcl flow/grasmere_sts/scan.tcl flow/common/pins.tcl $(TOP_TCL)" \
+	  --out $(TOP_BUILD)/2_floorplan.odb \
+	  -- '$(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/floorplan.tcl'
+
+top-pdn: top-floorplan
+	@$(STAGE) $(TOP_BUILD)/3_pdn \
+	  --in "$(TOP_BUILD)/2_floorplan.odb flow/grasmere_sts/pdn.tcl $(TOP_TCL)" \
+	  --out $(TOP_BUILD)/3_pdn.odb \
+	  -- '$(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/pdn.tcl'
+
+# Global placement with the gate checks
+top-global-place: top-pdn
+	@$(STAGE) $(TOP_BUILD)/4_1_global_place \
+	  --in "$(TOP_BUILD)/3_pdn.odb flow/grasmere_sts/global_place.tcl flow/grasmere_sts/scan.tcl flow/common/scan.tcl $(TOP_TCL)" \
+	  --out $(TOP_BUILD)/4_1_global_place.odb \
+	  -- '$(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/global_place.tcl'
+
+top-ci: top-global-place
+
+top-place: top-global-place
+	@$(STAGE) $(TOP_BUILD)/4_place \
+	  --in "$(TOP_BUILD)/4_1_global_place.odb flow/grasmere_sts/place.tcl $(TOP_TCL)" \
+	  --out $(TOP_BUILD)/4_place.odb \
+	  -- '$(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/place.tcl'
+	@$(STAGE) $(TOP_BUILD)/4_place_shift \
+	  --in "$(TOP_BUILD)/4_place.odb flow/grasmere_sts/report_mode.tcl $(TOP_TCL) $(TOP_SHIFT_SDC)" \
+	  --out $(TOP_BUILD)/reports/4_place_shift_summary.txt \
+	  -- 'FLOW_REPORT=4_place_shift $(call top_openroad,$(TOP_SHIFT_SDC)) flow/grasmere_sts/report_mode.tcl'
+
+# Picture of the placement: SRAMs, tiles, then the top's units
+top-picture: top-place
+	@$(STAGE) $(TOP_BUILD)/4_place_picture \
+	  --in "$(TOP_BUILD)/4_place.odb flow/common/picture.tcl" \
+	  --out $(TOP_BUILD)/reports/4_place.png \
+	  -- 'QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DB=$(TOP_BUILD)/4_place.odb \
+	      FLOW_PICTURE=$(TOP_BUILD)/reports/4_place.png \
+	      FLOW_PICTURE_GROUPS="u_input_stage.* u_polarity_acf.* u_feeder.* g_station* u_path_select.* u_gain_unit.* u_axi_regs.* u_result_stream.*" \
+	      openroad -no_init -gui -exit flow/common/picture.tcl'
+
+# Floorplan and scan rules on the placed database
+top-check: top-place
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py flow/grasmere_sts/targets.json \
+	  $(TOP_SETTINGS) $(TOP_CHECK_DB)

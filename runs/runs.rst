@@ -1,0 +1,92 @@
+Runs
+====
+
+Every run that reached a stage worth recording, newest last. Slack is in ps at SS with 5% OCV
+for setup and at FF for hold. Placement figures use placement parasitics and ideal clocks;
+later stages use the clock tree and the global or detailed routing parasitics. The SRAMs have
+typical timing views only, so every figure of the top that rests on an SRAM path is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 17 8 9 9 8 6 9 8
+
+   * - Level
+     - Run (make target, commit)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area um2
+     - Record
+   * - tile
+     - tile-place, SLVT in synthesis (before 279d91e)
+     - placement
+     - -40.1
+     - -3,995
+     - -69.8
+     - n/a
+     - n/a
+     - 3,262
+     - tile_vt_choice
+   * - tile
+     - tile-place, LVT and RVT only (before 279d91e)
+     - placement
+     - +52.3
+     - 0
+     - -69.5
+     - n/a
+     - n/a
+     - 3,201
+     - tile_vt_choice
+   * - tile
+     - tile-place (279d91e)
+     - placement
+     - +25.2
+     - 0
+     - -69.8
+     - n/a
+     - n/a
+     - 3,174
+     - tile_placement
+   * - tile
+     - tile-cts (b219b65)
+     - clock tree
+     - -9.1
+     - -26.8
+     - +8.8
+     - n/a
+     - n/a
+     - 3,452
+     - tile_clock_and_global_route
+   * - tile
+     - tile-grt (b219b65)
+     - global route
+     - +9.9
+     - 0
+     - +11.6
+     - 0
+     - n/a
+     - 3,462
+     - tile_clock_and_global_route
+   * - tile
+     - tile-route, four threads (b219b65)
+     - detailed route, stopped in its 1st iteration
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 15,451 markers after the 0th iteration
+     - 3,462
+     - tile_clock_and_global_route
+   * - top
+     - top-place (commit of the record)
+     - placement
+     - +22.7
+     - 0
+     - -10.6
+     - n/a
+     - n/a
+     - 61,290 with the macros
+     - top_placement
