@@ -80,6 +80,16 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 15,451 markers after the 0th iteration
      - 3,462
      - tile_clock_and_global_route
+   * - tile
+     - tile-route, ten threads (43bf19f)
+     - detailed route, in its 2nd iteration
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3,665 markers after the 1st iteration
+     - 3,462
+     - tile_clock_and_global_route
    * - top
      - top-place (commit of the record)
      - placement

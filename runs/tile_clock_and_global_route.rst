@@ -71,7 +71,22 @@ Detailed routing
 ----------------
 
 The first detailed route (4 threads) took 43 minutes for its 0th iteration and left 15,451
-markers, most on M2 (end-of-line keep-out 6,351, shorts 1,053). Its later iterations had not
-finished when this record was written, so the tile has no routed database, GDS or sign-off run
-yet. If M2 does not clear, the next run should reserve more of M2 and M3 at global route and be
-judged there first.
+markers, most on M2 (end-of-line keep-out 6,351, shorts 1,053). It was stopped in its 1st
+iteration, because its runner ended. The stage now has ten threads and was run again from the
+same global route (``make tile-route`` at 43bf19f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers at its end
+   * - 0th
+     - 12,457
+   * - 1st
+     - 3,665
+   * - 2nd
+     - about 3,650 (90% done when this record was written)
+
+The run had not finished when this record was written, so the tile has no routed database, GDS
+or sign-off run yet. The 2nd iteration barely moved the count, so if the later iterations
+stall, the next run should reserve more of M2 and M3 at global route and be judged there first.
