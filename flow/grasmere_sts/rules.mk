@@ -69,7 +69,7 @@ top-synth: top-views
 	  -- 'rm -rf $(TOP_ORFS) \
 	      && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	           DESIGN_CONFIG=flow/grasmere_sts/config.mk WORK_HOME=$(TOP_ORFS) NUM_CORES=$(THREADS) \
-	           TILE_VIEWS=$(abspath $(TOP_VIEWS)) ASAP7_USE_VT="$(TOP_SYNTH_VT)" \
+	           ASAP7_USE_VT="$(TOP_SYNTH_VT)" \
 	           DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" synth \
 	      && cp $(TOP_ORFS)/results/asap7/grasmere_sts/base/1_2_yosys.v $(TOP_BUILD)/1_synth.v \
 	      && mkdir -p $(TOP_BUILD)/reports \
