@@ -1,5 +1,7 @@
 # Clock insertion delay and skew at one corner
 
+source [file join [file dirname [info script]] ../flow/common corner_cells.tcl]
+
 # Stop on any failure, with a nonzero exit
 proc fail {message} {
   puts "FAIL clock tree: $message"
@@ -25,15 +27,7 @@ suppress_message STA 1212
 # Load one corner, the extracted wires and the built tree
 puts "Clock tree: reading $::env(CLOCK_DB) at $corner"
 read_db $::env(CLOCK_DB)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set kit_corner [string toupper $corner]
-foreach vt $::env(CLOCK_VT) {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-}
+read_corner_cells $::env(FLOW_HOME) $corner $::env(CLOCK_VT)
 read_spef $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)

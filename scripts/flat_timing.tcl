@@ -1,5 +1,7 @@
 # Flat timing over both levels at one corner and mode
 
+source [file join [file dirname [info script]] ../flow/common corner_cells.tcl]
+
 set top_level grasmere_sts
 set tile_master sts_tile
 set tile_copies 8
@@ -52,14 +54,7 @@ set start [clock seconds]
 # Read this corner's cells and the SRAM views, which are typical only
 puts "Flat timing: $mode mode at $corner"
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set kit_corner [string toupper $corner]
-foreach vt $::env(FLAT_VT) {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-}
+read_corner_cells $::env(FLOW_HOME) $corner $::env(FLAT_VT)
 foreach master $sram_masters {
   read_liberty $lib_dir/$master.lib
 }

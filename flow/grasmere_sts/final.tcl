@@ -5,7 +5,7 @@ source $::env(FLOW_TOP)/open_tree.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_TOP)/clock_report.tcl
 
-open_top_after_tree $build_dir/5_4_eco_fix.odb
+open_top_after_tree $build_dir/5_5_eco_boundary.odb
 
 # Give M8 and M9 the extraction rules' sheet resistance. The platform
 # leaves them at zero, which stops any grid analysis on the mesh (PSM-0021).

@@ -47,15 +47,15 @@ ifeq ($(TOP_TILE_DB),)
 	  -- 'mkdir -p $(TOP_VIEWS) && cp $(addprefix $(TILE_VIEWS)/,$(notdir $(TOP_VIEW_FILES))) $(TOP_VIEWS)/'
 else
 	@$(STAGE) $(TOP_BUILD)/0_views_ss \
-	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/grasmere_sts/tile_views.sdc" \
+	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/common/corner_cells.tcl flow/grasmere_sts/tile_views.sdc" \
 	  --out "$(TOP_VIEWS)/sts_tile.lef $(TOP_VIEWS)/sts_tile_ss.lib" \
 	  -- '$(call top_view,ss)'
 	@$(STAGE) $(TOP_BUILD)/0_views_ff \
-	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/grasmere_sts/tile_views.sdc" \
+	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/common/corner_cells.tcl flow/grasmere_sts/tile_views.sdc" \
 	  --out $(TOP_VIEWS)/sts_tile_ff.lib \
 	  -- '$(call top_view,ff)'
 	@$(STAGE) $(TOP_BUILD)/0_views_tt \
-	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/grasmere_sts/tile_views.sdc" \
+	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/common/corner_cells.tcl flow/grasmere_sts/tile_views.sdc" \
 	  --out $(TOP_VIEWS)/sts_tile_tt.lib \
 	  -- '$(call top_view,tt)'
 endif
@@ -134,7 +134,7 @@ TOP_TREE_TCL := $(TOP_TCL) flow/common/open_tree.tcl flow/grasmere_sts/open_tree
 # Detailed routing takes most of the run time, so its thread count is set apart
 TOP_ROUTE_THREADS ?= 10
 
-.PHONY: top-cts top-grt top-route top-eco top-eco-fix top-final top-gds top-route-picture
+.PHONY: top-cts top-grt top-route top-eco top-eco-fix top-eco-boundary top-final top-gds top-route-picture
 
 # Clock tree with the SRAMs on the register tree and axi_clk matched to clk,
 # then the port budgets moved to the tree and both corners repaired
@@ -187,10 +187,22 @@ top-eco-fix: top-eco
 	  -- '$(call top_extract,5_3_eco.odb,5_4_eco_fix_before.spef) && \
 	      $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco_fix.tcl'
 
+# Third round: top registers on tile paths are brought within 30 ps of the
+# tile's boundary registers (review finding R7) by the tile's boundary
+# windows, and setup and hold are repaired again
+top-eco-boundary: top-eco-fix $(if $(TOP_TILE_STAGE),tile-boundary)
+	@$(STAGE) $(TOP_BUILD)/5_5_eco_boundary \
+	  --in "$(TOP_BUILD)/5_4_eco_fix.odb flow/grasmere_sts/eco_boundary.tcl flow/common/extract.tcl \
+	        $(TOP_ECO_TCL) $(TILE_BOUNDARY_TABLES)" \
+	  --out $(TOP_BUILD)/5_5_eco_boundary.odb \
+	  -- '$(call top_extract,5_4_eco_fix.odb,5_5_eco_boundary_before.spef) && \
+	      env FLOW_BOUNDARY_TABLES="$(TILE_BOUNDARY_TABLES)" \
+	        $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco_boundary.tcl'
+
 # Fill, final database, DEF and netlist, timed on extracted wires
-top-final: top-eco-fix
+top-final: top-eco-boundary
 	@$(STAGE) $(TOP_BUILD)/6_final \
-	  --in "$(TOP_BUILD)/5_4_eco_fix.odb flow/grasmere_sts/final.tcl $(TOP_TREE_TCL)" \
+	  --in "$(TOP_BUILD)/5_5_eco_boundary.odb flow/grasmere_sts/final.tcl $(TOP_TREE_TCL)" \
 	  --out "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v" \
 	  -- '$(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/final.tcl'
 

@@ -1,20 +1,14 @@
 # sts_tile abstract and timing view at one corner
 
+source [file join [file dirname [info script]] ../common corner_cells.tcl]
+
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(FLOW_CORNER)
 set views $::env(FLOW_TILE_VIEWS)
 suppress_message STA 1212
 
 read_db $::env(FLOW_TILE_DB)
-set lib_dir $platform_dir/lib/NLDM
-set kit_corner [string toupper $corner]
-foreach vt $::env(FLOW_VT) {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-}
+read_corner_cells $::env(FLOW_HOME) $corner $::env(FLOW_VT)
 read_sdc $::env(FLOW_VIEWS_SDC)
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement

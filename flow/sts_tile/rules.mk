@@ -26,7 +26,7 @@ tile_openroad_threads = env FLOW_LEVEL=sts_tile FLOW_BUILD=$(TILE_BUILD) FLOW_CO
   FLOW_SDC=$(1) openroad -exit -no_init -threads $(2)
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-picture tile-ci tile-check \
-  tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-scan tile-clock tile-route-picture
+  tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-boundary tile-scan tile-clock tile-route-picture
 
 # Synthesis in ORFS, from a clean work folder every time it runs
 tile-synth:
@@ -142,19 +142,34 @@ tile_view = env FLOW_BUILD=$(TILE_BUILD) FLOW_CORNER=$(1) FLOW_VT="$(TILE_VT)" \
 
 tile-views: tile-gds
 	@$(STAGE) $(TILE_BUILD)/7_views_ss \
-	  --in "$(TILE_BUILD)/6_final.odb flow/sts_tile/views.tcl constraints/sts_tile_views.sdc" \
+	  --in "$(TILE_BUILD)/6_final.odb flow/sts_tile/views.tcl flow/common/corner_cells.tcl constraints/sts_tile_views.sdc" \
 	  --out "$(TILE_VIEWS)/sts_tile_ss.lib $(TILE_VIEWS)/sts_tile.lef $(TILE_VIEWS)/sts_tile.v" \
 	  -- '$(call tile_view,ss)'
 	@$(STAGE) $(TILE_BUILD)/7_views_tt \
-	  --in "$(TILE_BUILD)/6_final.odb flow/sts_tile/views.tcl constraints/sts_tile_views.sdc" \
+	  --in "$(TILE_BUILD)/6_final.odb flow/sts_tile/views.tcl flow/common/corner_cells.tcl constraints/sts_tile_views.sdc" \
 	  --out $(TILE_VIEWS)/sts_tile_tt.lib \
 	  -- '$(call tile_view,tt)'
 	@$(STAGE) $(TILE_BUILD)/7_views_ff \
-	  --in "$(TILE_BUILD)/6_final.odb flow/sts_tile/views.tcl constraints/sts_tile_views.sdc" \
+	  --in "$(TILE_BUILD)/6_final.odb flow/sts_tile/views.tcl flow/common/corner_cells.tcl constraints/sts_tile_views.sdc" \
 	  --out $(TILE_VIEWS)/sts_tile_ff.lib \
 	  -- '$(call tile_view,ff)'
 	cp $(TILE_BUILD)/6_final.gds $(TILE_VIEWS)/sts_tile.gds
 	cp $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_VIEWS)/
+
+# Boundary clock windows of the tile's pins for the top's third ECO round,
+# one corner a session, on the views' extracted wires
+TILE_BOUNDARY_TABLES := $(TILE_VIEWS)/sts_tile_boundary_ss.txt $(TILE_VIEWS)/sts_tile_boundary_ff.txt
+tile_boundary = env FLOW_BUILD=$(TILE_BUILD) FLOW_CORNER=$(1) FLOW_VT="$(TILE_VT)" \
+  FLOW_VIEWS_SDC=constraints/sts_tile_views.sdc $(OPENROAD) flow/sts_tile/boundary.tcl
+
+tile-boundary: tile-views
+	@for corner in ss ff; do \
+	  $(STAGE) $(TILE_BUILD)/7_boundary_$$corner \
+	    --in "$(TILE_BUILD)/6_final.odb $(TILE_VIEWS)/sts_tile_$$corner.spef flow/sts_tile/boundary.tcl flow/common/corner_cells.tcl \
+	          constraints/sts_tile_views.sdc" \
+	    --out $(TILE_VIEWS)/sts_tile_boundary_$$corner.txt \
+	    -- '$(call tile_boundary,'$$corner')' || exit 1; \
+	done
 
 # Scan flush through the four chains of the final netlist
 tile-scan: tile-final

@@ -1,5 +1,7 @@
 # sts_tile hand-off views at one corner
 
+source [file join [file dirname [info script]] ../common corner_cells.tcl]
+
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(FLOW_BUILD)
 set corner $::env(FLOW_CORNER)
@@ -10,15 +12,7 @@ suppress_message STA 1212
 # Load the routed tile with this corner's cells only, because with several
 # corners loaded every view takes the slow clock-to-output
 read_db $build_dir/6_final.odb
-set kit_corner [string toupper $corner]
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $::env(FLOW_VT) {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-}
+read_corner_cells $::env(FLOW_HOME) $corner $::env(FLOW_VT)
 
 # Extract the wires and propagate the clock through the tile's tree
 define_process_corner -ext_model_index 0 X
