@@ -81,9 +81,34 @@ The routing helper shared with the top's ECO rounds (``eco_common.tcl``, now in 
 loop variable of the same name as its stage-name argument, so the report name became the last
 instance's name. At the top that name had no folder in it, so the top's rounds wrote their marker
 reports under an instance's name and counted them from there without an error. The loop variable
-has its own name now. The second run of ``make tile-eco`` routes with the 1 um halo that took
-the top's first round from 9,032 markers to 0 in three iterations; it had not ended when this
-record was written.
+has its own name now.
+
+The second run of ``make tile-eco`` (dd133f6) routes
+with a 1 um halo. It again found the 28 pins, buffered the same 2 nets (26,291 cells, 3,452.4 um2)
+and left setup at +5.1 ps and hold at +8.9 ps; 4 changed nets and 188 neighbour nets were routed
+again on eight threads: 2,481 markers after the 0th iteration, 534 after the 2nd, 2 after the
+5th and 0 after the 6th, 107 minutes of detailed route beside the top's first ECO round. Fill,
+GDS and the three views followed; the views were written again at 043017c (75, 78 and 71 s),
+whose view script reads the kit's cells through a shared procedure, and the tile's boundary
+windows for the top's third ECO round were written from them (43 and 42 s). The final database timed +4.8 ps
+setup at SS and +8.9 ps hold at FF in the flow. The abstract (LEF) came out byte-identical to
+the one from before the stage; the Liberty views differ in 697 lines at SS, each arc by a few
+tenths of a picosecond.
+
+The whole ``signoff run signoff/sts_tile.toml -j 4 --record`` on it (34 minutes):
+
+::
+
+    PASS  electrical   13 of 13 items passed, 291 s
+    PASS  slack        30 of 30 items passed, 293 s
+    PASS  drc          3 of 3 items passed, 1912 s
+    PASS  mutants      2 of 2 items passed, 2045 s
+    SIGNOFF PASS sts_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+    goals, faults, record
+
+The worst slew is now 278.5 ps at SS (``u_regfile/place1872/A``) and 274.9 ps at FF, against 320
+ps. Setup +4.8 ps at SS, hold +8.9 ps at FF, 5.379 mW on the workload; the recorded figures are in
+runs/signoff.csv. ``lock`` passed in this checkout, which has the locked copy beside it.
 
 Top
 ---

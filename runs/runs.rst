@@ -230,3 +230,13 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0 markers after the 4th iteration
      - 61,550 with the macros
      - clean_rebuild
+   * - tile
+     - tile-eco and tile-views from the rebuild (dd133f6, views 043017c); signoff --record
+     - final, extracted
+     - +4.8
+     - 0
+     - +8.9
+     - 0
+     - 0 markers after the 6th iteration; SIGNOFF PASS
+     - 3,452.4
+     - clean_rebuild

@@ -164,12 +164,13 @@ set boundary_count 0
 proc delay_register_clock {clock_pin} {
   global boundary_count delay_master
   set block [ord::get_db_block]
-  set iterm [$block findITerm [get_full_name $clock_pin]]
-  if {$iterm eq "NULL"} {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
     error "no pin [get_full_name $clock_pin] in the database"
   }
+  set inst [$iterm getInst]
   set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
+  lassign [$inst getLocation] x y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] \
                 clkbuf_boundary_$boundary_count]
   $buffer setLocation $x $y
