@@ -141,7 +141,52 @@ tile's different detailed route, so its figures differ slightly from runs/top_cl
        0 in 66 minutes), then one antenna check: 0 net and 0 pin violations, ``router_markers
        0``
 
-The top's first ECO round had just started when this record was written; the second round, the
-final stage and GDS, the top's sign-off and the checks over both levels (tile metrics, scan flush
-of the top, flat timing) had not run. The round that started used the ECO helper from before its
-loop-variable fix, so the next ``make top-eco`` runs it again with the fixed helper.
+ECO rounds, final and GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first two ECO rounds ran at dbbfaef and the third, the final stage and GDS at e6fad8d, on the top's routed
+database above, beside the tile's repair stage and sign-off, with ``TOP_ECO_THREADS=7`` so that
+both fitted on the machine's 15 cores. They ran with ``TOP_TILE_STAGE=`` and
+``TILE_VIEWS`` pointed at a copy of the tile's views from before the tile's repair stage, so that
+the top's stages stayed on the views that they had been built on: the tile's abstract is
+byte-identical before and after that stage, and its Liberty arcs differ by a few tenths of a
+picosecond. The GDS merges the repaired tile's layout, and sign-off reads the repaired tile's
+views. A ``make top-gds`` with the defaults copies the repaired views and builds the top again
+from synthesis.
+
+.. list-table:: Top ECO rounds (``build/grasmere_sts/logs``)
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Figures on extracted wires
+     - Detailed route (seven threads)
+   * - 1, ``make top-eco`` (4,884 s)
+     - tile clock pins 328.7 to 364.9 ps at SS before: one delay buffer in front of tiles 4 to
+       7, two tile trunk buffers out (skew of both levels' ``clk`` flops estimated 136.7 to
+       85.5 ps), three of 19 ``axi_clk`` chain buffers out (69.9 ps after ``clk`` at SS, 26.6 at
+       FF, before); ``scan_en`` buffered; 371 new or resized cells
+     - before: setup +21.4 ps, hold -12.8 ps (TNS -38.5); after the repairs: +21.4 ps, +12.0
+       ps; 31,437 cells
+     - 490 changed nets and 10,820 neighbours: 8,669, 635, 231, 3, 2, 2 and 0 markers in 73
+       minutes
+   * - 2, ``make top-eco-fix`` (3,835 s)
+     - three registers on branch nets moved to leaf nets (among them
+       ``u_core_reset.first_stage_n``); 14 new or resized cells
+     - before: setup +17.0 ps, hold +8.1 ps; after: +17.0 ps, +12.0 ps; 31,451 cells
+     - 32 changed nets and 90 neighbours: 297, 28, 19, 2, 2 and 0 markers in 58 minutes
+   * - 3, ``make top-eco-boundary`` (3,950 s)
+     - of 1,074 top registers on tile paths, 233 lay outside the window that the tile's boundary
+       tables leave them (30 ps less a 4 ps margin, at SS or FF); 240 delay buffers went in
+       front of the clock pins of the early ones in three passes, which left 25 outside: 23
+       ``u_feeder`` flops that launch into tile 0's ``west_*`` inputs at up to 532.6 ps at SS, up
+       to 10.5 ps after the window's late edge, which a delay cannot mend, and two station 6
+       registers 0.2 ps early at FF, found early only after the third and last pass
+     - before: setup +16.9 ps, hold +6.7 ps; after the repairs: +16.9 ps, +12.0 ps; 31,765 cells
+     - 415 changed nets and 1,036 neighbours: 1,254, 87, 72, 2, 2 and 0 markers in 59 minutes
+
+The final stage (1,549 s: fill, extraction, timing at both corners) gave 31,765 cells, setup
++27.8 ps at SS and hold +10.7 ps at FF on the extracted wires, with the top's own ``clk`` flops
+at 474.3 to 532.9 ps at SS, the tile clock pins at 311.0 to 317.0 ps (6.0 ps apart), the tile
+flops estimated from the views at 482.5 to 542.2 ps, ``axi_clk``'s registers at 485.6 to 490.8
+ps, and 67.9 ps of estimated skew over both levels (64.0 ps at FF). GDS took 103 s.

@@ -240,3 +240,43 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0 markers after the 6th iteration; SIGNOFF PASS
      - 3,452.4
      - clean_rebuild
+   * - top
+     - top-eco, round 1, from the rebuild (dbbfaef)
+     - routed ECO, extracted
+     - +21.4
+     - 0
+     - +12.0
+     - 0
+     - 0 markers after the 6th iteration
+     - 61,638 with the macros
+     - clean_rebuild
+   * - top
+     - top-eco-fix, round 2, from the rebuild (dbbfaef)
+     - routed ECO, extracted
+     - +17.0
+     - 0
+     - +12.0
+     - 0
+     - 0 markers after the 5th iteration
+     - 61,639 with the macros
+     - clean_rebuild
+   * - top
+     - top-eco-boundary, round 3, from the rebuild (e6fad8d)
+     - routed ECO, extracted
+     - +16.9
+     - 0
+     - +12.0
+     - 0
+     - 0 markers after the 5th iteration
+     - 61,669 with the macros
+     - clean_rebuild
+   * - top
+     - top-final and top-gds from the rebuild (e6fad8d)
+     - final, extracted
+     - +27.8
+     - 0
+     - +10.7
+     - 0
+     - 0 markers; flat R7 31.6 ps at SS
+     - 61,669 with the macros
+     - clean_rebuild, top_signoff

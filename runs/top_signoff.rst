@@ -1,12 +1,92 @@
 Top: sign-off run and the project's checks over both levels
 ============================================================
 
-All figures here come from the final top of b10d604 (``make top-gds``: the routed top after
+Rebuild on this machine (e6fad8d)
+----------------------------------
+
+The figures in this section come from the top rebuilt from an empty ``build/`` on this machine
+(runs/clean_rebuild.rst): routed at 35a316e, mended by the first two ECO rounds at dbbfaef and by
+the third (``make top-eco-boundary``), fill and GDS at e6fad8d, on the tile's views from before
+the tile's repair stage, and merged with the repaired tile's GDS. Sign-off and flat timing read
+the repaired tile's views and netlist. Paths through the SRAMs rest on their typical-only timing
+views and are estimates. The earlier machine's figures follow in the sections after this one.
+
+Whole sign-off run (``signoff run signoff/grasmere_sts.toml -j 10 --record``)
+    Started at the GDS's end beside the project's own checks. In its first 45 minutes: PASS for
+    lock, size, structure (7 of 7), design (14 of 14), equiv (6 of 6), bench (13 of 13), coverage,
+    gatesim (18 of 18), crossings (4 of 4), rtl (6 of 6), placement (4 of 4) and mutants; N/A for
+    frozen, rebuilt and antenna (the kit has no antenna rules). The timing, power, grid, routing
+    and DRC checks had not ended when this record was written.
+
+Flat timing (``make flat-timing``)
+    ``sta`` on the top's final netlist with eight copies of the repaired tile's final netlist
+    (4,849,857 instances with fill), each mode at each corner in a session of its own.
+
+    .. list-table::
+       :header-rows: 1
+
+       * - Mode, corner
+         - Setup WNS
+         - Hold WNS
+         - ``clk`` insertion, skew
+         - ``axi_clk`` insertion, skew
+         - R7 boundary (limit 30 ps)
+       * - ``func`` SS
+         - -12.1 ps (1 endpoint)
+         - +30.5 ps
+         - 474.3 to 544.7 ps, 70.4 ps
+         - 485.6 to 490.8 ps, 5.2 ps
+         - 31.6 ps
+       * - ``func`` FF
+         - +190.1 ps
+         - +8.9 ps
+         - 288.5 to 345.7 ps, 57.3 ps
+         - up to 287.0 ps, 4.1 ps
+         - 26.7 ps
+       * - ``shift`` SS
+         - +424.4 ps
+         - +30.5 ps
+         - (judged in ``func``)
+         - (judged in ``func``)
+         - 31.6 ps
+       * - ``shift`` FF
+         - +645.4 ps
+         - +10.7 ps
+         - (judged in ``func``)
+         - (judged in ``func``)
+         - 26.7 ps
+
+    Both clocks together span 70.4 ps at SS and 62.8 ps at FF (limit 100 ps). The setup miss is
+    the same ``scan_in[0]`` path into tile 0's first scan flop as before, now 12.1 ps short. At SS
+    19 of the 1,606 tile pins with register paths are over 30 ps (``build/checks/
+    flat_func_ss_boundary.txt``): 11 of tile 0's ``west_*`` inputs from the feeder's flops
+    (launched at 532.4 ps, captured at 500.8 ps), 6 of tile 6's inputs from its station
+    (launched at 485.4 ps, captured at 516.3 ps) and 2 of tile 5's ``rd_i`` outputs into its
+    station (launched at 514.2 ps, captured at 482.8 ps). The third ECO round had put every
+    station register inside its window less a 4 ps margin on the ECO's estimate; on the
+    extracted final wires some came up to 1.4 ps past the limit. The feeder's flops come too late
+    for tile 0, which a delay at the top's registers cannot mend. Before the third round the worst
+    pin was 36.9 ps apart at SS on the earlier machine's top.
+
+Scan flush (``make top-scan``)
+    Seven chains through 26,919 flops of both levels, 0 wrong bits. The ``rst_n`` first stage is
+    flop 1 of 2,484 on chain 5 and the ``axi_rst_n`` first stage flop 146 of 151 on chain 6, each
+    followed by its second stage.
+
+Tile metrics (``make tile-metrics``) and floorplan check (``make top-check`` on the final database)
+    The same figures as below but the register file's worst port slack, now 39.7 ps (service
+    read port) at SS; the tile's 55.4% at the start of placement against 52% is again the one
+    miss. The floorplan check on the final top: 23 passed, 0 failed.
+
+Earlier machine (b10d604)
+-------------------------
+
+All figures from here on come from the final top of b10d604 (``make top-gds``: the routed top after
 both ECO rounds, runs/top_eco.rst) on the routed tile of cb4a0b7. Paths through the SRAMs rest on
 their typical-only timing views and are estimates.
 
 Whole sign-off run (``signoff run signoff/grasmere_sts.toml -j 4``)
-----------------------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first whole run of the top, on the final database before the ECO rounds, failed structure,
 equiv, rtl and crossings for want of the configuration's [[inserted]] (scan), [[allow]] (the
@@ -40,7 +120,7 @@ equiv and rtl compare with ``scan_en`` at 0, as [[inserted]] states, and leave t
 power is what their Liberty and ``power.macro_mw`` state, so power and IR drop are estimates.
 
 Flat timing over both levels (``make flat-timing``)
----------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``sta`` links the top's final netlist with eight copies of the tile's final netlist (4,850,814
 instances with fill), reads the top's SPEF and the tile's SPEF for each copy, and times each
@@ -101,7 +181,7 @@ since both modes share the tree.
   parasitics".
 
 Scan flush on the final netlists (``make top-scan``)
----------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Verilator on the top's and the tile's final netlists: seven chains through 26,919 flops of both
 levels (chains 0 to 3 through tiles 0 to 7, chains 4 and 5 on the top's ``clk`` flops, chain 6
@@ -110,7 +190,7 @@ on its ``axi_clk`` flops), 0 wrong bits. No chain ends on a synchronizer's first
 of 151 on chain 6, each followed by its second stage. 13 minutes.
 
 Tile metrics (``make tile-metrics``)
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Tile SLVT 0.1% of area and of cells (limit 28%); register-file worst port slack 34.5 ps (service
 read port) at SS; tile core 54.16 x 108.27 um and die 56.32 x 112.59 um (height 1.999 of width,

@@ -11,13 +11,14 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 <img src="runs/sts_tile_route.png" width="130" alt="Routed sts_tile, M2 to M6, with the M6 supply straps">
 <img src="runs/grasmere_sts_route.png" width="520" alt="Routed grasmere_sts after the ECO rounds, M2 to M7">
 
-The design is **not signed off**. The tile is routed and passed a whole `signoff` run in both
-modes (runs/tile_signoff.rst); rebuilt from an empty `build/` on another machine, its detailed
-route came out differently and failed that run's slew check on one net, which the new
-`make tile-eco` stage repairs (runs/clean_rebuild.rst). The top is built on the routed tile's views, detailed-routed
-with no marker, mended by two scripted ECO rounds on the routed database (runs/top_eco.rst), and
-has its final database and GDS; its whole `signoff` run and the project's own checks over both
-levels are in runs/top_signoff.rst, and every miss stands in `signoff/pending`.
+The design is **not signed off**. The tile is routed and signed off: rebuilt from an empty
+`build/` on this machine, repaired on its extracted wires (`make tile-eco`) and judged by a
+whole `signoff` run in both modes, SIGNOFF PASS (runs/clean_rebuild.rst; the earlier machine's
+run is in runs/tile_signoff.rst). The top is built on the routed tile's views, detailed-routed
+with no marker, mended by three scripted ECO rounds on the routed database (runs/top_eco.rst,
+runs/clean_rebuild.rst), and has its final database and GDS; its whole `signoff` run and the
+project's own checks over both levels are in runs/top_signoff.rst, and every miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -29,22 +30,23 @@ levels are in runs/top_signoff.rst, and every miss stands in `signoff/pending`.
 | Coverage | 90% lines and branches | top 98.8% lines, 97.8% branches; tile 99.4%, 99.1% | as above; tile `--only bench,coverage,mutants`, a4fc5c3 |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; tile 27 of 30, 20 of 20 | as above; tile `--only bench,coverage,mutants`, a4fc5c3 |
 | Tile cells | estimate 26,000 (ceiling 52,000) | 24,811 synthesized, 26,285 placed | `make tile-synth`, tile whole run |
-| Top's own cells | estimate 17,000 (ceiling 34,000) | 28,071 synthesized, 31,053 after the clock tree and repair, 31,412 after the ECO rounds | `make top-synth`, runs/top_placement.rst |
+| Top's own cells | estimate 17,000 (ceiling 34,000) | 28,071 synthesized, 30,925 after the clock tree and repair, 31,765 after the three ECO rounds | `make top-synth`, runs/top_placement.rst; rebuild, e6fad8d |
 | Tile outline | 52% at the start of placement, 1:2 | 55.4% at the start of placement (52.1% before the scan flops), 54.16 x 108.27 um core | `make tile-metrics`, cb4a0b7 |
-| Tile setup at SS, 5% OCV | WNS >= 0 | +5.0 ps (func), +6,170 ps (shift) | tile whole run, cb4a0b7 |
-| Tile hold | WNS >= 0 | +10.3 ps at FF | tile whole run, cb4a0b7 |
-| Tile insertion delay and skew | plan 230 ps in a tile | 226 ps mean at SS, 44.7 ps skew | `make tile-clock`, tile whole run |
-| Tile routing, DRC, LVS | clean | 0 markers, 0 DRC, LVS traced clean | tile whole run, cb4a0b7 |
-| Tile power, IR drop | IR at most 1.0% | 5.38 mW on the workload, 0.49% drop | tile whole run, cb4a0b7 |
+| Tile setup at SS, 5% OCV | WNS >= 0 | +4.8 ps (func), +6,184 ps (shift) | tile whole run on the rebuilt tile, 043017c |
+| Tile hold | WNS >= 0 | +8.9 ps at FF | as above |
+| Tile slew | at most 320 ps | 278.5 ps at SS, 274.9 ps at FF, after `make tile-eco` (345.0 ps before it) | as above |
+| Tile insertion delay and skew | plan 230 ps in a tile | 227.4 ps mean at SS, 45.5 ps skew | `make tile-clock`, as above |
+| Tile routing, DRC, LVS | clean | 0 markers, 0 DRC, LVS traced clean | as above |
+| Tile power, IR drop | IR at most 1.0% | 5.38 mW on the workload, 0.47% drop | as above |
 | SLVT share | at most 28% | tile 0.1%; top 1.2% (global route) | `make tile-metrics`; `make top-grt`, 4ff3f91 |
-| Top setup at SS | WNS >= 0 | +14.6 ps on the final extracted top (+4.3 ps before the ECO); flat over both netlists -14.0 ps in `func` on the path from `scan_in[0]` into tile 0's first scan flop, which carries no data while `scan_en` is 0; estimate, SRAM views typical-only | `make top-final`, `make flat-timing`, b10d604 |
-| Top hold at FF | WNS >= 0 | +9.3 ps on the final extracted top (-15.7 ps before the ECO); flat +7.6 ps (`func`), +9.3 ps (`shift`) | `make top-final`, `make flat-timing`, b10d604 |
-| Insertion and skew over both levels | at most 595 ps and 100 ps | flat: `clk` 473.0 to 547.0 ps, skew 73.9 ps at SS (54.3 ps at FF); `axi_clk` 482.9 to 489.6 ps, 6.7 ps; both clocks together 73.9 ps | `make flat-timing`, b10d604 |
-| Boundary arrivals (review finding R7) | within 30 ps | 36.9 ps at SS, 34.1 ps at FF: tile 6's `acf_*` and `rst_n` inputs, launched at 485 ps in the top's service station and captured at 522 ps in the tile | `make flat-timing`, b10d604 |
-| Top routing | no marker | 0 markers after the route (6 iterations, 66 min) and after each ECO round (44.7 and 36.0 min of detailed route on 14 threads) | `make top-route`, 4ff3f91; `make top-eco`, `make top-eco-fix`, b10d604 |
+| Top setup at SS | WNS >= 0 | +27.8 ps on the final extracted top (+21.4 ps on the routed top before the ECO rounds); flat over both netlists -12.1 ps in `func` on the path from `scan_in[0]` into tile 0's first scan flop, which carries no data while `scan_en` is 0; estimate, SRAM views typical-only | `make top-final`, `make flat-timing`, rebuild, e6fad8d |
+| Top hold at FF | WNS >= 0 | +10.7 ps on the final extracted top (-12.8 ps before the ECO rounds); flat +8.9 ps (`func`) | as above |
+| Insertion and skew over both levels | at most 595 ps and 100 ps | flat: `clk` 474.3 to 544.7 ps, skew 70.4 ps at SS (57.3 ps at FF); `axi_clk` 485.6 to 490.8 ps, 5.2 ps; both clocks together 70.4 ps at SS, 62.8 ps at FF | `make flat-timing`, rebuild, e6fad8d |
+| Boundary arrivals (review finding R7) | within 30 ps | 31.6 ps at SS, 26.7 ps at FF: 19 of 1,606 tile pins over at SS, 11 of them tile 0's `west_*` inputs from the top's feeder, launched at 532.4 ps and captured at 500.8 ps (36.9 ps at SS before the third ECO round, on the earlier machine's top) | `make flat-timing`, rebuild, e6fad8d |
+| Top routing | no marker | 0 markers after the route (4 iterations, 74 min on 10 threads) and after each of the three ECO rounds (73, 58 and 59 min of detailed route on 7 threads) | `make top-route`, 35a316e; `make top-gds`, e6fad8d |
 | Top shape | 2:1, channels at most 12 um | 618.84 x 309.42 um die, 11.934 um channels, macros R0 or MY | `make top-check`, `make tile-metrics` |
-| Scan | every chain flushes, none ends on a synchronizer | tile 4 chains; top 7 chains through 26,919 flops of both levels on the final netlists, 0 wrong bits; no chain ends on a first stage | `make tile-scan`; `make top-scan`, b10d604 |
-| Four-state reset | no control output unknown after reset | 0 unknown values in 482 cycles | `make four-state`, d44cfa3 |
+| Scan | every chain flushes, none ends on a synchronizer | tile 4 chains; top 7 chains through 26,919 flops of both levels on the final netlists, 0 wrong bits; no chain ends on a first stage | `make tile-scan`, `make top-scan`, rebuild, e6fad8d |
+| Four-state reset | no control output unknown after reset | 0 unknown values in 482 cycles | `make four-state`, e6fad8d |
 
 Figures of the top that rest on SRAM paths use the SRAMs' typical-only timing views and are
 estimates. Each miss stands in `signoff/pending` with its figure.
@@ -89,7 +91,7 @@ result and ends with the count of passed and failed steps. Detailed routing of t
 | --- | --- |
 | `python3 model/gen_cases.py` | writes the vectors in `tests/cases/` from `tests/cases/cases.json` |
 | `make tile-place`, `make top-place` | each level through placement, one content-hashed stage at a time |
-| `make tile-views`, `make top-gds` | the tile through routing, its repair on the extracted wires (`make tile-eco`), GDS and its hand-off views; the top through routing, the two ECO rounds (`make top-eco`, `make top-eco-fix`), fill and GDS on them |
+| `make tile-views`, `make top-gds` | the tile through routing, its repair on the extracted wires (`make tile-eco`), GDS and its hand-off views, and its pins' boundary clock windows (`make tile-boundary`); the top through routing, the three ECO rounds (`make top-eco`, `make top-eco-fix`, `make top-eco-boundary`), fill and GDS on them |
 | `make tile-check`, `make top-check` | floorplan and scan rules on a level's database |
 | `make tile-scan`, `make top-scan` | scan flush through every chain of a level's final netlist |
 | `make tile-clock` | insertion delay and skew from the tile's clock pin to every flop, at SS and FF |
@@ -132,21 +134,21 @@ leaves three survivors, all in the service sequencer's search start:
 Every measured miss below also stands in `signoff/pending` with its figure.
 
 - The top's whole `signoff` run on the final database is recorded in runs/top_signoff.rst.
-- `make signoff` has not yet run from a clean checkout to its end. From an empty `build/` it
-  built the tile in 2.4 hours, judged it and ran the tile's own checks beside the top's build,
-  and routed the top; the tile's new repair stage, the top's ECO rounds, GDS and sign-off and the
-  checks over both levels are still to run (runs/clean_rebuild.rst).
-- The rebuilt tile fails sign-off's slew check on 28 pins of one register file net (345.0 ps at
-  FF against 320 ps); `make tile-eco` repairs it on the extracted wires, and a new whole tile
-  run is still to come.
-- Boundary arrivals (review finding R7) are 36.9 ps apart at SS against 30 ps, on tile 6's
-  inputs from its service station, after the ECO brought the tile flops to 17.8 ps after the
-  top's on average.
-- Flat setup in `func` at SS misses by 14.0 ps on the path from `scan_in[0]` into tile 0's first
-  scan flop, which carries no data while `scan_en` is 0 and meets shift mode by 426.6 ps.
+- `make signoff` has not yet run from a clean checkout to its end. From an empty `build/` the
+  tile was built, repaired on its extracted wires and signed off, and its own checks passed; the
+  top's ECO rounds, final stage and GDS ran on the top built on the tile's views from before the
+  repair (same abstract, Liberty arcs a few tenths of a picosecond apart), with make pointed at a
+  copy of those views. A `make signoff` with the defaults builds the top again from synthesis
+  on the repaired views (runs/clean_rebuild.rst).
+- Boundary arrivals (review finding R7) are 31.6 ps apart at SS against 30 ps: the feeder's flops
+  launch into tile 0 about 31 ps after tile 0's capturing flops, which a delay at the top's
+  registers cannot mend, and station registers of tiles 5 and 6 come up to 1.4 ps past the limit
+  on extracted wires after the third ECO round placed them inside its 4 ps margin.
+- Flat setup in `func` at SS misses by 12.1 ps on the path from `scan_in[0]` into tile 0's first
+  scan flop, which carries no data while `scan_en` is 0 and meets shift mode by 424.4 ps.
 - The tile's cells take 55.4% of its core at the start of placement against 52%, because the
   core was sized before the scan flops replaced the plain flops.
-- The top's own cell count is 85% over its estimate after the ECO rounds (31,412 against
+- The top's own cell count is 87% over its estimate after the ECO rounds (31,765 against
   17,000; runs/first_synthesis.rst).
 
 Noticed and left as they are:
@@ -161,8 +163,8 @@ Noticed and left as they are:
 - A repair buffer pair (`wire7289`, `wire7288`) has hung without a load on a `clk` branch since
   the clock-tree stage, where a late leaf was moved onto an on-time net.
 - The tile's stage scripts for global route, detailed route and the final stage are repeated in
-  the top's flow, and the three ECO scripts (two at the top, one in the tile) open their sessions
-  alike; they move to shared files
+  the top's flow, and the four ECO scripts (three at the top, one in the tile) open their sessions
+  and end with the same repair and route steps; they move to shared files
   with the next change of each level's flow, so that the current stamps stay valid. The tile's
   `route.tcl` runs `check_antennas` once more after its last repair round, where the check in
   the loop's condition already gives the result; the top's no longer does, which saves about
