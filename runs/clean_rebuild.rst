@@ -17,6 +17,9 @@ simulation, the top's and the tile's function runs, the tile's flow through plac
 gate checks, the tile's early run, the top's synthesis and early run, and the floorplan check on
 a bad target file, which failed as it must).
 
+The same ``.ci/run`` with an empty ``HOME`` and ``CI_JOBS=4`` in a checkout of 72ac4cb with its own
+empty ``build/``, beside the top's sign-off run: 11 of 11 steps passed in about 36 minutes.
+
 Tile
 ----
 
