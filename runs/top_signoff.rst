@@ -12,11 +12,43 @@ the repaired tile's views and netlist. Paths through the SRAMs rest on their typ
 views and are estimates. The earlier machine's figures follow in the sections after this one.
 
 Whole sign-off run (``signoff run signoff/grasmere_sts.toml -j 10 --record``)
-    Started at the GDS's end beside the project's own checks. In its first 45 minutes: PASS for
-    lock, size, structure (7 of 7), design (14 of 14), equiv (6 of 6), bench (13 of 13), coverage,
-    gatesim (18 of 18), crossings (4 of 4), rtl (6 of 6), placement (4 of 4) and mutants; N/A for
-    frozen, rebuilt and antenna (the kit has no antenna rules). The timing, power, grid, routing
-    and DRC checks had not ended when this record was written.
+    Started at the GDS's end, beside the project's own checks and a CI run; elapsed seconds as the
+    run printed them:
+
+    .. list-table::
+       :header-rows: 1
+
+       * - Result
+         - Checks
+       * - PASS
+         - lock, size, structure (7 of 7), design (14 of 14), equiv (6 of 6), bench (13 of 13),
+           coverage, gatesim (18 of 18), crossings (4 of 4), rtl (6 of 6), placement (4 of 4) and
+           mutants within 732 s; lvs (7 of 7) at 3,746 s; grid (7 of 7) at 4,774 s; parasitics,
+           slack (36 of 36) and corners (11 of 11) at 5,150 s; constrained, clocks (16 of 16),
+           exceptions and sdc (21 of 21) at 6,103 s; power (4 of 4) at 6,448 s; drc (3 of 3, 385
+           windows, first judged by the deck on this top) at 6,582 s; ir (2 of 2; VDD 0.72% worst
+           drop) at 8,305 s
+       * - FAIL
+         - electrical, 12 of 13: ``port_buffers``: ``scan_out[5]`` and ``scan_out[6]`` meet logic
+           with no buffer between. Each is the ``QN`` net of its chain's last flop, which also
+           drives functional logic (``6_final.v``: ``assign scan_out[5] = _03412_``); the top's
+           chain stitching gives these two ports no buffer of their own. Listed in
+           ``signoff/pending`` (``top_scan_out_buffers``).
+       * - N/A
+         - frozen, rebuilt, antenna (the kit has no antenna rules)
+       * - not ended
+         - routing: sign-off runs the router's own rule check on the final database in vertical
+           strips. When this record was written it had judged four strips, x below 351.8 um of the
+           618.8 um die, and found 29 markers that the flow's router had not reported: 8 at x
+           below 104.7 um (M4 end-of-line spacing and keep-out at about (39, 183) um), 0 from 104.7
+           to 199.6 um, 19 from 199.6 to 272.9 um (M3 end-of-line keep-out, metal and corner
+           spacing at x of about 250.9 um), and 2 from 272.9 to 351.8 um (M3 minimum width and
+           end-of-line keep-out at about (325.9, 132.0) um); the DRC deck passed on the same GDS.
+           The run's last strips and its verdict came after this record.
+
+    Setup and hold at every corner and mode, slew, capacitance, clocks, DRC, LVS, the grid and IR
+    drop pass on this top; the paths through the SRAMs are estimates, and the tiles are timed by
+    their Liberty views as given.
 
 Flat timing (``make flat-timing``)
     ``sta`` on the top's final netlist with eight copies of the repaired tile's final netlist
