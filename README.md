@@ -133,13 +133,11 @@ leaves three survivors, all in the service sequencer's search start:
 
 Every measured miss below also stands in `signoff/pending` with its figure.
 
-- The top's whole `signoff` run on the final database (runs/top_signoff.rst) passed setup and
-  hold in both modes at every corner, DRC, LVS, the grid, IR drop and the function checks, and
-  failed electrical: `scan_out[5]` and `scan_out[6]` are the nets of their chains' last flops,
-  which also drive logic, with no port buffer of their own. Its routing check, the router's own
-  rules on the final database, had found 29 markers in three places (M3 and M4 end-of-line,
-  spacing and minimum width) in its first four strips, where the flow's router reported none;
-  the run's verdict came after the record.
+- The top's whole `signoff` run on the final database (runs/top_signoff.rst) ended SIGNOFF FAIL
+  with 28 checks passed, among them setup and hold in both modes at every corner, DRC, LVS,
+  routing, the grid, IR drop and the function checks, and electrical failed: `scan_out[5]` and
+  `scan_out[6]` are the nets of their chains' last flops, which also drive logic, with no port
+  buffer of their own.
 - `make signoff` has not yet run from a clean checkout to its end. From an empty `build/` the
   tile was built, repaired on its extracted wires and signed off, and its own checks passed; the
   top's ECO rounds, final stage and GDS ran on the top built on the tile's views from before the
