@@ -104,3 +104,9 @@ max = 65536
 [[goal]]
 figure = "bench_max_pass_cycles"
 max = 56
+
+# Top outline at RTL freeze: the 2:1 rectangle that the row of eight
+# 52% tiles with 12 um channels, the feeder and the result stream needs
+[[goal]]
+figure = "die_area_um2"
+max = 204000

@@ -28,3 +28,11 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Tile outline at RTL freeze: 52% of the core at the start of placement
+# (about 3,250 um2 of cells with scan flops, 1:2) plus the core margins,
+# held between 51% and 53%
+[[goal]]
+figure = "die_area_um2"
+min = 6600
+max = 6880
