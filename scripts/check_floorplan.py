@@ -94,11 +94,11 @@ def check_outline(targets, block):
     core = block.getCoreArea()
     die = block.getDieArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
-    prop = odb.dbDoubleProperty.find(block, "synth_cell_area_um2")
+    prop = odb.dbDoubleProperty.find(block, "start_cell_area_um2")
     if "utilization" not in targets:
         pass
     elif prop is None:
-        check("starting utilization", False, "the database has no synth_cell_area_um2")
+        check("starting utilization", False, "the database has no start_cell_area_um2")
     else:
         start = prop.getValue() / core_area
         wanted = targets["utilization"]

@@ -10,16 +10,27 @@ set block [ord::get_db_block]
 set floorplan [dict get $settings floorplan]
 
 # Measure the synthesized cell area
-set cell_area 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+proc cell_area_um2 {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
 }
+set synth_area [cell_area_um2 $block]
 set cell_count [llength [$block getInsts]]
-odb::dbDoubleProperty_create $block synth_cell_area_um2 $cell_area
+odb::dbDoubleProperty_create $block synth_cell_area_um2 $synth_area
 odb::dbIntProperty_create $block synth_cell_count $cell_count
-puts [format "Floorplan: %d cells, %.1f um2 synthesized" $cell_count $cell_area]
+puts [format "Floorplan: %d cells, %.1f um2 synthesized" $cell_count $synth_area]
+
+# Swap flops for scan flops before sizing, so that the core is sized from
+# the cell area that placement starts with (specification, "Floorplan")
+scan_swap_flops scan_en
+set cell_area [cell_area_um2 $block]
+odb::dbDoubleProperty_create $block start_cell_area_um2 $cell_area
+puts [format "Floorplan: %.1f um2 with scan flops" $cell_area]
 
 # Size the core from the cell area at 1:2, in whole rows and sites
 set utilization [dict get $floorplan utilization]
@@ -45,9 +56,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 tapcell -distance [dict get $floorplan tap_distance_um] \
   -tapcell_master [dict get $floorplan tap_cell] \
   -endcap_master [dict get $floorplan tap_cell]
-
-# Swap flops for scan flops
-scan_swap_flops scan_en
 
 # Place stream pins at mid-height, east_* level with the next tile's west_*
 set stream_pitch 0.384
