@@ -62,7 +62,7 @@ top_checks() {
 
 # Build the tile to GDS and its hand-off views, then the top on them while
 # the tile is judged
-step tile_build make tile-views
+step tile_build make tile-boundary
 start_group tile_checks tile_checks
 step top_build make top-gds
 

@@ -1,5 +1,7 @@
 # ECO helpers on a routed database, for either level
 
+source $::env(FLOW_COMMON)/markers.tcl
+
 # Read the routed wires, extracted in a session of their own (extract.tcl),
 # for each corner on its own, so that both corners carry them
 proc read_extracted {spef} {
@@ -150,31 +152,20 @@ proc route_changes {before_nets before_places name {halo_um 1.0}} {
   puts "ECO: $new_cells new or resized cells; $changed changed nets and $neighbours nets around the new cells taken off"
   global_route -end_incremental -verbose \
     -congestion_report_file $build_dir/reports/${name}_congestion.rpt
+  if {$new_cells == 0 && $changed == 0} {
+    puts "ECO: no cell or net changed, so the routing stands as it was"
+    return
+  }
   route_in_detail $name
 }
 
 proc route_in_detail {name} {
   global build_dir settings
-  set reports $build_dir/reports
   set floorplan [dict get $settings floorplan]
   set_routing_layers -signal [dict get $floorplan signal_layers] \
     -clock [dict get $floorplan clock_layers]
-  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
-  if {![design_is_routed]} {
-    write_db $build_dir/${name}_open.odb
-    error "the design has unrouted nets after $name"
-  }
-  set markers 0
-  if {[file exists $reports/${name}_drc.rpt]} {
-    set drc_report [open $reports/${name}_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $drc_report]]
-    close $drc_report
-  }
-  puts "Report: router_markers $markers"
-  if {$markers > 0} {
-    write_db $build_dir/${name}_markers.odb
-    error "detailed route left $markers markers after $name, see $reports/${name}_drc.rpt"
-  }
+  detailed_route -output_drc $build_dir/reports/${name}_drc.rpt -verbose 1
+  stop_on_route_errors $name
   # Antennas are not checked here: the kit's LEF has no antenna rules, a
   # check takes about 14 minutes at this size, and sign-off runs it on the
   # final database

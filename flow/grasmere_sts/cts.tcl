@@ -3,6 +3,7 @@
 source $::env(FLOW_TOP)/open.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_TOP)/clock_report.tcl
+source $::env(FLOW_TOP)/boundary.tcl
 
 open_top $build_dir/4_place.odb
 set block [ord::get_db_block]
@@ -64,8 +65,8 @@ proc new_clock_buffer {master_name name x y} {
 # Build a balanced binary tree of buffers over some clock pins and return
 # the root's input. Each group is split in half across its longer side and
 # gets its buffer at its centre, so every pin sees as many buffers and
-# mirrored wires.
-proc build_trunk {iterms name} {
+# mirrored wires. After LEVELS splits, one leaf buffer drives its group.
+proc build_trunk {iterms name {levels -1} {leaf_master BUFx8_ASAP7_75t_L}} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -75,9 +76,11 @@ proc build_trunk {iterms name} {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  if {[llength $iterms] == 1} {
-    set buffer [new_clock_buffer BUFx8_ASAP7_75t_L $name $x $y]
-    [lindex $iterms 0] connect [[$buffer findITerm Y] getNet]
+  if {[llength $iterms] == 1 || $levels == 0} {
+    set buffer [new_clock_buffer $leaf_master $name $x $y]
+    foreach iterm $iterms {
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
     return [$buffer findITerm A]
   }
   set buffer [new_clock_buffer BUFx12_ASAP7_75t_L $name $x $y]
@@ -87,16 +90,39 @@ proc build_trunk {iterms name} {
   set sorted [lmap index $order {lindex $iterms $index}]
   set half [expr {[llength $sorted] / 2}]
   foreach part [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] side {0 1} {
-    [build_trunk $part ${name}_$side] connect [[$buffer findITerm Y] getNet]
+    [build_trunk $part ${name}_$side [expr {$levels - 1}] $leaf_master] connect [[$buffer findITerm Y] getNet]
   }
   return [$buffer findITerm A]
 }
 
+# Drive a trunk's root from the clock port through buffers at most 100 um
+# apart along the straight line between them. Left to repair_clock_nets,
+# the port net's long wires got repair buffers that the balancing below
+# then split between branches.
+proc drive_from_port {root_input name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [[$block findBTerm clk] getNet]
+  lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+  lassign [$root_input getAvgXY] found root_x root_y
+  set length [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
+  set steps [expr {int(ceil(double($length) / (100 * $dbu)))}]
+  for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+    set x [expr {$port_x + ($root_x - $port_x) * $step / $steps}]
+    set y [expr {$port_y + ($root_y - $port_y) * $step / $steps}]
+    set buffer [new_clock_buffer BUFx12_ASAP7_75t_L ${name}_$step $x $y]
+    $root_input connect [[$buffer findITerm Y] getNet]
+    set root_input [$buffer findITerm A]
+  }
+  $root_input connect $port_net
+  puts [format "Clock: %s driven from the clk port through %d buffers over %.0f um" $name \
+          [expr {$steps - 1}] [expr {double($length) / $dbu}]]
+}
+
 # Clock the tiles and the buffer SRAMs from trunks of their own off the
 # clock pin, to be delayed to the registers' arrival below
-set clock_net [[$block findBTerm clk] getNet]
-[build_trunk [dict get $macro_pins sts_tile] clkbuf_tile] connect $clock_net
-[build_trunk [dict get $macro_pins fakeram_256x64] clkbuf_ram] connect $clock_net
+drive_from_port [build_trunk [dict get $macro_pins sts_tile] clkbuf_tile] clkbuf_spine_tile
+drive_from_port [build_trunk [dict get $macro_pins fakeram_256x64] clkbuf_ram] clkbuf_spine_ram
 
 # Hang the template SRAM on the leaf net of the nearest register, so it is
 # clocked with the flops around it
@@ -123,6 +149,12 @@ puts [format "Clock: template SRAM hung on %s, %.1f um from its nearest flop" [$
 repair_clock_nets
 estimate_parasitics -placement
 detailed_placement
+
+# Time the built tree with clock wires of 25 ohm and 0.11 fF a micron, which
+# is what the routed top's extraction gave for its clock nets with their
+# double spacing. The M5 figures put the top's clk flops 71 ps later than
+# the extracted wires did.
+set_wire_rc -clock -resistance 0.025 -capacitance 0.11
 
 # Read the constraints again with the tree built, so that the port delays
 # count from the registers' mean clock arrival
@@ -179,6 +211,57 @@ foreach leaf $late {
 }
 estimate_parasitics -placement
 
+# Sort the nets of each clock tree into branch nets, which drive buffers,
+# and leaf nets, which drive only sinks
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]}
+}
+
+# Move registers that the tree builder hung on branch nets onto the nearest
+# leaf net of their clock. A branch net carries long wires to its buffers,
+# and a register on one had 100 ps of clock slew at TT against 60.
+foreach port {clk axi_clk} {
+  set branch_loads {}
+  set leaves {}
+  foreach net [tree_nets $port] {
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      } elseif {[is_register_clock $iterm]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers > 0} {
+      lappend branch_loads {*}$registers
+    } elseif {[llength $registers] && [$net getFirstOutput] ne "NULL"} {
+      lappend leaves $net
+    }
+  }
+  foreach iterm $branch_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach net $leaves {
+      lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $net
+        set best $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    puts [format "Clock: %s moved from a branch net to leaf net %s, %.1f um from its buffer" \
+            [[$iterm getInst] getName] [$nearest getName] [expr {double($best) / $dbu}]]
+  }
+}
+estimate_parasitics -placement
+
 # Put a chain of delay buffers in front of some loads, one chain for the
 # loads of each net
 set chain_count 0
@@ -227,7 +310,9 @@ proc balance {label gap_command loads_command} {
 }
 
 # Tell whether a tree branch, from one load of a net down, reaches an
-# instance of some masters, and whether it reaches any other sink
+# instance of some masters, and whether it reaches any other sink. The
+# registers on a tile's small tree count with the tiles.
+set tile_side {}
 proc branch_kinds {iterm masters} {
   set has_master 0
   set has_other 0
@@ -235,7 +320,7 @@ proc branch_kinds {iterm masters} {
   for {set index 0} {$index < [llength $insts]} {incr index} {
     set inst [lindex $insts $index]
     set master [[$inst getMaster] getName]
-    if {$master in $masters} {
+    if {$master in $masters || ("sts_tile" in $masters && [dict exists $::tile_side [$inst getName]])} {
       set has_master 1
     } elseif {[string match BUF* $master]} {
       foreach load [[[$inst findITerm Y] getNet] getITerms] {
@@ -300,6 +385,101 @@ proc side_loads {masters side} {
   return $loads
 }
 
+# Clock the top registers on tile paths from a small tree of their own on
+# the net of their tile's clock pin, so that the top's trunk carries them
+# and the tile together and only the small tree must match the tile's own
+# insertion. Each register's window is a margin inside the 30 ps limit.
+read_boundary_windows $::env(FLOW_BOUNDARY_TABLES)
+set boundary_margin 8.0
+set found [boundary_registers]
+set registers [top_register_clocks]
+set owners {}
+dict for {tile names} $found {
+  dict for {name pins} $names {
+    if {![dict exists $owners $name]} {
+      dict set owners $name $tile
+    }
+  }
+}
+set edge_roots {}
+foreach tile [lsort -unique [dict values $owners]] {
+  if {![regexp {(\d+)$} $tile -> tile_index]} {
+    error "tile $tile has no index"
+  }
+  set iterms {}
+  dict for {name owner} $owners {
+    if {$owner ne $tile} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [dict get $registers $name]]
+    $iterm disconnect
+    lappend iterms $iterm
+    dict set tile_side [[$iterm getInst] getName] 1
+  }
+  set levels [expr {max(0, int(ceil(log([llength $iterms] / 12.0) / log(2))))}]
+  set root [build_trunk $iterms clkbuf_edge_$tile_index $levels BUFx4_ASAP7_75t_L]
+  set tile_net [[[$block findInst $tile] findITerm clk] getNet]
+  $root connect $tile_net
+  dict set edge_roots $tile $root
+  puts [format "Clock: %d registers on %s's paths on a tree of %d levels" [llength $iterms] $tile $levels]
+}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_edge_* [$inst getName]]} {
+    dict set tile_side [$inst getName] 1
+  }
+}
+estimate_parasitics -placement
+
+# Shift each tile's small tree later with delay buffers at its root, as far
+# as its earliest register needs and its latest allows, or hang its root one
+# buffer up the trunk. Registers that stay early get buffers of their own
+# below, while a late one cannot be mended.
+proc edge_shift {bounds names} {
+  set registers [top_register_clocks]
+  set arrivals [pin_arrivals [lmap name $names {dict get $registers $name}] clk]
+  set need -1e9
+  set room 1e9
+  foreach name $names ss [dict get $arrivals ss] ff [dict get $arrivals ff] {
+    foreach corner {ss ff} time [list $ss $ff] {
+      lassign [dict get $bounds $name $corner] low high
+      if {$low - $time > $need} {
+        set need [expr {$low - $time}]
+        set earliest "$name at $corner"
+      }
+      if {$high - $time < $room} {
+        set room [expr {$high - $time}]
+        set latest "$name at $corner"
+      }
+    }
+  }
+  return [list $need $room $earliest $latest]
+}
+set bounds [register_bounds $boundary_margin $found]
+dict for {tile root} $edge_roots {
+  set names {}
+  dict for {name owner} $owners {
+    if {$owner eq $tile} {
+      lappend names $name
+    }
+  }
+  lassign [edge_shift $bounds $names] need room earliest latest
+  if {$room < -12.0} {
+    set driver [[[$root getNet] getFirstOutput] getInst]
+    $root disconnect
+    $root connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    lassign [edge_shift $bounds $names] need room earliest latest
+  }
+  set count [expr {min(int(ceil($need / 24.0)), int(floor(($room + 4.0) / 24.0)))}]
+  if {$count > 0} {
+    delay_loads [list $root] $count
+    estimate_parasitics -placement
+  }
+  puts [format "Clock: %s's registers need %.1f ps (%s) and have room for %.1f ps (%s); %d delay buffers" \
+          $tile $need $earliest $room $latest [expr {max($count, 0)}]]
+}
+boundary_misses $bounds "after the small trees"
+
 # Line the tile flops up with the top's flops, taking the tile flops midway
 # between the earliest and latest in the view
 proc tile_gap {} {
@@ -329,6 +509,11 @@ proc axi_side_loads {side} {
   port_loads [expr {$side eq "second" ? "axi_clk" : "clk"}]
 }
 balance "axi_clk flops against clk flops" axi_gap axi_side_loads
+estimate_parasitics -placement
+
+# Delay the top registers on tile paths that still come early
+set bounds [register_bounds $boundary_margin $found]
+delay_early_registers $bounds 3 {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,37 +1,21 @@
 # grasmere_sts ECO on the routed database
 #
-# The clock tree step balanced the tile trunk and the axi_clk chain on
-# placement estimates. On extracted wires the tile flops came about 44 ps
-# after the top's flops, the tile clock pins 36 ps apart, and axi_clk 69 ps
-# after clk at the top's registers. This stage measures the gaps on the
-# extracted routed wires, takes delay buffers out of the two chains and
-# puts delay buffers in front of the early tiles.
-#
-# The functional SDC holds scan_en at 0 by case analysis, and the shift SDC
-# at 1, so no earlier stage buffered it: the port drove 5,119 scan enables
-# and the eight tiles' scan_en pins on one net (1.75 ns of slew at the
-# port). Here the case analysis is lifted and only the net's hold is timed,
-# as in the tile's own functional SDC, so that repair_design builds its
-# buffer tree and hold repair covers it.
-#
-# Then setup is repaired at SS and hold at FF, with the hold margin for the
-# 4 to 6 ps that flat timing reads worse than the top alone, and the
-# changed nets are routed again in one detailed route. Each detailed-route
-# iteration sweeps the whole die (about 25 minutes here), so the clock
-# edits and the repairs share one route.
+# The clock-tree stage balances the tile trunk, the axi_clk chain and the
+# boundary registers on placement estimates, which put the routed top's
+# clk flops some 40 to 70 ps off. This round measures the gaps on the
+# extracted routed wires, evens the tile clock pins, takes delay buffers out
+# of the tile and axi_clk chains, and delays the top registers on tile paths
+# that come early (review finding R7). Then setup is repaired at SS and hold
+# at FF, with the hold margin for the 4 to 6 ps that flat timing reads worse
+# than the top alone, and the changed nets are routed again in one detailed
+# route.
 
-source $::env(FLOW_TOP)/open.tcl
-source $::env(FLOW_TOP)/open_tree.tcl
+source $::env(FLOW_LEVEL_DIR)/level.tcl
 source $::env(FLOW_COMMON)/report.tcl
-source $::env(FLOW_TOP)/clock_report.tcl
+source $::env(FLOW_TOP)/boundary.tcl
 source $::env(FLOW_COMMON)/eco_common.tcl
 
-open_top_after_tree $build_dir/5_2_route.odb
-file mkdir $build_dir/reports
-read_extracted $build_dir/5_3_eco_before.spef
-read_tree_constraints
-report_top_clocks 5_3_eco_before
-report_stage 5_3_eco_before
+open_eco $build_dir/5_2_route.odb $build_dir/5_3_eco_before.spef 5_3_eco
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -124,9 +108,6 @@ proc delay_pin {iterm count} {
   incr eco_count
 }
 
-set before_nets [net_signatures]
-set before_places [instance_places]
-
 # Range of a list of values
 proc low_high {values} {
   list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
@@ -201,10 +182,16 @@ for {set removed 0} {$removed < [llength $axi_chain]} {incr removed} {
 puts [format "ECO: %d axi_clk chain buffers out, %.1f ps from clk at the worse corner" $axi_removed $axi_best]
 
 # Make the changes
-global_route -start_incremental
 foreach pin $tile_pins count $added {
   if {$count > 0} {
+    set tile [get_full_name [$pin instance]]
     delay_pin [$block findITerm [get_full_name $pin]] $count
+    regexp {(\d+)$} $tile -> tile_index
+    set edge_root [$block findInst clkbuf_edge_$tile_index]
+    if {$edge_root eq "NULL"} {
+      error "no clock tree clkbuf_edge_$tile_index for the registers on $tile's paths"
+    }
+    delay_pin [$edge_root findITerm A] $count
   }
 }
 foreach inst [lrange $tile_chain [expr {[llength $tile_chain] - $best_removed}] end] {
@@ -215,15 +202,19 @@ foreach inst [lrange $axi_chain [expr {[llength $axi_chain] - $axi_removed}] end
 }
 report_top_clocks 5_3_eco_clock_edits
 
-# Buffer scan_en, then repair setup at SS and hold at FF
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+# Delay the top registers on tile paths that come early. The changed nets
+# lose their extracted wires until the final stage, so the windows keep
+# 6 ps inside the limit.
+read_boundary_windows $::env(FLOW_BOUNDARY_TABLES)
+set bounds [register_bounds 6.0]
+delay_early_registers $bounds 3 {}
+report_top_clocks 5_3_eco_boundary_edits
+
+# Repair setup at SS and hold at FF
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 12
 report_stage 5_3_eco_repaired
+boundary_misses $bounds "after the repairs"
 
-legalize_new_cells $before_places
-global_connect
-route_changes $before_nets $before_places 5_3_eco
-write_stage 5_3_eco
+close_eco 5_3_eco

@@ -135,6 +135,28 @@ set halo [dict get $floorplan macro_halo_um]
 # Swap flops for scan flops
 swap_top_flops scan_en
 
+# Keep the result stream's registers in the column east of tile 7, beside
+# the res_* pins. Left free, the placer drew them to the centre of the band
+# and the column stood empty.
+set row_end [expr {$margin + $row_start + $row_width + $channel}]
+set region [odb::dbRegion_create $block result_stream]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($row_end * $dbu)}] [expr {round($margin * $dbu)}] \
+  [expr {round(($margin + $core_width) * $dbu)}] \
+  [expr {round(($margin + $tile_height + [dict get $floorplan station_band_um]) * $dbu)}]
+set group [odb::dbGroup_create $region result_stream]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_result_stream.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {!$members} {
+  error "no result stream registers found"
+}
+puts "Floorplan: $members result stream registers kept east of tile 7"
+
 # Cut the rows around the macros and insert taps. Row pieces shorter than
 # the minimum are removed, so the channels between tiles hold no cells
 # beyond a tap's reach.

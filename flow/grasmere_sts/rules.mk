@@ -20,12 +20,15 @@ TOP_TCL := flow/common/open.tcl flow/common/report.tcl flow/grasmere_sts/open.tc
 # views. CI writes them here from an earlier tile database instead, with
 # TOP_TILE_DB=build/sts_tile/4_place.odb TOP_TILE_STAGE=tile-place.
 TOP_TILE_DB ?=
-TOP_TILE_STAGE ?= tile-views
+TOP_TILE_STAGE ?= tile-boundary
+
+# The tile pins' boundary clock windows, for the clock tree and the ECO
+TOP_BOUNDARY_TABLES := $(TOP_VIEWS)/sts_tile_boundary_ss.txt $(TOP_VIEWS)/sts_tile_boundary_ff.txt
 
 TOP_CHECK_DB ?= $(TOP_BUILD)/4_place.odb
 
 # OpenROAD in one mode: $(call top_openroad,SDC)
-top_openroad = env FLOW_LEVEL=grasmere_sts FLOW_BUILD=$(TOP_BUILD) FLOW_COMMON=flow/common \
+top_openroad = env FLOW_LEVEL=grasmere_sts FLOW_LEVEL_DIR=flow/grasmere_sts FLOW_BUILD=$(TOP_BUILD) FLOW_COMMON=flow/common \
   FLOW_TOP=flow/grasmere_sts FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_VT="$(TOP_VT)" \
   FLOW_DONT_USE="$(TOP_DONT_USE)" FLOW_TILE_VIEWS=$(TOP_VIEWS) FLOW_SDC=$(1) $(OPENROAD)
 
@@ -42,9 +45,9 @@ top_view = env FLOW_CORNER=$(1) FLOW_TILE_DB=$(TOP_TILE_DB) FLOW_TILE_VIEWS=$(TO
 top-views: $(TOP_TILE_STAGE)
 ifeq ($(TOP_TILE_DB),)
 	@$(STAGE) $(TOP_BUILD)/0_views \
-	  --in "$(addprefix $(TILE_VIEWS)/,$(notdir $(TOP_VIEW_FILES)))" \
-	  --out "$(TOP_VIEW_FILES)" \
-	  -- 'mkdir -p $(TOP_VIEWS) && cp $(addprefix $(TILE_VIEWS)/,$(notdir $(TOP_VIEW_FILES))) $(TOP_VIEWS)/'
+	  --in "$(addprefix $(TILE_VIEWS)/,$(notdir $(TOP_VIEW_FILES) $(TOP_BOUNDARY_TABLES)))" \
+	  --out "$(TOP_VIEW_FILES) $(TOP_BOUNDARY_TABLES)" \
+	  -- 'mkdir -p $(TOP_VIEWS) && cp $(addprefix $(TILE_VIEWS)/,$(notdir $(TOP_VIEW_FILES) $(TOP_BOUNDARY_TABLES))) $(TOP_VIEWS)/'
 else
 	@$(STAGE) $(TOP_BUILD)/0_views_ss \
 	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/common/corner_cells.tcl flow/grasmere_sts/tile_views.sdc" \
@@ -123,44 +126,47 @@ top-check: top-place
 	  $(TOP_SETTINGS) $(TOP_CHECK_DB)
 
 # OpenROAD in one mode with its own thread count: $(call top_openroad_threads,SDC,THREADS)
-top_openroad_threads = env FLOW_LEVEL=grasmere_sts FLOW_BUILD=$(TOP_BUILD) FLOW_COMMON=flow/common \
+top_openroad_threads = env FLOW_LEVEL=grasmere_sts FLOW_LEVEL_DIR=flow/grasmere_sts FLOW_BUILD=$(TOP_BUILD) FLOW_COMMON=flow/common \
   FLOW_TOP=flow/grasmere_sts FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_VT="$(TOP_VT)" \
   FLOW_DONT_USE="$(TOP_DONT_USE)" FLOW_TILE_VIEWS=$(TOP_VIEWS) FLOW_SDC=$(1) \
   openroad -exit -no_init -threads $(2)
 
 TOP_TREE_TCL := $(TOP_TCL) flow/common/open_tree.tcl flow/grasmere_sts/open_tree.tcl \
-  flow/grasmere_sts/clock_report.tcl
+  flow/grasmere_sts/clock_report.tcl flow/grasmere_sts/level.tcl
 
 # Detailed routing takes most of the run time, so its thread count is set apart
 TOP_ROUTE_THREADS ?= 10
 
-.PHONY: top-cts top-grt top-route top-eco top-eco-fix top-eco-boundary top-final top-gds top-route-picture
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-route-picture
 
-# Clock tree with the SRAMs on the register tree and axi_clk matched to clk,
-# then the port budgets moved to the tree and both corners repaired
+# Clock tree with the SRAMs on the register tree, the top registers on tile
+# paths on small trees off their tile's clock pin, and axi_clk matched to
+# clk, then the port budgets moved to the tree and both corners repaired
 top-cts: top-place
 	@$(STAGE) $(TOP_BUILD)/4_cts \
-	  --in "$(TOP_BUILD)/4_place.odb flow/grasmere_sts/cts.tcl flow/grasmere_sts/clock_report.tcl $(TOP_TCL)" \
+	  --in "$(TOP_BUILD)/4_place.odb flow/grasmere_sts/cts.tcl flow/grasmere_sts/clock_report.tcl \
+	        flow/grasmere_sts/boundary.tcl $(TOP_BOUNDARY_TABLES) $(TOP_TCL)" \
 	  --out $(TOP_BUILD)/4_cts.odb \
-	  -- '$(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/cts.tcl'
+	  -- 'FLOW_BOUNDARY_TABLES="$(TOP_BOUNDARY_TABLES)" $(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/cts.tcl'
 
 # Global route with repair; judge congestion and timing here before routing
 top-grt: top-cts
 	@$(STAGE) $(TOP_BUILD)/5_1_grt \
-	  --in "$(TOP_BUILD)/4_cts.odb flow/grasmere_sts/grt.tcl $(TOP_TREE_TCL)" \
+	  --in "$(TOP_BUILD)/4_cts.odb flow/common/grt.tcl $(TOP_TREE_TCL)" \
 	  --out $(TOP_BUILD)/5_1_grt.odb \
-	  -- '$(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/grt.tcl'
+	  -- '$(call top_openroad,$(TOP_FUNC_SDC)) flow/common/grt.tcl'
 
 top-route: top-grt
 	@$(STAGE) $(TOP_BUILD)/5_2_route \
-	  --in "$(TOP_BUILD)/5_1_grt.odb flow/grasmere_sts/route.tcl $(TOP_TREE_TCL)" \
+	  --in "$(TOP_BUILD)/5_1_grt.odb flow/common/route.tcl flow/common/markers.tcl $(TOP_TREE_TCL)" \
 	  --out $(TOP_BUILD)/5_2_route.odb \
-	  -- '$(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ROUTE_THREADS)) flow/grasmere_sts/route.tcl'
+	  -- '$(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ROUTE_THREADS)) flow/common/route.tcl'
 
 # ECO on the routed database, judged on extracted wires: the clock groups
-# are rebalanced, scan_en buffered, setup and hold repaired, and the changed
-# nets routed again
-TOP_ECO_TCL := $(TOP_TREE_TCL) flow/common/report.tcl flow/common/eco_common.tcl
+# and the boundary registers are balanced again, setup and hold repaired,
+# and the changed nets routed again
+TOP_ECO_TCL := $(TOP_TREE_TCL) flow/common/report.tcl flow/common/eco_common.tcl flow/common/markers.tcl \
+  flow/grasmere_sts/boundary.tcl
 
 # Extraction of a routed database in a session of its own:
 # $(call top_extract,DATABASE,SPEF), both in the top's build folder
@@ -173,38 +179,19 @@ TOP_ECO_THREADS ?= 14
 
 top-eco: top-route
 	@$(STAGE) $(TOP_BUILD)/5_3_eco \
-	  --in "$(TOP_BUILD)/5_2_route.odb flow/grasmere_sts/eco.tcl flow/common/extract.tcl $(TOP_ECO_TCL)" \
+	  --in "$(TOP_BUILD)/5_2_route.odb flow/grasmere_sts/eco.tcl flow/common/extract.tcl $(TOP_ECO_TCL) \
+	        $(TOP_BOUNDARY_TABLES)" \
 	  --out $(TOP_BUILD)/5_3_eco.odb \
 	  -- '$(call top_extract,5_2_route.odb,5_3_eco_before.spef) && \
-	      $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco.tcl'
-
-# Second round: registers hung on branch nets go to the nearest leaf, and
-# setup and hold are repaired on the first round's extracted wires
-top-eco-fix: top-eco
-	@$(STAGE) $(TOP_BUILD)/5_4_eco_fix \
-	  --in "$(TOP_BUILD)/5_3_eco.odb flow/grasmere_sts/eco_fix.tcl flow/common/extract.tcl $(TOP_ECO_TCL)" \
-	  --out $(TOP_BUILD)/5_4_eco_fix.odb \
-	  -- '$(call top_extract,5_3_eco.odb,5_4_eco_fix_before.spef) && \
-	      $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco_fix.tcl'
-
-# Third round: top registers on tile paths are brought within 30 ps of the
-# tile's boundary registers (review finding R7) by the tile's boundary
-# windows, and setup and hold are repaired again
-top-eco-boundary: top-eco-fix $(if $(TOP_TILE_STAGE),tile-boundary)
-	@$(STAGE) $(TOP_BUILD)/5_5_eco_boundary \
-	  --in "$(TOP_BUILD)/5_4_eco_fix.odb flow/grasmere_sts/eco_boundary.tcl flow/common/extract.tcl \
-	        $(TOP_ECO_TCL) $(TILE_BOUNDARY_TABLES)" \
-	  --out $(TOP_BUILD)/5_5_eco_boundary.odb \
-	  -- '$(call top_extract,5_4_eco_fix.odb,5_5_eco_boundary_before.spef) && \
-	      env FLOW_BOUNDARY_TABLES="$(TILE_BOUNDARY_TABLES)" \
-	        $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco_boundary.tcl'
+	      env FLOW_BOUNDARY_TABLES="$(TOP_BOUNDARY_TABLES)" \
+	        $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco.tcl'
 
 # Fill, final database, DEF and netlist, timed on extracted wires
-top-final: top-eco-boundary
+top-final: top-eco
 	@$(STAGE) $(TOP_BUILD)/6_final \
-	  --in "$(TOP_BUILD)/5_5_eco_boundary.odb flow/grasmere_sts/final.tcl $(TOP_TREE_TCL)" \
+	  --in "$(TOP_BUILD)/5_3_eco.odb flow/common/final.tcl $(TOP_TREE_TCL)" \
 	  --out "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v" \
-	  -- '$(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/final.tcl'
+	  -- 'FLOW_FINAL_INPUT=$(TOP_BUILD)/5_3_eco.odb $(call top_openroad,$(TOP_FUNC_SDC)) flow/common/final.tcl'
 
 # GDS with the tile and SRAM layouts merged under the routed top cell
 TOP_TILE_GDS ?= $(TILE_BUILD)/6_final.gds

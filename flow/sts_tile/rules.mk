@@ -12,16 +12,19 @@ TILE_SHIFT_SDC := constraints/sts_tile_shift.sdc
 TILE_SETTINGS := flow/sts_tile/settings.json
 TILE_TCL := flow/common/open.tcl flow/common/report.tcl $(TILE_SETTINGS) $(TILE_FUNC_SDC)
 
+# Shared stage scripts with the tile's hooks
+TILE_TREE_TCL := flow/sts_tile/level.tcl flow/common/open_tree.tcl $(TILE_TCL)
+
 TILE_CHECK_DB ?= $(TILE_BUILD)/4_place.odb
 
 # Detailed routing takes most of the run time, so it gets more threads than the other stages
 ROUTE_THREADS := 10
 
 # OpenROAD in one mode: $(call tile_openroad,SDC)
-tile_openroad = env FLOW_LEVEL=sts_tile FLOW_BUILD=$(TILE_BUILD) FLOW_COMMON=flow/common \
+tile_openroad = env FLOW_LEVEL=sts_tile FLOW_LEVEL_DIR=flow/sts_tile FLOW_BUILD=$(TILE_BUILD) FLOW_COMMON=flow/common \
   FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_VT="$(TILE_VT)" FLOW_DONT_USE="$(TILE_DONT_USE)" \
   FLOW_SDC=$(1) $(OPENROAD)
-tile_openroad_threads = env FLOW_LEVEL=sts_tile FLOW_BUILD=$(TILE_BUILD) FLOW_COMMON=flow/common \
+tile_openroad_threads = env FLOW_LEVEL=sts_tile FLOW_LEVEL_DIR=flow/sts_tile FLOW_BUILD=$(TILE_BUILD) FLOW_COMMON=flow/common \
   FLOW_SETTINGS=$(TILE_SETTINGS) FLOW_VT="$(TILE_VT)" FLOW_DONT_USE="$(TILE_DONT_USE)" \
   FLOW_SDC=$(1) openroad -exit -no_init -threads $(2)
 
@@ -98,24 +101,24 @@ tile-cts: tile-place
 # Global route with repair; judge congestion and timing here before routing
 tile-grt: tile-cts
 	@$(STAGE) $(TILE_BUILD)/5_1_grt \
-	  --in "$(TILE_BUILD)/4_cts.odb flow/sts_tile/grt.tcl flow/common/open_tree.tcl $(TILE_TCL)" \
+	  --in "$(TILE_BUILD)/4_cts.odb flow/common/grt.tcl $(TILE_TREE_TCL)" \
 	  --out $(TILE_BUILD)/5_1_grt.odb \
-	  -- '$(call tile_openroad,$(TILE_FUNC_SDC)) flow/sts_tile/grt.tcl'
+	  -- '$(call tile_openroad,$(TILE_FUNC_SDC)) flow/common/grt.tcl'
 
 tile-route: tile-grt
 	@$(STAGE) $(TILE_BUILD)/5_2_route \
-	  --in "$(TILE_BUILD)/5_1_grt.odb flow/sts_tile/route.tcl flow/common/open_tree.tcl $(TILE_TCL)" \
+	  --in "$(TILE_BUILD)/5_1_grt.odb flow/common/route.tcl flow/common/markers.tcl $(TILE_TREE_TCL)" \
 	  --out $(TILE_BUILD)/5_2_route.odb \
-	  -- '$(call tile_openroad_threads,$(TILE_FUNC_SDC),$(ROUTE_THREADS)) flow/sts_tile/route.tcl'
+	  -- '$(call tile_openroad_threads,$(TILE_FUNC_SDC),$(ROUTE_THREADS)) flow/common/route.tcl'
 
 # Repair on the extracted wires of the routed tile (flow/sts_tile/eco.tcl),
 # with extraction in a session of its own
 TILE_ECO_THREADS := 8
 TILE_ECO_TCL := flow/sts_tile/eco.tcl flow/common/extract.tcl flow/common/eco_common.tcl \
-  flow/common/open_tree.tcl
+  flow/common/markers.tcl $(TILE_TREE_TCL)
 tile-eco: tile-route
 	@$(STAGE) $(TILE_BUILD)/5_3_eco \
-	  --in "$(TILE_BUILD)/5_2_route.odb $(TILE_ECO_TCL) $(TILE_TCL)" \
+	  --in "$(TILE_BUILD)/5_2_route.odb $(TILE_ECO_TCL)" \
 	  --out $(TILE_BUILD)/5_3_eco.odb \
 	  -- 'env FLOW_EXTRACT_DB=$(TILE_BUILD)/5_2_route.odb FLOW_EXTRACT_SPEF=$(TILE_BUILD)/5_3_eco_before.spef \
 	        $(call tile_openroad,/dev/null) flow/common/extract.tcl && \
@@ -124,9 +127,9 @@ tile-eco: tile-route
 # Fill, final database, DEF and netlist, timed on extracted wires
 tile-final: tile-eco
 	@$(STAGE) $(TILE_BUILD)/6_final \
-	  --in "$(TILE_BUILD)/5_3_eco.odb flow/sts_tile/final.tcl flow/common/open_tree.tcl $(TILE_TCL)" \
+	  --in "$(TILE_BUILD)/5_3_eco.odb flow/common/final.tcl $(TILE_TREE_TCL)" \
 	  --out "$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v" \
-	  -- '$(call tile_openroad,$(TILE_FUNC_SDC)) flow/sts_tile/final.tcl'
+	  -- 'FLOW_FINAL_INPUT=$(TILE_BUILD)/5_3_eco.odb $(call tile_openroad,$(TILE_FUNC_SDC)) flow/common/final.tcl'
 
 tile-gds: tile-final
 	@$(STAGE) $(TILE_BUILD)/6_gds \
