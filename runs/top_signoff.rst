@@ -41,7 +41,7 @@ Whole sign-off run (``signoff run signoff/grasmere_sts.toml -j 10 --record``)
            rules 0 violations) at 9,912 s; levels and goals. The routing check's strip reports
            (``build/signoff/grasmere_sts/routing/*.rpt``) hold 35 router-rule entries, 31 in
            ``tile17`` and 4 in ``tile21``, M3 and M4 end-of-line, spacing and minimum width, that
-           its verdict does not count; they were not examined further.
+           its verdict does not count (read below).
        * - Verdict
          - ``SIGNOFF FAIL grasmere_sts (not signed off): 28 passed; failed: electrical; not
            applicable: frozen, antenna, rebuilt, faults, record``. 15 figures went to
@@ -52,6 +52,49 @@ Whole sign-off run (``signoff run signoff/grasmere_sts.toml -j 10 --record``)
     Setup and hold at every corner and mode, slew, capacitance, clocks, DRC, LVS, routing, the grid
     and IR drop pass on this top; the paths through the SRAMs are estimates, and the tiles are timed by
     their Liberty views as given.
+
+The routing check's strip reports were read after the run. The 35 entries sit on 11 spots, each
+a sliver of 0.002 to 0.036 um, all above the tile row between 118 and 214 um from the south edge:
+
+.. list-table:: Router-rule entries in the routing check's strip reports
+   :header-rows: 1
+
+   * - Report
+     - Entries
+     - Layer
+     - Spots (x, y in um)
+     - Nets
+   * - ``tile17.rpt``
+     - 6 end-of-line keep-out, 2 end-of-line spacing
+     - M4
+     - (38.87, 182.93), (39.99, 182.93)
+     - ``_17764_``, ``net6639``
+   * - ``tile17-2.rpt``
+     - 13 end-of-line keep-out, 4 metal spacing, 2 corner spacing
+     - M3
+     - x = 250.92 to 250.96 at y = 126.46, 166.11, 181.34, 213.64
+     - ``_01065_``, ``_19211_``, ``net5330``, ``clknet_6_29__leaf_clk``, ``_22326_``, ``net8162``
+   * - ``tile17-3.rpt``
+     - 1 end-of-line keep-out, 1 minimum width
+     - M3
+     - (325.91, 131.97)
+     - ``_03963_``, ``_08142_``
+   * - ``tile17-4.rpt``
+     - 2 metal spacing
+     - M1
+     - (403.88, 118.16)
+     - ``clknet_leaf_274_clk``
+   * - ``tile21-2.rpt``, ``tile21-3.rpt``
+     - 2 end-of-line keep-out, 2 minimum width
+     - M2 (3), M3 (1)
+     - (239.36, 174.36), (251.52, 146.24), (323.43, 125.08)
+     - ``_01923_``, ``_04678_``, ``net5174``, ``_08056_``
+
+The four spots at x = 250.92 lie on one vertical line, one for each wire that crosses it, each
+0.018 um wide. The check's verdict counted 0 rule violations on the same database, and the kit's
+DRC deck passed over the same places (drc passed on all 385 windows). The entries are listed
+here as unexplained slivers, not as faults of the layout; how the check produces them was not
+examined, because sign-off's own workings are not the project's to audit.
 
 Flat timing (``make flat-timing``)
     ``sta`` on the top's final netlist with eight copies of the repaired tile's final netlist
