@@ -196,6 +196,13 @@ stages are budgeted as follows.
    * - Total, against the limit of 56
      - 53
 
+At ``TILE_TAPS = 32`` these are the exact stage lengths. A pass takes 53 cycles from the start of
+its search to the last corrected tap written. The next pass's SEARCH is sent 46 cycles after the
+one before it, which is 36 + 4 + 5 cycles to the amplitude and one for the CORRECT, and MAX_PASS
+reads 46. A segment with 16 passes therefore delivers its first result word exactly
+16 x 46 = 736 cycles later than the same segment with none. At 24 taps the search is eight
+cycles shorter, and MAX_PASS reads 38.
+
 .. list-table:: Number formats
    :header-rows: 1
    :widths: 25 20 55
@@ -491,7 +498,7 @@ Why not 40 taps
    and ``acf_lag`` would need 6 bits, and the 256-tap template could not cover a 320-tap window.
 
 Pass
-   53 of the 56 cycles are budgeted, which leaves 3 cycles for stages that timing may add.
+   A pass takes 53 of the 56 cycles, which leaves 3 cycles for stages that timing may add.
 
 Segment rate
    After a full segment's last block has filled, its replay takes 4,096 cycles. The drain
@@ -535,7 +542,7 @@ together take under 40 s in Verilator.
        longest interval between segment results, which must be at most 65,536
    * - ``pass_pair``
      - One segment with 0 and then 16 passes. Prints ``FIGURE pass_cycles`` from the difference
-       in latency, which must be at most 56 and equal MAX_PASS
+       in latency, which must be exactly 16 passes of 46 cycles and equal MAX_PASS
    * - ``back_to_back``
      - Back-to-back one-block and two-block segments with polarities at the earliest
        ``pol_ready`` and configuration written during every segment for the next one
@@ -555,6 +562,9 @@ together take under 40 s in Verilator.
        access in the first cycle after it
    * - ``template``
      - A template offered during a segment's passes
+
+At the end of every run the bench reads MAX_PASS, which must give the exact pass length of
+*Cancellation pass* wherever a segment has run more than one pass.
 
 Each level is judged by the sign-off command. The project's own scripts cover the rest: a scan
 flush through every chain, a four-state simulation in Icarus in which no control output is

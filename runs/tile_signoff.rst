@@ -57,3 +57,21 @@ Six mutants of the tile's draw survived these runs (four of 30, two of 20 in con
 tile's bench ran only the workload run; with the ties run beside it and a ties segment at each
 tile's last entry (a4fc5c3), three of them are caught. The other three, in the service
 sequencer's search start, are argued in the README.
+
+One of those three, ``search_start`` inverted in the read-issue condition (``tile_service.sv``
+line 117), reaches the pins: the first pass of each segment starts a cycle late, and MAX_PASS
+reads 47. The bench held the pass only to the limit of 56 cycles. It now holds MAX_PASS at the
+end of every run, and the latency of 16 passes in ``pass_pair``, to the exact 46 cycles that
+Grasmere-STS specification, *Cancellation pass*, gives at 32 taps. ``signoff run
+signoff/sts_tile.toml --only mutants -j 3`` (4 minutes 45 seconds) then catches it in the
+ties run::
+
+    24,all,caught,test=ties,"rtl/tile/tile_service.sv:117: u_service.search_start inverted in
+    'search_start || searching', in the logic of u_service.search_issue"
+    ERROR: cycle 40578: MAX_PASS reads 47 after segments with passes, not 46
+    PASS  mutants      2 of 2 items passed, 282 s
+
+The tile's draw now leaves two survivors, 28 of 30 caught and 20 of 20 in control (one proved
+equivalent and replaced). The same mutation applied by hand to all eight tiles of a copy of the
+RTL fails the workload, ties and pass_pair runs, the last with "16 passes took 737 cycles, not
+16 x 46". All nine runs pass on the unchanged RTL.

@@ -887,6 +887,12 @@ module grasmere_sts_tb;
     end
   endtask
 
+  // Cycles from one pass's SEARCH to the next one's: the search's TILE_TAPS + 4, the path selector's 4, the
+  // amplitude's 5 and the cycle of the CORRECT
+  function automatic int pass_length();
+    return tile_taps + 14;
+  endfunction
+
   // Status expected at the end of a run, counting from the last core reset
   task automatic final_checks();
     int first;
@@ -917,8 +923,8 @@ module grasmere_sts_tb;
     expect_register(REG_STATUS, {30'b0, dropped > 0, taken > 0}, "STATUS at the end");
     axi_read(REG_MAX_PASS, data);
     $display("bench: MAX_PASS reads %0d", data);
-    if (passes && data == 0)
-      fail("MAX_PASS reads 0 after segments with passes");
+    if (passes && data != pass_length())
+      fail($sformatf("MAX_PASS reads %0d after segments with passes, not %0d", data, pass_length()));
   endtask
 
   // Figures
@@ -952,6 +958,8 @@ module grasmere_sts_tb;
     difference = latency[1] - latency[0];
     pass_cycles = (difference + 15) / 16;
     $display("FIGURE pass_cycles %0d", pass_cycles);
+    if (difference != 16 * pass_length())
+      fail($sformatf("16 passes took %0d cycles, not 16 x %0d", difference, pass_length()));
     axi_read(REG_MAX_PASS, data);
     if (data != pass_cycles)
       fail($sformatf("MAX_PASS reads %0d, but 16 passes took %0d cycles (%0d each)", data, difference, pass_cycles));

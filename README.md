@@ -25,10 +25,10 @@ project's own checks over both levels are in runs/top_signoff.rst, and every mis
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Segment rate | at most 65,536 cycles | 65,536 (`bench_segment_cycles`) | `signoff run signoff/grasmere_sts.toml --only lock,design,bench,coverage,mutants`, a4fc5c3 |
-| Cancellation pass | at most 56 cycles | 46 between search starts (`bench_max_pass_cycles`, equals MAX_PASS); 53 from search start to last corrected tap | as above; tile and top latencies from the RTL unit runs |
+| Cancellation pass | at most 56 cycles | 46 between search starts (`bench_max_pass_cycles`, equals MAX_PASS, which every run holds to exactly 46); 53 from search start to last corrected tap | as above; tile and top latencies from the RTL unit runs |
 | Bench runs | all pass | 9 of 9 | as above |
 | Coverage | 90% lines and branches | top 98.8% lines, 97.8% branches; tile 99.4%, 99.1% | as above; tile `--only bench,coverage,mutants`, a4fc5c3 |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; tile 27 of 30, 20 of 20 | as above; tile `--only bench,coverage,mutants`, a4fc5c3 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; tile 28 of 30, 20 of 20 | as above; tile `signoff run signoff/sts_tile.toml --only mutants`, runs/tile_signoff.rst |
 | Tile cells | estimate 26,000 (ceiling 52,000) | 24,811 synthesized, 26,285 placed | `make tile-synth`, tile whole run |
 | Top's own cells | estimate 17,000 (ceiling 34,000) | 28,071 synthesized, 30,925 after the clock tree and repair, 31,765 after the three ECO rounds | `make top-synth`, runs/top_placement.rst; rebuild, e6fad8d |
 | Tile outline | 52% at the start of placement, 1:2 | 55.4% at the start of placement (52.1% before the scan flops), 54.16 x 108.27 um core | `make tile-metrics`, cb4a0b7 |
@@ -121,13 +121,12 @@ equivalent by `signoff`; the arguments below were made by reading the RTL.
 | `input_stage.sv:178`, `replay_pointer` inverted in `replay_restart` (control) | The result differs only when, at a drop, exactly one side is busy and it is not the one the replay pointer names. The replay pointer always names the oldest busy side, or the fill side when none is busy, so that state cannot be reached. The proof needs that invariant, which the sign-off's one-minute proof did not find. |
 
 The tile's own draw (its bench is the top's workload and ties runs seen through `u_tile_0`)
-leaves three survivors, all in the service sequencer's search start:
+leaves two survivors, both in the service sequencer's search start:
 
 | Mutant | Why no pin shows it |
 | --- | --- |
 | `tile_service.sv:110`, `search_start` inverted in the choice of the first residue | The residue is used at the start cycle only if a search read issues then while corrections are pending. The top sends SEARCH the cycle after CORRECT, while the correction lane still holds the service port, so nothing issues at the start and the two residues are equal afterwards. A side-by-side run of a mutated and an unmutated tile differed only for a SEARCH 5 or 6 cycles after a CORRECT, which the top never sends. |
 | `tile_service.sv:133`, `search_start` stuck at 1 in the update of `skip_residue` | The register then follows the correction residue one cycle late. The two differ only when a CORRECT arrives during a SEARCH, which the interface forbids and the top never does. |
-| `tile_service.sv:117`, `search_start` inverted in the read-issue condition | This one does reach the pins: the first pass of a segment starts one cycle late, so MAX_PASS reads 47 instead of 46 and the results leave a cycle later. The specification bounds a pass at 56 cycles and gives no exact latency, so the bench does not hold MAX_PASS to 46. |
 
 ## What is open
 
