@@ -3,8 +3,11 @@ Grasmere-STS design review
 
 The specification was reviewed before design work by working concrete cases through it. Rows
 R1 to R8 are the findings of the first review, and S1 to S6 those of a second review of the
-corrected specification. Each fix is in the specification or in Grasmere-STS interface. A bench
-run is named by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
+corrected specification. Each of their fixes is in the specification or in Grasmere-STS
+interface. Rows B1 to B6 are faults found in a later review of the built design, with fixes in
+the flow, the constraints or the testbench. A fix marked as planned has not yet been run and
+verified, and the misses that it is to mend stand in ``signoff/pending``. A bench run is named
+by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,8 @@ run is named by its plusarg, and ``runs/`` holds the records of layout and synth
      - high
      - Entries have no reset. Every tile runs a CLEAR after every reset, and no replay starts
        until all tiles have reported it.
-     - ``+test=core_reset``. The four-state simulation after reset is not written yet
+     - ``+test=core_reset``, and the four-state simulation after reset (``make four-state``:
+       no unknown control output in 482 cycles)
    * - R4
      - Settings written during a segment for the next one were latched at the next
        ``smp_start`` while the current segment's last block and passes were still to run, so
@@ -56,7 +60,8 @@ run is named by its plusarg, and ``runs/`` holds the records of layout and synth
      - ``TILE_TAPS`` is 32 or 24, with every width and bound derived from it. The first
        synthesis sets the value. A count off its estimate corrects the specification's size,
        and the tile is neither padded nor cut.
-     - First tile synthesis in ``runs/``, ``+test=pass_pair``
+     - First tile synthesis in ``runs/`` (24,811 cells at 32 taps), ``+test=pass_pair``
+       (exactly 46 cycles between searches)
    * - R6
      - A gain of ``-2 - 2j`` (0x8000, 0x8000) on the template tap ``-2048 - 2048j`` gives an
        amplitude of 8,192, which wrapped to -8,192 on a 14-bit bus, so the pass added the path
@@ -72,7 +77,8 @@ run is named by its plusarg, and ``runs/`` holds the records of layout and synth
      - medium
      - On every boundary path the launching and capturing clock arrivals differ by at most
        30 ps at SS and FF, and tile inputs close hold for data 60 ps early.
-     - Flat timing run at SS and FF with its boundary report, in ``runs/``
+     - ``make flat-timing``, boundary report at SS and FF. It passes at FF (26.7 ps) and
+       misses at SS (31.6 ps), see B5
    * - R8
      - The locked ceilings of 52,000 tile cells and 34,000 top cells are twice the estimates,
        so a 70,000-cell tile would pass the size check while needing an 88 x 177 um core and a
@@ -82,7 +88,9 @@ run is named by its plusarg, and ``runs/`` holds the records of layout and synth
        alone can change the cell count of one RTL by a factor of 1.3 to 1.8. The size is held
        by the project's own count at first synthesis against 26,000 and 17,000, and a larger
        count shows at once in the outline, which is derived from the synthesized area.
-     - First synthesis of each level in ``runs/``
+     - First synthesis of each level in ``runs/``. The tile's 24,811 cells were within its
+       estimate, and the top's own 28,071 against 17,000 corrected the planned size in
+       Grasmere-STS specification, *Sizes and margins*
    * - S1
      - The polarity stream had no segment marker. After a core reset the source's remaining
        polarities of the old segment were taken as the next segment's, and every later segment
@@ -127,5 +135,59 @@ run is named by its plusarg, and ``runs/`` holds the records of layout and synth
      - medium
      - Each tile's own power from its workload analysis is applied as a load at its M6 pins in
        the top's analysis.
-     - Top IR-drop run in ``runs/``. Not built yet: the top's power analysis comes with the
-       first full layout.
+     - ``ir`` in the top's whole sign-off run, which counts every tile with the power of its
+       own workload run: 0.72% worst drop on VDD against 2%. The SRAM loads are stated
+       figures, so the drop is an estimate
+   * - B1
+     - The tile's core was sized from the synthesized cell area, 3,052.5 um2, before the
+       floorplan swapped 2,725 plain flops for scan flops, so placement started at 55.4% of a
+       54.16 x 108.27 um core against 52%.
+     - medium
+     - Planned: size the core from the cell area after the scan swap, 3,251.1 um2 / 0.52 at
+       1:2, which gives a core of 55.89 x 111.78 um, a die of 58.05 x 116.10 um and 52.0% at
+       the start of placement.
+     - ``make tile-metrics``, the floorplan check (``make tile-check``, in CI), and the
+       sign-off goal of 6,600 to 6,880 um2 for the tile's die
+   * - B2
+     - ``scan_out[5]`` and ``scan_out[6]`` of the top are the nets of their chains' last flops,
+       which also drive functional logic, with no port buffer, so the top's whole sign-off run
+       failed ``electrical`` on ``port_buffers``.
+     - medium
+     - Planned: each ``scan_out`` gets its own buffer in the top's chain stitching, as in the
+       tile.
+     - ``electrical`` in the top's whole sign-off run
+   * - B3
+     - ``scan_in[0]`` reached tile 0's first scan flop through the tile's ten hold buffers on
+       its ``scan_in``, and flat timing missed setup in ``func`` at SS by 12.1 ps on that path.
+     - medium
+     - Planned: a head flop for each chain at the top, so that every chain enters a tile from
+       a top flop.
+     - ``make flat-timing``, setup in ``func`` at SS, and ``make top-scan``
+   * - B4
+     - Both top SDCs held ``scan_en`` constant (0 in ``func``, 1 in ``shift``), so no stage
+       built or timed its tree. The port drove 5,119 scan enables and eight tile pins on one
+       net, with 211 ns of slew at the far enables, until the first ECO round lifted the case
+       analysis in its own session.
+     - medium
+     - Planned: ``scan_en`` is timed as in the tile, hold in ``func``, and setup and hold in
+       ``shift`` at 100 MHz, so that every stage builds and repairs its tree.
+     - Setup, hold and ``electrical`` in the top's whole sign-off run, in both modes
+   * - B5
+     - After three ECO rounds on the routed top, review finding R7's boundary window was still
+       missed by 31.6 ps at SS on 19 of 1,606 tile pins. The feeder's flops launch into tile 0
+       about 31 ps after tile 0's capturing flops, which a delay at the top's registers cannot
+       mend.
+     - medium
+     - Planned: the top's clock-tree stage balances the top's registers on tile paths to the
+       boundary windows taken from the tile's views, before routing.
+     - ``make flat-timing``, boundary report at SS and FF
+   * - B6
+     - A mutant that inverts ``search_start`` in the tile's read-issue condition
+       (``tile_service.sv``, line 117) starts the first pass of each segment one cycle late, so
+       MAX_PASS reads 47, and the bench, which held the pass only to the limit of 56 cycles,
+       passed.
+     - low
+     - The specification gives the exact pass length at 32 taps (46 cycles between searches),
+       and the bench holds MAX_PASS and the latency of 16 passes to it.
+     - ``+test=pass_pair`` and the MAX_PASS check at the end of every run. The tile's mutant
+       run catches it in ``+test=ties``

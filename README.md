@@ -130,7 +130,8 @@ leaves two survivors, both in the service sequencer's search start:
 
 ## What is open
 
-Every measured miss below also stands in `signoff/pending` with its figure.
+Every measured miss below also stands in `signoff/pending` with its figure. The planned fixes of
+the misses found in the built design are rows B1 to B5 of Grasmere-STS design review.
 
 - The top's whole `signoff` run on the final database (runs/top_signoff.rst) ended SIGNOFF FAIL
   with 28 checks passed, among them setup and hold in both modes at every corner, DRC, LVS,
