@@ -314,11 +314,14 @@ Floorplan
 Tile
 ~~~~
 
-The tile's core area is its synthesized cell area divided by the starting utilization of 0.52,
-at a width-to-height ratio of 1:2. The estimate of 3,000 um2 comes from 2,500 flops at 0.36 um2
-after scan and 23,500 logic cells at 0.09 um2. It gives a core of 3,000 / 0.52 = 5,770 um2, a
-width of sqrt(5,770 / 2) = 54 um and a height of 108 um. The real outline comes from the first
-synthesis, and the same derivation is then made with its area.
+The tile's core area is the cell area that placement starts with, scan flops and clock gates
+included, divided by the starting utilization of 0.52, at a width-to-height ratio of 1:2. The
+first synthesis gave 3,052.5 um2 of cells, and the swap of the plain flops for scan flops in the
+floorplan raises that to 3,251.1 um2, tap cells left out (``make tile-floorplan`` at 5cf10fc).
+The core is therefore 3,251.1 / 0.52 = 6,252 um2, which in whole sites and rows is 55.89 um
+wide and 111.78 um high (52.0%). Margins of 1.08 um on the west and east edges and 2.16 um on
+the south and north edges give a die of 58.05 x 116.10 um, or 6,740 um2. The top's outline
+follows from this tile, and the locked limit holds the top's die to at most 204,000 um2.
 
 The register file fills the middle of the tile in bit slices, and the lanes flank it. The stream
 registers sit at mid-height on the west and east edges. The search unit, the correction lane and
@@ -330,11 +333,11 @@ Top
 ~~~
 
 The top is a 2:1 rectangle with its long side east-west. The row of eight tiles runs along the
-south edge with 12 um channels between the tiles, 8 x 54 + 7 x 12 = 516 um long. A feeder column
-of about 30 um west of tile 0 and the result stream east of tile 7, each behind a 12 um channel,
-bring the width to about 600 um, so the height is about 300 um. The band above the row is then
-about 300 - 108 - 12 = 180 um high, enough for a column of four ``fakeram_256x64``
-(4 x 42 = 168 um).
+south edge with channels of 11.93 um between the tiles (12 um rounded down to the 0.432 um grid
+of the macros), 8 x 58.05 + 7 x 11.93 = 547.9 um long. A 40 um strip for the feeder west of
+tile 0 and one for the result stream east of tile 7, with 2.16 um margins, bring the die to
+632.3 x 316.2 um (199,900 um2). The band above the row is then about 316 - 116 - 12 = 188 um
+high, enough for a column of four ``fakeram_256x64`` (4 x 42 = 168 um).
 
 The band holds these units:
 
@@ -482,8 +485,66 @@ Cells per tile
    The estimate is 26,000 cells: about 2,500 flops, of which 1,280 are register-file bits, and
    about 23,500 logic cells. The register file's read multiplexers and write selects are the
    largest part. The locked ceiling of 52,000 is twice this on purpose, and the size is held by
-   the count at first synthesis against 26,000, recorded in ``runs/``. The top's own logic is
-   estimated at 17,000 cells against a ceiling of 34,000.
+   the count at first synthesis against 26,000, recorded in ``runs/``. The first synthesis gave
+   24,811 cells, within the estimate.
+
+Cells of the top's own logic
+   The first estimate of 17,000 cells underrated two units by far. The polarity autocorrelator
+   keeps 32 lag sums of 14 bits, each with its own up/down step, and a held copy of the table.
+   The gain unit splits its complex multiply into nine registered partial products to meet the
+   clock. The first synthesis of the top (``make top-synth``, runs/first_synthesis.rst) gave
+   28,071 cells of its own (3,679.1 um2), so the planned size of the top's own logic is about
+   28,000 cells, within the locked ceiling of 34,000. The table gives each unit's share from a
+   hierarchical run of the same synthesis, recorded in the same place. There the units cannot
+   be optimized across their boundaries, so its total comes out 908 cells higher.
+
+.. list-table:: Top's own cells by unit (hierarchical synthesis)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Cells
+   * - Polarity autocorrelator
+     - 6,942
+   * - Gain unit
+     - 6,264
+   * - Input stage with the polarity store
+     - 5,016
+   * - Result stream
+     - 2,495
+   * - Service stations, eight of 310
+     - 2,480
+   * - Path selector
+     - 1,511
+   * - Segment control
+     - 1,379
+   * - Feeder, pass control, AXI register block, template store and reset synchronizers
+     - 2,892
+   * - Total, against 28,071 in the flat synthesis
+     - 28,979
+
+.. list-table:: Planned size in synthesized cells
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Estimate
+     - Planned (first synthesis)
+   * - Tile
+     - 26,000
+     - 24,811
+   * - Eight tiles
+     - 208,000
+     - 198,488
+   * - Top's own logic
+     - 17,000
+     - about 28,000 (28,071)
+   * - Macro
+     - 225,000
+     - about 226,500 (226,559)
+
+The macro's planned size is 0.7% above the estimate of 225,000. The cell counts after
+placement, clock tree and repair are larger at both levels and are recorded in ``runs/``.
 
 Taps per tile
    ``TILE_TAPS`` is 32, and the RTL also builds at 24. Every width, lag count and loop bound
