@@ -23,28 +23,6 @@ signoff_level() {
   grep -E "^SIGNOFF " "$OUT/$name.log" | tail -n 1 | sed "s/^/signoff: $name: /"
 }
 
-# Steps that run beside the main line, each group in a background shell with
-# its own counts; join_group waits for one and counts it as one step
-group_pids=()
-group_names=()
-start_group() {
-  local name=$1
-  shift
-  ( passed=0; failed=0; failures=""; STEP_PREFIX="signoff: $name"; "$@"; step_summary ) \
-    > "$OUT/$name.group" 2>&1 &
-  group_pids+=("$!")
-  group_names+=("$name")
-}
-join_groups() {
-  local index
-  for index in "${!group_pids[@]}"; do
-    step "${group_names[$index]}" wait "${group_pids[$index]}"
-    cat "$OUT/${group_names[$index]}.group"
-  done
-  group_pids=()
-  group_names=()
-}
-
 tile_checks() {
   signoff_level sts_tile signoff/sts_tile.toml "$TILE_JOBS"
   step tile_floorplan make tile-check TILE_CHECK_DB=build/sts_tile/6_final.odb

@@ -44,6 +44,40 @@ step_fails() {
   fi
 }
 
+# Run a group of steps in a background shell that prints as it goes and
+# leaves its counts for join_groups
+group_pids=()
+group_names=()
+start_group() {
+  local name=$1
+  shift
+  rm -f "$OUT/$name.counts"
+  ( passed=0; failed=0; failures=""; STEP_PREFIX="$STEP_PREFIX: $name"; "$@"
+    echo "$passed $failed$failures" > "$OUT/$name.counts" ) &
+  group_pids+=("$!")
+  group_names+=("$name")
+}
+
+# Wait for every group and add its counts; a group that left none failed
+join_groups() {
+  local index counts group_passed group_failed group_failures
+  for index in "${!group_pids[@]}"; do
+    wait "${group_pids[$index]}"
+    counts=$OUT/${group_names[$index]}.counts
+    if [ -f "$counts" ] && read -r group_passed group_failed group_failures < "$counts"; then
+      passed=$((passed + group_passed))
+      failed=$((failed + group_failed))
+      failures="$failures${group_failures:+ $group_failures}"
+    else
+      failed=$((failed + 1))
+      failures="$failures ${group_names[$index]}"
+      echo "$STEP_PREFIX: ${group_names[$index]}: FAILED, the group left no counts"
+    fi
+  done
+  group_pids=()
+  group_names=()
+}
+
 # Print the count and fail if any step failed
 step_summary() {
   echo "$STEP_PREFIX: failed steps:${failures:- none}"

@@ -11,8 +11,10 @@ TOP_RTL := rtl/sts_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl
 TOP_FUNC_SDC := constraints/grasmere_sts_func.sdc
 TOP_SHIFT_SDC := constraints/grasmere_sts_shift.sdc
 TOP_SETTINGS := flow/grasmere_sts/settings.json
-TOP_VIEW_FILES := $(TOP_VIEWS)/sts_tile.lef $(TOP_VIEWS)/sts_tile_ss.lib $(TOP_VIEWS)/sts_tile_ff.lib \
-  $(TOP_VIEWS)/sts_tile_tt.lib
+
+# Synthesis reads the slow view alone, so CI asks for TOP_VIEW_CORNERS=ss
+TOP_VIEW_CORNERS ?= ss ff tt
+TOP_VIEW_FILES := $(TOP_VIEWS)/sts_tile.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/sts_tile_$(corner).lib)
 TOP_TCL := flow/common/open.tcl flow/common/report.tcl flow/grasmere_sts/open.tcl $(TOP_SETTINGS) \
   $(TOP_FUNC_SDC) $(TOP_VIEW_FILES)
 
@@ -50,14 +52,14 @@ else
 	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/common/corner_cells.tcl flow/grasmere_sts/tile_views.sdc" \
 	  --out "$(TOP_VIEWS)/sts_tile.lef $(TOP_VIEWS)/sts_tile_ss.lib" \
 	  -- '$(call top_view,ss)'
-	@$(STAGE) $(TOP_BUILD)/0_views_ff \
+	$(if $(filter ff,$(TOP_VIEW_CORNERS)),@$(STAGE) $(TOP_BUILD)/0_views_ff \
 	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/common/corner_cells.tcl flow/grasmere_sts/tile_views.sdc" \
 	  --out $(TOP_VIEWS)/sts_tile_ff.lib \
-	  -- '$(call top_view,ff)'
-	@$(STAGE) $(TOP_BUILD)/0_views_tt \
+	  -- '$(call top_view,ff)')
+	$(if $(filter tt,$(TOP_VIEW_CORNERS)),@$(STAGE) $(TOP_BUILD)/0_views_tt \
 	  --in "$(TOP_TILE_DB) flow/grasmere_sts/views.tcl flow/common/corner_cells.tcl flow/grasmere_sts/tile_views.sdc" \
 	  --out $(TOP_VIEWS)/sts_tile_tt.lib \
-	  -- '$(call top_view,tt)'
+	  -- '$(call top_view,tt)')
 endif
 
 # Synthesis in ORFS with the tile and the SRAMs as macros, from a clean

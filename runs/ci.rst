@@ -1,0 +1,92 @@
+Continuous integration time
+===========================
+
+The requirements aim CI at 20 minutes. The run of 72ac4cb in runs/clean_rebuild.rst is recorded
+at about 36 minutes with ``CI_JOBS=4``, beside the top's sign-off run. Its console output and
+step logs run from 20:18:37 to 20:36:34, 18 minutes of steps, and do not show where the rest of
+the 36 minutes went. The profile below comes from those logs and stage stamps.
+
+.. list-table:: CI of 72ac4cb by step
+   :header-rows: 1
+
+   * - Step
+     - Seconds
+     - Threads
+   * - lock, model tests, vectors, four-state simulation
+     - 16
+     - 1
+   * - top function run (bench 155 s, coverage 154 s and mutants 672 s, side by side)
+     - 675
+     - 4 jobs
+   * - tile function run
+     - 58
+     - 4 jobs
+   * - tile flow in the background: synthesis 135, floorplan 29, power grid 48, global
+       placement 324, placement 91, shift-mode check 41
+     - 671
+     - 4
+   * - tile early run
+     - 74
+     - 4 jobs
+   * - top synthesis: three tile views 59, synthesis 116
+     - 176
+     - 4
+   * - top early run
+     - 76
+     - 4 jobs
+   * - floorplan check on a bad target file
+     - 2
+     - 1
+
+These steps wasted time:
+
+- Every flow step after the function checks ran one after the other (386 s with the tile
+  function run), although the tile early run, the top's synthesis and the top early run need
+  only the placed tile, which was ready 18 s before the function checks ended.
+- The flow's OpenROAD stages took four threads beside signoff's four jobs. Global placement
+  takes as long on one thread (302 s in the trial below) as on four, since its timing repair
+  and routability passes run on one.
+- The top's synthesis wrote the tile's views at three corners. It reads the abstract and the
+  slow view alone, and the early run on its netlist reads none.
+- The background flow wrote its log to the file of the step that later read it, so the step
+  emptied the log before printing it and the flow's stage lines were lost.
+
+The mutant run takes about two thirds of CI's processor time. Each of its 50 mutants first gets
+signoff's equivalence proof, which ends at its 20 s limit for almost every mutant, and then the
+bench runs, shortest first: 35 of the 46 mutants caught fall to ``pass_pair`` in one or two
+seconds. The runs are the specification's own, so neither part is shortened.
+
+Changes
+-------
+
+CI now runs two lines side by side. The flow line builds the tile through placement, checks it,
+runs the bad-input check and the tile early run, then synthesizes the top and runs its early
+run. The function line runs the lock, model, vector and four-state steps and the two function
+runs. ``CI_JOBS`` is shared: a quarter, at least one thread, goes to the flow and the rest to
+the function runs. The tile flow and its check are two steps, each with its own log, so CI
+counts 12 steps. The top's synthesis in CI writes the abstract and the slow view only
+(``TOP_VIEW_CORNERS=ss``). No check was dropped.
+
+Trial
+-----
+
+The same scripts, before the change to the views, in the working checkout at 5cf10fc with
+``CI_JOBS=3`` and an empty ``build/``, while other runs kept the machine's load average at 17 to
+21 on 15 cores: 12 of 12 steps passed in 21 minutes 51 seconds.
+
+.. list-table:: Trial by line
+   :header-rows: 1
+
+   * - Line
+     - Steps and seconds
+     - Total
+   * - flow, one thread
+     - tile flow 518 (global placement 302), tile check 140, bad-input check 1, tile early
+       run 168, top synthesis 179, top early run 156
+     - 1,162 s
+   * - function, two jobs
+     - lock, model, vectors and four-state 14, top function run 1,221, tile function run 77
+     - 1,312 s
+
+The whole run used 60.8 minutes of processor time (59.1 user, 1.7 system), so three threads
+cannot take it much below 20 minutes. The top function run, with its mutants, sets the length.

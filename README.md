@@ -77,7 +77,11 @@ the committed vectors equal the generator's output, the four-state simulation, `
 --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the tile,
 the top's synthesis with an early constraint run on its netlist, the tile's flow through
 placement with its gate checks and the floorplan check, an early constraint run on the placed
-tile, and the floorplan check on a bad target file, which must fail.
+tile, and the floorplan check on a bad target file, which must fail. The flow steps run beside
+the function checks, and `CI_JOBS` (8 unless set) is the thread count of both together: a
+quarter, at least one, goes to the flow and the rest to the function checks. Run CI in a clean
+clone, because the flow stages carry CI's thread count in their stamps and the top's synthesis
+reads views of the placed tile (runs/ci.rst gives the step times).
 
 `make signoff` rebuilds both levels to GDS and the hand-off views, runs `signoff` whole on the
 tile and then on the top, and runs the project's own checks on the final databases: the
