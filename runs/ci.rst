@@ -90,3 +90,63 @@ The same scripts, before the change to the views, in the working checkout at 5cf
 
 The whole run used 60.8 minutes of processor time (59.1 user, 1.7 system), so three threads
 cannot take it much below 20 minutes. The top function run, with its mutants, sets the length.
+
+Clean clone
+-----------
+
+``.ci/run`` in a fresh clone of 1ca99dc with an empty ``HOME``, an empty ``build/`` and
+``CI_JOBS=3``, with the machine's load average at 13 to 24 from other runs: 12 of 12 steps
+passed in 20 minutes 37 seconds (``real 20m36.555s``, 57.3 minutes of processor time).
+
+.. list-table:: Clean clone by step, seconds
+   :header-rows: 1
+
+   * - Step
+     - Before (72ac4cb)
+     - After (1ca99dc)
+   * - lock, model tests, vectors, four-state simulation
+     - 16
+     - 13
+   * - top function run (mutants)
+     - 675 (672)
+     - 1,161 (1,159), two jobs
+   * - tile function run
+     - 58
+     - 62, two jobs
+   * - tile flow, synthesis to global placement
+     - 536
+     - 484, one thread, beside the function runs
+   * - placement, shift-mode check and floorplan check
+     - 135
+     - 129
+   * - tile early run
+     - 74
+     - 182, one job
+   * - top synthesis
+     - 176 (three views)
+     - 113 (slow view only)
+   * - top early run
+     - 76
+     - 141, one job
+   * - whole run
+     - 18 minutes of steps on eight threads
+     - 20.6 minutes on three threads
+
+::
+
+    ci: flow: tile_flow: passed in 484 s
+    ci: flow: tile_check: passed in 129 s
+    ci: flow: floorplan_check_bad: passed, the bad input failed with 'FAIL settings utilization'
+    ci: flow: tile_early: passed in 182 s
+    ci: flow: top_synth: passed in 113 s
+    ci: flow: top_early: passed in 141 s
+    ci: top_function: passed in 1161 s
+    ci: tile_function: passed in 62 s
+    ci: failed steps: none
+    12 passed, 0 failed
+
+The flow line ended after 17.5 minutes, and the top function run set the length. Its mutants
+left the four survivors that the README argues, and its figures were
+``bench_segment_cycles=65536 bench_pass_cycles=46``. Most of the flow line runs on one thread
+whatever the count, so with more threads it would set the length instead. No run with more
+than three threads was made.
