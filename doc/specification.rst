@@ -557,11 +557,12 @@ together take under 40 s in Verilator.
      - A template offered during a segment's passes
 
 Each level is judged by the sign-off command. The project's own scripts cover the rest: a scan
-flush through every chain, a four-state simulation in Icarus in which no control output is
-unknown after reset, flat timing across both levels at SS and FF with the boundary report,
-insertion delay and skew, utilization, the SLVT share, the register file's cell area and worst
-port slack, and the floorplan rules (pin sides, channels, aspect ratios, macro orientation,
-routing layers and scan chains).
+flush through every chain, the testbench's runs on the final netlists of the top and its eight
+tiles with every result word compared with the model, a four-state simulation in Icarus in
+which no control output is unknown after reset, flat timing across both levels at SS and FF
+with the boundary report, insertion delay and skew, utilization, the SLVT share, the register
+file's cell area and worst port slack, and the floorplan rules (pin sides, channels, aspect
+ratios, macro orientation, routing layers and scan chains).
 
 The figures in this document are estimates until the first synthesis and layout. Their measured
 values are recorded in ``runs/``.

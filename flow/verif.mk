@@ -16,3 +16,20 @@ top-scan:
 	  --model tb/models/fakeram7_256x32.v --clocks clk axi_clk --resets rst_n axi_rst_n \
 	  --asynchronous rst_n axi_rst_n --flavours "$(TOP_VT)" --work build/grasmere_sts/scan_flush \
 	  --jobs $(SCAN_JOBS)
+
+# Top-level testbench on the final netlists of the top and of its eight tiles,
+# every result word compared with vectors that the model writes afresh
+NETSIM_TOP_NETLIST ?= build/grasmere_sts/6_final.v
+NETSIM_TILE_NETLIST ?= build/sts_tile/6_final.v
+NETSIM_WORK ?= build/grasmere_sts/netlist_sim
+NETSIM_VECTORS ?= $(NETSIM_WORK)/vectors
+NETSIM_CASES ?= workload pass_pair back_to_back saturation ties overflow core_reset axi template
+NETSIM_SEED ?= 1
+NETSIM_JOBS ?= 3
+.PHONY: netlist-sim
+netlist-sim:
+	python3 model/gen_cases.py --out $(NETSIM_WORK)/vectors
+	python3 scripts/netlist_sim.py $(NETSIM_TOP_NETLIST) --block sts_tile=$(NETSIM_TILE_NETLIST) \
+	  --model tb/models/fakeram_256x64.v --model tb/models/fakeram7_256x32.v --flavours "LVT RVT SLVT" \
+	  --cases $(NETSIM_CASES) --vectors $(NETSIM_VECTORS) --work $(NETSIM_WORK) --seed $(NETSIM_SEED) \
+	  --jobs $(NETSIM_JOBS)

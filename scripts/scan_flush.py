@@ -6,17 +6,10 @@ import os
 import random
 import re
 import shutil
-import subprocess
 import sys
 
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-LIBRARY_FILES = (
-    "asap7sc7p5t_AO_{vt}_TT_nldm_211120.lib.gz",
-    "asap7sc7p5t_INVBUF_{vt}_TT_nldm_220122.lib.gz",
-    "asap7sc7p5t_OA_{vt}_TT_nldm_211120.lib.gz",
-    "asap7sc7p5t_SIMPLE_{vt}_TT_nldm_211120.lib.gz",
-    "asap7sc7p5t_SEQ_{vt}_TT_nldm_220123.lib",
-)
+import gate_models
+
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 INVERTING = re.compile(r"^INV")
 TIMEOUT = 1800
@@ -28,33 +21,10 @@ def fail(message):
 
 
 def run(command, log, cwd=None):
-    print("Scan flush: running " + " ".join(command[:3]) + " ...", flush=True)
     try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT,
-                                    cwd=cwd, timeout=TIMEOUT)
-    except FileNotFoundError:
-        fail(f"{command[0]} is not installed")
-    except subprocess.TimeoutExpired:
-        fail(f"{command[0]} took over {TIMEOUT} s, see {log}")
-    if result.returncode != 0:
-        fail(f"{command[0]} stopped with code {result.returncode}, see {log}")
-
-
-def write_cell_models(work, flavours):
-    """Cell models from the kit's Liberty, at run time; the clock gate has no function there."""
-    libraries = []
-    for vt in flavours:
-        for pattern in LIBRARY_FILES:
-            path = os.path.join(PLATFORM, "lib", "NLDM", pattern.format(vt=vt))
-            if not os.path.exists(path):
-                fail(f"missing Liberty {path}")
-            libraries.append(path)
-    models = os.path.join(work, "cells.v")
-    script = " ".join(f"read_liberty -ignore_miss_func {path};" for path in libraries)
-    run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {models}"],
-        os.path.join(work, "yosys.log"))
-    return models
+        gate_models.run(command, log, "Scan flush", cwd, TIMEOUT)
+    except gate_models.ToolError as error:
+        fail(str(error))
 
 
 def bit_names(name, size):
@@ -390,7 +360,10 @@ def main():
     os.makedirs(work)
 
     # Trace each block's chains, then the level's through them
-    models = write_cell_models(work, options.flavours.split())
+    try:
+        models = gate_models.write_cell_models(work, options.flavours.split(), "Scan flush")
+    except gate_models.ToolError as error:
+        fail(str(error))
     outputs = port_directions([models, options.clock_gate_model] + options.model)
     blocks = {}
     block_netlists = []

@@ -57,6 +57,7 @@ top_checks() {
   step top_floorplan make top-check TOP_CHECK_DB=build/grasmere_sts/6_final.odb
   step tile_metrics make tile-metrics
   step top_scan make top-scan
+  step netlist_sim make netlist-sim
   step flat_timing make flat-timing
 }
 

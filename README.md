@@ -61,7 +61,7 @@ estimates. Each miss stands in `signoff/pending` with its figure.
 | `tests/` | `make_cases.py` and the cases it defines in `tests/cases/`, with the model's vectors, and the four-state bench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages, by level, and the make rules of the own checks |
-| `scripts/` | CI, `make signoff`, the floorplan, scan, clock-tree, flat-timing, tile-metrics and four-state checks |
+| `scripts/` | CI, `make signoff`, the floorplan, scan, clock-tree, flat-timing, tile-metrics, four-state and netlist simulation checks |
 | `signoff/` | the specification's locked limits, the sign-off configuration of each level, and the pending list |
 | `doc/` | the specification, the interface, the design review table and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, pictures, and the recorded sign-off figures |
@@ -81,11 +81,12 @@ tile, and the floorplan check on a bad target file, which must fail.
 
 `make signoff` rebuilds both levels to GDS and the hand-off views, runs `signoff` whole on the
 tile and then on the top, and runs the project's own checks on the final databases: the
-floorplan checks, the tile metrics, the scan flush of both levels, the four-state simulation,
-the tile's clock-tree report and flat timing over both levels. The tile's sign-off and checks
-run beside the top's build, and the top's checks beside its sign-off. It prints each step's
-result and ends with the count of passed and failed steps. Detailed routing of the tile takes
-90 to 120 minutes on ten threads, and the tile's whole build about 2.4 hours.
+floorplan checks, the tile metrics, the scan flush of both levels, the testbench on the final
+netlists, the four-state simulation, the tile's clock-tree report and flat timing over both
+levels. The tile's sign-off and checks run beside the top's build, and the top's checks beside
+its sign-off. It prints each step's result and ends with the count of passed and failed steps.
+Detailed routing of the tile takes 90 to 120 minutes on ten threads, and the tile's whole build
+about 2.4 hours.
 
 | Command | Result |
 | --- | --- |
@@ -98,6 +99,7 @@ result and ends with the count of passed and failed steps. Detailed routing of t
 | `make tile-metrics` | starting utilization, SLVT share, register file area and port slack, channels and shapes |
 | `make flat-timing` | flat timing of both levels in `sta`, both modes at SS and FF, with the R7 boundary report |
 | `make four-state` | Icarus run of the top in which no control output may be unknown after reset |
+| `make netlist-sim` | the testbench's nine runs on the final netlists of the top and its eight tiles in Verilator, every result word compared with the model's vectors |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. The top is built on
 the routed tile's own views (`make tile-views`); CI builds it on views written from the placed
