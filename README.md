@@ -47,6 +47,7 @@ project's own checks over both levels are in runs/top_signoff.rst, and every mis
 | Top shape | 2:1, channels at most 12 um | 618.84 x 309.42 um die, 11.934 um channels, macros R0 or MY | `make top-check`, `make tile-metrics` |
 | Scan | every chain flushes, none ends on a synchronizer | tile 4 chains; top 7 chains through 26,919 flops of both levels on the final netlists, 0 wrong bits; no chain ends on a first stage | `make tile-scan`, `make top-scan`, rebuild, e6fad8d |
 | Four-state reset | no control output unknown after reset | 0 unknown values in 482 cycles | `make four-state`, e6fad8d |
+| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ, on the final netlists of the top and its tiles of the previous build (runs/netlist_simulation.rst) | `make netlist-sim` at 882c3be on the e6fad8d top |
 
 Figures of the top that rest on SRAM paths use the SRAMs' typical-only timing views and are
 estimates. Each miss stands in `signoff/pending` with its figure.
