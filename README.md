@@ -47,6 +47,7 @@ project's own checks over both levels are in runs/top_signoff.rst, and every mis
 | Top shape | 2:1, channels at most 12 um | 618.84 x 309.42 um die, 11.934 um channels, macros R0 or MY | `make top-check`, `make tile-metrics` |
 | Scan | every chain flushes, none ends on a synchronizer | tile 4 chains; top 7 chains through 26,919 flops of both levels on the final netlists, 0 wrong bits; no chain ends on a first stage | `make tile-scan`, `make top-scan`, rebuild, e6fad8d |
 | Four-state reset | no control output unknown after reset | 0 unknown values in 482 cycles | `make four-state`, e6fad8d |
+| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ, on the final netlists of the top and its tiles of the previous build (runs/netlist_simulation.rst) | `make netlist-sim` at 882c3be on the e6fad8d top |
 
 Figures of the top that rest on SRAM paths use the SRAMs' typical-only timing views and are
 estimates. Each miss stands in `signoff/pending` with its figure.
@@ -61,7 +62,7 @@ estimates. Each miss stands in `signoff/pending` with its figure.
 | `tests/` | `make_cases.py` and the cases it defines in `tests/cases/`, with the model's vectors, and the four-state bench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages, by level, and the make rules of the own checks |
-| `scripts/` | CI, `make signoff`, the floorplan, scan, clock-tree, flat-timing, tile-metrics and four-state checks |
+| `scripts/` | CI, `make signoff`, the floorplan, scan, clock-tree, flat-timing, tile-metrics, four-state and netlist simulation checks |
 | `signoff/` | the specification's locked limits, the sign-off configuration of each level, and the pending list |
 | `doc/` | the specification, the interface, the design review table and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, pictures, and the recorded sign-off figures |
@@ -85,11 +86,12 @@ reads views of the placed tile (runs/ci.rst gives the step times).
 
 `make signoff` rebuilds both levels to GDS and the hand-off views, runs `signoff` whole on the
 tile and then on the top, and runs the project's own checks on the final databases: the
-floorplan checks, the tile metrics, the scan flush of both levels, the four-state simulation,
-the tile's clock-tree report and flat timing over both levels. The tile's sign-off and checks
-run beside the top's build, and the top's checks beside its sign-off. It prints each step's
-result and ends with the count of passed and failed steps. Detailed routing of the tile takes
-90 to 120 minutes on ten threads, and the tile's whole build about 2.4 hours.
+floorplan checks, the tile metrics, the scan flush of both levels, the testbench on the final
+netlists, the four-state simulation, the tile's clock-tree report and flat timing over both
+levels. The tile's sign-off and checks run beside the top's build, and the top's checks beside
+its sign-off. It prints each step's result and ends with the count of passed and failed steps.
+Detailed routing of the tile takes 90 to 120 minutes on ten threads, and the tile's whole build
+about 2.4 hours.
 
 | Command | Result |
 | --- | --- |
@@ -102,6 +104,7 @@ result and ends with the count of passed and failed steps. Detailed routing of t
 | `make tile-metrics` | starting utilization, SLVT share, register file area and port slack, channels and shapes |
 | `make flat-timing` | flat timing of both levels in `sta`, both modes at SS and FF, with the R7 boundary report |
 | `make four-state` | Icarus run of the top in which no control output may be unknown after reset |
+| `make netlist-sim` | the testbench's nine runs on the final netlists of the top and its eight tiles in Verilator, every result word compared with the model's vectors |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. The top is built on
 the routed tile's own views (`make tile-views`); CI builds it on views written from the placed
