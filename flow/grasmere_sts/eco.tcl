@@ -56,7 +56,8 @@ proc delay_chain_above {inst_name} {
 # Mean delay of one buffer of a chain at each corner, in ps
 proc chain_buffer_delay {chain clock} {
   if {![llength $chain]} {
-    error "no delay chain found"
+    puts "ECO: no delay chain above the $clock trunk, so a buffer counts as 24 ps at SS and 15 ps at FF"
+    return {24.0 15.0}
   }
   lassign [arrival [sta_pin [[lindex $chain 0] findITerm A]] $clock] ss_in ff_in
   lassign [arrival [sta_pin [[lindex $chain end] findITerm Y]] $clock] ss_out ff_out
@@ -147,10 +148,15 @@ dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::m
 lassign [low_high $top_flops] top_low top_high
 
 # Take out as many tile chain buffers as give the least skew over the top's
-# and the tiles' flops at SS
+# and the tiles' flops at SS, or add up to four below the chain (a negative
+# count taken out)
 set best_removed 0
 set best_skew ""
+set counts {}
 for {set removed 0} {$removed <= [llength $tile_chain]} {incr removed} {
+  lappend counts $removed
+}
+foreach removed [concat $counts {-1 -2 -3 -4}] {
   set shift [expr {$removed * $tile_step_ss}]
   set low [expr {min($top_low, $even_low + $view_early - $shift)}]
   set high [expr {max($top_high, $even_high + $view_late - $shift)}]
@@ -172,7 +178,11 @@ puts [format "ECO: axi_clk chain of %d buffers, %.1f ps a buffer at SS, %.1f at 
         [llength $axi_chain] $axi_step_ss $axi_step_ff $axi_gap_ss $axi_gap_ff]
 set axi_removed 0
 set axi_best ""
+set counts {}
 for {set removed 0} {$removed < [llength $axi_chain]} {incr removed} {
+  lappend counts $removed
+}
+foreach removed [concat $counts {-1 -2 -3 -4}] {
   set worst [expr {max(abs($axi_gap_ss - $removed * $axi_step_ss), abs($axi_gap_ff - $removed * $axi_step_ff))}]
   if {$axi_best eq "" || $worst < $axi_best} {
     set axi_best $worst
@@ -194,11 +204,19 @@ foreach pin $tile_pins count $added {
     delay_pin [$edge_root findITerm A] $count
   }
 }
-foreach inst [lrange $tile_chain [expr {[llength $tile_chain] - $best_removed}] end] {
-  remove_chain_buffer $inst
+if {$best_removed < 0} {
+  delay_pin [[$block findInst clkbuf_tile] findITerm A] [expr {-$best_removed}]
+} else {
+  foreach inst [lrange $tile_chain [expr {[llength $tile_chain] - $best_removed}] end] {
+    remove_chain_buffer $inst
+  }
 }
-foreach inst [lrange $axi_chain [expr {[llength $axi_chain] - $axi_removed}] end] {
-  remove_chain_buffer $inst
+if {$axi_removed < 0} {
+  delay_pin [[$block findInst clkbuf_0_axi_clk] findITerm A] [expr {-$axi_removed}]
+} else {
+  foreach inst [lrange $axi_chain [expr {[llength $axi_chain] - $axi_removed}] end] {
+    remove_chain_buffer $inst
+  }
 }
 report_top_clocks 5_3_eco_clock_edits
 
