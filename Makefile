@@ -17,6 +17,7 @@ include flow/sts_tile/rules.mk
 include flow/grasmere_sts/rules.mk
 include flow/verif.mk
 include flow/checks.mk
+include flow/views.mk
 
 .PHONY: help
 help:
@@ -27,6 +28,7 @@ help:
 	@echo "      make top-cts | top-grt | top-route | top-eco | top-eco-fix | top-eco-boundary | top-final | top-gds"
 	@echo "      make top-route-picture"
 	@echo "Both: make signoff | ci | four-state | flat-timing | tile-metrics | top-scan"
+	@echo "      make views | views-tile | views-top | views-compare"
 
 # Continuous integration: function checks, the tile through placement, early constraint runs
 .PHONY: ci
