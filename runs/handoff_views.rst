@@ -1,0 +1,268 @@
+Hand-off views of both levels
+=============================
+
+``make views`` writes the views that chip integration takes into ``build/views/sts_tile`` and
+``build/views/grasmere_sts``: the GDS, the abstract LEF, Liberty models at SS, TT and FF, the
+final netlist, one SPEF (the kit's extraction rules have one corner) and a stand-alone SDC for
+each of the ``func`` and ``shift`` modes. The tile's files are those of ``make tile-views``. The
+top's model is one cell for the whole macro, with its eight tiles and nine SRAMs inside, written
+in one openroad session a corner from ``constraints/grasmere_sts_views.sdc``, which has the two
+clocks and no driver, load, derate or uncertainty. The tiles inside are timed by the tile's own
+views, as sign-off reads them. The LEF blocks M1 to M7 and the implants over the whole die and
+keeps the M8 and M9 straps as they are (217 pins, 40 kB).
+
+The figures below come from copies of the previous build: the top's final database, SPEF and GDS
+of e6fad8d, and the repaired tile's final database and views of 043017c (runs/clean_rebuild.rst),
+with the scripts of 755e351. The flow's own stages were not run again::
+
+   make views views-compare THREADS=2 VIEWS_TILE_STAGE= VIEWS_TOP_STAGE=
+
+The tile's views and SDCs took 3 minutes, the top's 13.5 minutes (the models 141 s with the
+abstract, 84 and 92 s, the four arrival sessions 102 to 121 s), and the comparison 8 minutes.
+
+Models against the own layouts
+------------------------------
+
+``make views-compare`` times every data port on both sides alike: ``BUFx4_ASAP7_75t_R`` on each
+input, 5 fF on each output, zero outside delay, clocks propagated, no derate or uncertainty, one
+clock at a time with the paths between the clocks left out. The own side is the level's final
+database with its SPEF in openroad (the top's tiles by their views, its SRAMs by their typical
+views). The model side is the Liberty file in sta, as one instance in a top of its own. An input
+gives its setup and hold requirement at the clock pin, an output its latest and earliest
+clock-to-output. Each difference is the model less the own layout, so a negative setup or latest
+clock-to-output, and a positive earliest clock-to-output, is optimistic for the chip.
+
+.. list-table:: Named arcs (ps)
+   :header-rows: 1
+
+   * - Level
+     - Port
+     - Clock
+     - Arc
+     - Own at SS
+     - Model less own
+     - Own at FF
+     - Model less own
+   * - top
+     - ``smp_valid``
+     - ``clk``
+     - setup / hold
+     - -236.02 / 298.41
+     - -3.99 / +3.95
+     - -170.47 / 196.73
+     - -1.52 / +1.61
+   * - top
+     - ``s_axi_awaddr[2]``
+     - ``axi_clk``
+     - setup / hold
+     - 34.09 / 329.53
+     - -10.70 / +9.29
+     - -34.56 / 210.71
+     - -2.46 / +2.58
+   * - top
+     - ``res_data[38]``
+     - ``clk``
+     - latest / earliest
+     - 889.87 / 852.36
+     - -1.07 / +26.28
+     - 555.40 / 526.55
+     - -0.98 / +14.49
+   * - top
+     - ``scan_out[4]``
+     - ``clk``
+     - latest / earliest
+     - 653.93 / 626.84
+     - -19.06 / +0.94
+     - 416.47 / 405.40
+     - -19.88 / -8.86
+   * - top
+     - ``s_axi_rdata[0]``
+     - ``axi_clk``
+     - latest / earliest
+     - 673.53 / 656.60
+     - -0.59 / +14.06
+     - 376.17 / 368.39
+     - -0.57 / +6.59
+   * - tile
+     - ``west_valid``
+     - ``clk``
+     - setup / hold
+     - 107.04 / -58.53
+     - -5.85 / +5.67
+     - 23.29 / -0.91
+     - -2.40 / +2.26
+   * - tile
+     - ``east_q[2]``
+     - ``clk``
+     - latest / earliest
+     - 385.64 / 348.75
+     - -1.49 / +18.07
+     - 211.19 / 200.83
+     - -1.32 / +8.98
+
+.. list-table:: Every arc, model less own (ps); top 116 inputs and 92 outputs, tile 104 and 106
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Input setup
+     - Input hold
+     - Latest clock-to-output
+     - Earliest clock-to-output
+   * - top
+     - SS
+     - -10.70 to +1.53
+     - -1.61 to +9.29
+     - -19.06 to -0.25
+     - +0.94 to +26.28
+   * - top
+     - TT
+     - -5.34 to +2.38
+     - -3.71 to +5.18
+     - -19.60 to -0.25
+     - -5.36 to +19.14
+   * - top
+     - FF
+     - -2.98 to +2.18
+     - -2.96 to +2.85
+     - -19.88 to -0.25
+     - -8.86 to +14.49
+   * - tile
+     - SS
+     - -7.17 to -4.11
+     - +3.37 to +7.22
+     - -1.68 to -0.17
+     - +7.53 to +18.07
+   * - tile
+     - TT
+     - -4.38 to -2.57
+     - +2.04 to +4.40
+     - -1.51 to -0.16
+     - +5.45 to +12.80
+   * - tile
+     - FF
+     - -2.83 to -1.64
+     - +1.52 to +2.68
+     - -1.35 to -0.16
+     - +3.92 to +8.98
+
+The largest error is in the earliest clock-to-output. A model holds one arc for each output, taken
+from its latest path, so the earliest path is missing (for ``res_data[38]`` the rising output on
+the early side of the tree). Hold on a chip path from the macro is then optimistic by up to 26.3
+ps at SS and 14.5 ps at FF on the top (``res_data[38]``), and by 18.1 and 9.0 ps on the tile.
+Leave that margin at the chip, or time those paths flat on the netlist and SPEF.
+
+Input setup and hold in a model are single values, found with an ideal edge at the pin because the
+views' SDC has no driver, so they cannot follow the slew of the interface's driver. Against the
+layout the model's setup is up to 10.7 ps optimistic at SS and 3.0 ps at FF, and its hold is
+mostly pessimistic, by up to 9.3 and 2.9 ps. The latest clock-to-output is within 3 ps except on
+``scan_out[4]`` (-19.1 ps at SS) and ``scan_out[5]`` (-9.4 ps). Their nets carry 18.9 fF and 17.4
+fF of their own (the model's pin capacitance, against 0.2 to 3.4 fF on the other scan outputs),
+and ``scan_out[4]`` reaches 209 ps of slew behind a 66 ps wire. The model's table for the last
+buffer leaves out part of that wire's delay. Both ports serve the 100 MHz shift mode only.
+
+No port of the top reaches an SRAM without passing a register (a walk over the final netlist), so
+no arc of the model rests on the SRAMs' typical-only views and the views' SDC carries no SRAM
+derate. The arcs of ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` pass through the tiles and
+rest on the tile's model. The top's model gives ``clk`` a ``min_clock_tree_path`` above its
+``max_clock_tree_path`` on the rising edge (448.6 against 299.9 ps at SS, 277.4 against 201.4 ps
+at FF). OpenSTA reads these values only where the macro's clocks are ideal, so they do not enter
+the comparison, and they were not examined further.
+
+Stand-alone SDCs
+----------------
+
+``scripts/handoff_sdc.tcl`` evaluates a mode's SDC with each command writing itself out, drops
+``source /opt/signoff/sdc.tcl`` and gives every delay counted from ``at_mean_arrival`` as a plain
+number. A ``-max`` input delay is the budget plus the reference register's late clock arrival at
+SS, and a ``-min`` one the budget plus the early arrival at FF; an output delay takes the arrival
+off. ``scripts/reference_arrival.tcl`` measures the arrivals, one openroad session for each mode
+and corner on the final database with its SPEF, the way sign-off reads the SDC. Both modes gave
+the same registers.
+
+.. list-table:: Reference arrivals (ps)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Register at SS
+     - Late at SS
+     - Register at FF
+     - Early at FF
+   * - top
+     - ``clk``
+     - ``u_segment_control.slot_sequence[0]$_DFFE_PP_``
+     - 525.54
+     - ``u_pass_control.passes[2]$_DFFE_PP_``
+     - 283.21
+   * - top
+     - ``axi_clk``
+     - ``u_axi_regs.s_axi_bvalid$_SDFF_PN0_``
+     - 517.15
+     - ``u_axi_regs.s_axi_rdata[3]$_SDFFCE_PN0P_``
+     - 268.00
+   * - tile
+     - ``clk``
+     - ``u_correct/g_table[1].value[5]$_DFF_P_``
+     - 245.22
+     - ``u_regfile/g_entry[31].value[1]$_DFF_P_``
+     - 121.79
+
+Each hand-off SDC was read against its mode's own SDC in sessions alike (final database, SPEF, one
+corner, ``set clock_tree_built 1``), taking the worst slack of the paths from all inputs and to
+all outputs. The script of these sessions is not part of the repository.
+
+.. list-table:: Worst port slack (ps), mode's SDC against hand-off SDC
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup at SS, inputs / outputs
+     - Hold at FF, inputs / outputs
+     - Hold at SS, inputs / outputs
+     - Setup at FF, inputs / outputs
+   * - top, ``func``
+     - 45.940 / 28.446 against 45.943 / 28.443
+     - 13.279 / 25.564 against 13.281 / 25.561
+     - 49.173 / 82.903 against -137.859 / 260.718
+     - 208.861 / 213.802 against 4.665 / 417.998
+   * - top, ``shift``
+     - 430.890 / 7476.846 against 430.893 / 7476.844
+     - 13.279 / 40.776 against 13.281 / 40.771
+     - 49.173 / 85.811 against -137.859 / 275.928
+     - 655.560 / 7662.202 against 451.363 / 7866.399
+   * - tile, ``func``
+     - 4.780 / 127.528 against 4.775 / 127.533
+     - 12.460 / 39.415 against 12.458 / 39.418
+     - 106.391 / 83.534 against 18.879 / 171.046
+     - 188.149 / 226.554 against 83.733 / 330.971
+   * - tile, ``shift``
+     - 6184.234 / 7775.928 against 6184.230 / 7775.933
+     - 12.460 / 39.415 against 12.458 / 39.418
+     - 106.391 / 83.534 against 18.879 / 171.046
+     - 6897.428 / 7874.954 against 6793.011 / 7979.370
+
+Setup at SS and hold at FF agree within the 0.01 ps to which the numbers are written; the
+``rst_n`` bound at SS (``set_max_delay -ignore_clock_latency``) gave 430.890 against 430.893 ps.
+One number for each delay cannot be right at both corners. Hold at SS and setup at FF are off by
+the shift of the reference arrival between the corners (``clk`` of the top 204.2 ps late and 177.8
+ps early, ``axi_clk`` 215.7 and 190.1 ps, the tile 104.4 and 87.5 ps), pessimistic at the inputs
+and optimistic at the outputs. Each SDC's header says so and lists the arrivals. Read at SS for
+hold, the top's ``func`` file gives -137.9 ps as the worst input hold slack, where the mode's own
+SDC gives +49.2 ps.
+
+Checks of the scripts and what was not run
+------------------------------------------
+
+The generator stopped with ``FAIL hand-off SDC`` and exit 1 on an SDC with an unknown command, on
+a missing arrival table, and on the top's SDC with the tile's arrivals (no arrival of
+``axi_clk``). The comparison stopped with ``FAIL model arcs`` on a model table short of three
+rows, and on its first run on the top, where openroad gave the four unread address inputs
+(``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``) a slack of zero and the model none.
+``scripts/port_arcs.tcl`` now skips a port with no cell on its net.
+
+Not run: flat timing of a model against both netlists, a chip with two copies of the macro, a
+router or DRC run on the LEF and GDS, and sign-off on the views. The top's own side reads the
+tiles by their models, so the tile model's own errors (the tile rows above) come on top of the
+top's. The SRAM cells in the top's GDS are empty, because the kit ships the fakeram macros as
+abstracts only. The top of e6fad8d was built on the tile's views from before the tile's repair
+stage, and its model reads the repaired tile's views, as sign-off does.
