@@ -370,9 +370,13 @@ Scan
 
 Flops are swapped to ``SDFH`` scan flops and stitched by location. A tile has four chains of
 about 625 flops. At the top, chain ``c`` of tile 0 continues through chain ``c`` of tiles 1 to 7
-to form top chains 0 to 3, about 5,000 flops each. Chains 4 and 5 hold the top's own ``clk``
-flops and chain 6 its ``axi_clk`` flops, so no chain mixes clocks. ``scan_en`` also drives the
-test enable of every clock gate. No chain ends on a synchronizer's first stage.
+to form top chains 0 to 3, about 5,000 flops each. Each of these starts with one of the top's
+own ``clk`` flops, the one nearest tile 0's ``scan_in[c]`` pin, so that the tile's scan input is
+registered at the edge like its other inputs. A path from the ``scan_in`` port with its 500 ps
+input delay would otherwise have to pass the tile's hold buffers within the cycle. Chains 4 and 5
+hold the rest of the top's ``clk`` flops and chain 6 its ``axi_clk`` flops, so no chain mixes
+clocks. ``scan_en`` also drives the test enable of every clock gate. No chain ends on a
+synchronizer's first stage, and every ``scan_out`` port is driven by a buffer of its own.
 
 Shift runs at 100 MHz on both clocks, so a load of the longest chains takes about 50 us. The
 ``SDFH`` flops have only an inverted output, and the data therefore inverts at every flop along

@@ -2,6 +2,7 @@
 
 import fnmatch
 import json
+import re
 import sys
 
 import odb
@@ -184,12 +185,15 @@ def check_scan(targets, block):
     chained = set()
     lengths = {}
     chains = rule["chains"] if isinstance(rule["chains"], list) else list(range(rule["chains"]))
-    for chain in chains:
+    through = rule.get("through_blocks", {"chains": []})
+    for chain in sorted(chains + through["chains"]):
         scan_in = block.findBTerm(rule["scan_in"].format(chain))
         scan_out = rule["scan_out"].format(chain)
         length = 0
         last = None
         clocks = set()
+        blocks = []
+        heads = 0
         net = scan_in.getNet() if scan_in else None
         problem = None if scan_in else "no scan_in port"
         while problem is None:
@@ -197,9 +201,13 @@ def check_scan(targets, block):
             scan_pins = [sink for sink in sinks if isinstance(sink, odb.dbITerm)
                          and sink.getMTerm().getName() == "SI"
                          and sink.getInst().getName() in scan_flops]
+            block_pins = [sink for sink in sinks if isinstance(sink, odb.dbITerm)
+                          and sink.getInst().getMaster().isBlock()
+                          and re.fullmatch(r"scan_in\[\d+\]", sink.getMTerm().getName())]
             ports = [sink for sink in sinks if isinstance(sink, odb.dbBTerm)]
-            if len(scan_pins) > 1:
-                problem = f"fans out to {len(scan_pins)} SI pins after {length} flops"
+            if len(scan_pins) + len(block_pins) > 1:
+                problem = (f"fans out to {len(scan_pins) + len(block_pins)} scan inputs "
+                           f"after {length} flops")
             elif scan_pins:
                 inst = scan_pins[0].getInst()
                 if inst.getName() in chained:
@@ -208,12 +216,32 @@ def check_scan(targets, block):
                 chained.add(inst.getName())
                 clocks.add(source_port(inst.findITerm("CLK").getNet()))
                 length += 1
+                if not blocks:
+                    heads += 1
                 last = inst
                 net = inst.findITerm("QN").getNet()
+            elif block_pins:
+                # Continue from the block's scan output of the same index
+                pin = block_pins[0]
+                name = f"{pin.getInst().getName()}/{pin.getMTerm().getName()}"
+                if name in blocks:
+                    problem = f"loops back to {name}"
+                    break
+                blocks.append(name)
+                last = None
+                net = pin.getInst().findITerm(
+                    pin.getMTerm().getName().replace("scan_in", "scan_out")).getNet()
             elif any(port.getName() == scan_out for port in ports):
                 break
             else:
                 problem = f"ends after {length} flops without reaching {scan_out}"
+        if problem is None and chain in through["chains"]:
+            if len(blocks) != through["blocks"] or heads != through["heads"] or length != heads:
+                problem = (f"{heads} flops ahead of {len(blocks)} block chains and "
+                           f"{length - heads} after, not {through['heads']} ahead of "
+                           f"{through['blocks']}")
+        elif problem is None and blocks:
+            problem = f"runs through {len(blocks)} block chains"
         if problem is None and last is not None:
             for pattern in rule["never_last"]:
                 if fnmatch.fnmatchcase(last.getName(), pattern):
@@ -224,8 +252,9 @@ def check_scan(targets, block):
         if problem is None and wanted_clock is not None and clocks != {wanted_clock}:
             problem = f"clocked from {', '.join(sorted(map(str, clocks)))}, not {wanted_clock} alone"
         lengths[chain] = length
+        route = f", through {len(blocks)} block chains" if blocks else ""
         check(f"scan chain {chain}", problem is None,
-              f"{length} flops to {scan_out}" if problem is None else problem)
+              f"{length} flops{route} to {scan_out}" if problem is None else problem)
 
     unchained = scan_flops - chained
     check("scan coverage", not unchained,
@@ -237,6 +266,20 @@ def check_scan(targets, block):
             spread = (max(counts) - min(counts)) / max(counts)
             check(f"scan balance {'/'.join(map(str, group))}", spread <= rule["length_spread"],
                   f"{min(counts)} to {max(counts)} flops")
+
+    # Every scan output has a buffer that drives the port alone
+    pattern = re.escape(rule["scan_out"]).replace(re.escape("{}"), r"\d+")
+    outputs = [term for term in block.getBTerms() if re.fullmatch(pattern, term.getName())]
+    unbuffered = []
+    for term in outputs:
+        net = term.getNet()
+        iterms = list(net.getITerms()) if net else []
+        if (len(iterms) != 1 or len(net.getBTerms()) != 1 or not iterms[0].isOutputSignal()
+                or not iterms[0].getInst().getMaster().getName().startswith("BUF")):
+            unbuffered.append(term.getName())
+    check("scan output buffers", bool(outputs) and not unbuffered,
+          f"{len(outputs)} ports, each driven by a buffer of its own" if not unbuffered
+          else f"no buffer of their own: {', '.join(sorted(unbuffered))}")
 
 
 def source_port(net, depth=0):

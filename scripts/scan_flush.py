@@ -273,7 +273,8 @@ def check_chain_ends(chains, stages, label):
     wrong = []
     for chain, (flops, _, _) in enumerate(chains):
         last = flops[-1] if flops else None
-        print(f"Scan flush: {label} chain {chain} ends on {last}", flush=True)
+        first = flops[0] if flops else None
+        print(f"Scan flush: {label} chain {chain} runs from {first} to {last}", flush=True)
         if last in stages:
             wrong.append(f"chain {chain} ends on {last}, the first stage behind {stages[last]}")
     if not stages:

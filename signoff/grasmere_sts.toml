@@ -33,12 +33,14 @@ gds = "build/sts_tile/6_final.gds"
 lib = { slow = "build/sts_tile/views/sts_tile_ss.lib", typical = "build/sts_tile/views/sts_tile_tt.lib", fast = "build/sts_tile/views/sts_tile_ff.lib" }
 
 # Scan flops and the top's own chains are inserted by the flow after
-# synthesis; the tile chains pass through the tiles' own scan ports
+# synthesis; the tile chains pass through the tiles' own scan ports, each
+# behind one of the top's flops. A tile reads no scan input while scan_en
+# is 0, as its own equivalence run shows, so its scan_in pins are held too.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sts_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched by the flow after floorplan and global placement"
+reason = "scan flops are swapped and stitched by the flow after floorplan and global placement, and each tile chain starts at a top flop"
 
 # AXI4-Lite registers are 32-bit words: the byte-lane address bits are not decoded
 [[allow]]

@@ -172,3 +172,57 @@ proc scan_stitch {in_port out_port chain_count {never_last ""}} {
             [$in_term getName] [$out_term getName]]
   }
 }
+
+# Give every bit of a scan output bus a buffer of its own beside its pin,
+# so that the port sees one cell and never the net of the chain's last flop,
+# which may drive logic too. A buffer that already drove the port alone is
+# replaced, so that every scan output ends alike.
+proc scan_buffer_outputs {out_port} {
+  set block [ord::get_db_block]
+  set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set core [$block getCoreArea]
+
+  set terms {}
+  foreach term [$block getBTerms] {
+    if {[regexp {^(.*)\[(\d+)\]$} [$term getName] -> bus chain] && $bus eq $out_port} {
+      lappend terms [list $chain $term]
+    }
+  }
+  if {![llength $terms]} {
+    error "no bits of $out_port to buffer"
+  }
+
+  foreach entry [lsort -integer -index 0 $terms] {
+    lassign $entry chain term
+    set source_net [$term getNet]
+    if {$source_net eq "NULL"} {
+      error "[$term getName] is not connected"
+    }
+    $term disconnect
+
+    # Take out a buffer that drove the port alone
+    set iterms [$source_net getITerms]
+    if {[llength $iterms] == 1 && [llength [$source_net getBTerms]] == 0
+        && [[lindex $iterms 0] isOutputSignal]
+        && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      set driver [[lindex $iterms 0] getInst]
+      set old_net $source_net
+      set source_net [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+
+    set port_net [odb::dbNet_create $block "${out_port}_port_$chain"]
+    set buffer [odb::dbInst_create $block $port_buffer "${out_port}_buffer_$chain"]
+    $term connect $port_net
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $port_net
+
+    # Place it inside the core next to the pin; legalization moves it onto a site
+    lassign [$term getFirstPinLocation] placed pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 2 * [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}

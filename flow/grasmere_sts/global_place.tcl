@@ -13,8 +13,10 @@ buffer_ports -inputs -outputs
 # Place timing-driven
 global_placement -timing_driven -density [dict get $place density]
 
-# Stitch the top's own chains by clock and location
-stitch_top_chains {rst_n axi_rst_n}
+# Stitch the top's own chains by clock and location, with a head flop on
+# each tile chain, and buffer every scan output
+stitch_top_chains {rst_n axi_rst_n} {0 1 2 3}
+scan_buffer_outputs scan_out
 
 # Split the tie cells and connect new cells to the supplies
 foreach {master pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {

@@ -84,10 +84,34 @@ proc reached_flops {net} {
   return $found
 }
 
+# Macro input pins that a net reaches, through buffers and inverters
+proc reached_macro_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend found {*}[reached_macro_pins [$pin getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Stitch chains by clock: chains 4 and 5 take the west and east halves of
 # the clk flops, chain 6 the axi_clk flops. Each chain runs as a U from the
 # north edge and back. The RTL ties the chains' scan_out low; those ties go.
-proc stitch_top_chains {asynchronous_ports} {
+#
+# Each chain that the RTL threads through the tiles starts with the top's clk
+# flop nearest its first tile's scan_in pin. The tile closes hold on its
+# inputs with buffers, which left no room for the port's input delay on
+# the way from scan_in to the tile's first scan flop.
+proc stitch_top_chains {asynchronous_ports tile_chains} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -107,6 +131,49 @@ proc stitch_top_chains {asynchronous_ports} {
     }
   }
 
+  # Find each synchronizer's second stage
+  set seconds {}
+  foreach first $first_stages {
+    set second [lindex [reached_flops [[$first findITerm QN] getNet]] 0]
+    if {$second eq ""} {
+      error "no second stage follows [$first getName]"
+    }
+    lappend seconds $second
+  }
+
+  # Take a head flop for each tile chain, never a synchronizer stage
+  set heads {}
+  foreach chain $tile_chains {
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    set tile_pins [reached_macro_pins [$in_term getNet]]
+    if {[llength $tile_pins] != 1} {
+      error "scan_in\[$chain\] reaches [llength $tile_pins] macro pins, not one"
+    }
+    set tile_pin [lindex $tile_pins 0]
+    set box [$tile_pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop [dict get $domains clk] {
+      lassign $flop inst x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$inst ni $first_stages && $inst ni $seconds
+          && ($best < 0 || $distance < $best_distance)} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "no clk flop is left to head scan chain $chain"
+    }
+    set head [lindex [dict get $domains clk] $best 0]
+    dict set domains clk [lreplace [dict get $domains clk] $best $best]
+    dict set heads $chain [list $head $tile_pin]
+  }
+
   set core [lsort -integer -index 1 [dict get $domains clk]]
   set half [expr {[llength $core] / 2}]
   set chains [dict create \
@@ -119,11 +186,7 @@ proc stitch_top_chains {asynchronous_ports} {
 
   # Move each synchronizer's first stage right ahead of its second stage,
   # so that no chain ends on a first stage
-  foreach first $first_stages {
-    set second [lindex [reached_flops [[$first findITerm QN] getNet]] 0]
-    if {$second eq ""} {
-      error "no second stage follows [$first getName]"
-    }
+  foreach first $first_stages second $seconds {
     dict for {chain flops} $chains {
       set flops [lsearch -all -inline -not -exact $flops $first]
       set position [lsearch -exact $flops $second]
@@ -132,6 +195,21 @@ proc stitch_top_chains {asynchronous_ports} {
       }
       dict set chains $chain $flops
     }
+  }
+
+  # Put each head flop between scan_in and its first tile
+  dict for {chain entry} $heads {
+    lassign $entry head tile_pin
+    set scan_net [$tile_pin getNet]
+    $tile_pin disconnect
+    set scan_pin [$head findITerm SI]
+    if {[$scan_pin getNet] ne "NULL"} {
+      $scan_pin disconnect
+    }
+    $scan_pin connect $scan_net
+    $tile_pin connect [[$head findITerm QN] getNet]
+    puts [format "Scan: chain %d has 1 flop ahead of the tiles, %s to %s/%s" $chain \
+            [$head getName] [[$tile_pin getInst] getName] [[$tile_pin getMTerm] getName]]
   }
 
   dict for {chain flops} $chains {

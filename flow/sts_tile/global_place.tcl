@@ -23,22 +23,7 @@ scan_stitch scan_in scan_out [dict get $place scan_chains]
 
 # Buffer each scan output, which the stitch joined straight to its last
 # flop, so that every port sees a buffer as the other outputs do
-set block [ord::get_db_block]
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-for {set chain 0} {$chain < [dict get $place scan_chains]} {incr chain} {
-  set term [$block findBTerm "scan_out\[$chain\]"]
-  set flop_net [$term getNet]
-  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
-  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
-  $term disconnect
-  $term connect $port_net
-  [$buffer findITerm A] connect $flop_net
-  [$buffer findITerm Y] connect $port_net
-  lassign [$term getFirstPinLocation] placed pin_x pin_y
-  set core [$block getCoreArea]
-  $buffer setLocation $pin_x [expr {[$core yMax] - 2 * [$port_buffer getHeight]}]
-  $buffer setPlacementStatus PLACED
-}
+scan_buffer_outputs scan_out
 
 # Split the tie cells and connect new cells to the supplies
 repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
