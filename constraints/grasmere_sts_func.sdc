@@ -22,10 +22,6 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Scan shift is off in functional mode. The shift mode holds scan_en at 1,
-# so the enable is not constant in every mode.
-set_case_analysis 0 [get_ports scan_en]
-
 # Drivers and loads at the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -75,6 +71,14 @@ set_input_delay {*}$core -max 500 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 450 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
+
+# scan_en changes only in test, between shift cycles, and the shift mode
+# times its setup at 100 MHz. Its hold and the scan paths stay timed here,
+# and it is not held at 0, so that placement and global routing build its
+# buffer tree with the other nets. The false path ends at clk: the axi_clk
+# flops keep their setup check, since a path between the two clocks must
+# stay bounded, and they lie beside the scan_en pin.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk]
 
 # Resets, north edge. Both pins are asynchronous and enter two-stage
 # synchronizers in their own domains. The input delay of zero only starts

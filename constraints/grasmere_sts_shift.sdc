@@ -19,9 +19,6 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Hold scan_en high, so that every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads at the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

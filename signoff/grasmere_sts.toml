@@ -55,17 +55,16 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "responses are OKAY (00) or SLVERR (10); EXOKAY and DECERR are never given"
 
 # Both resets assert asynchronously and enter two-stage synchronizers in
-# their own clock domains, which release them synchronously
+# their own clock domains, which release them synchronously. Neither mode
+# holds scan_en, so the crossings are there in both.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.first_stage_n"]
-modes = ["func"]
 reason = "rst_n enters the clk domain's two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset.first_stage_n"]
-modes = ["func"]
 reason = "axi_rst_n enters the axi_clk domain's two-stage reset synchronizer"

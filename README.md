@@ -157,11 +157,6 @@ Every measured miss below also stands in `signoff/pending` with its figure.
 
 Noticed and left as they are:
 
-- Both top SDCs hold `scan_en` constant (0 in `func`, 1 in `shift`), so no stage before the ECO
-  buffered it and sign-off times none of its paths at the top. The ECO lifts the case analysis
-  in its own session to build the tree and repair its hold. The SDCs are kept so in the rebuild
-  from a clean checkout, so that its ECO rounds work as recorded; timing `scan_en`'s hold in the
-  top's functional SDC, as the tile's does, is left for a later change of the top's flow.
 - The flow reports SS and FF only; sign-off's TT corner found the clock-slew miss that the
   second ECO round mended.
 - A repair buffer pair (`wire7289`, `wire7288`) has hung without a load on a `clk` branch since
