@@ -2,6 +2,7 @@
 
 source $::env(FLOW_TOP)/open.tcl
 source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_COMMON)/scan_ports.tcl
 source $::env(FLOW_TOP)/scan.tcl
 
 open_top $build_dir/3_pdn.odb
@@ -13,8 +14,11 @@ buffer_ports -inputs -outputs
 # Place timing-driven
 global_placement -timing_driven -density [dict get $place density]
 
-# Stitch the top's own chains by clock and location
-stitch_top_chains {rst_n axi_rst_n}
+# Stitch the top's own chains by clock and location, with a head flop on
+# each tile chain, and buffer every scan port
+stitch_top_chains {rst_n axi_rst_n} {0 1 2 3}
+scan_buffer_outputs scan_out
+scan_buffer_inputs scan_in
 
 # Split the tie cells and connect new cells to the supplies
 foreach {master pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {

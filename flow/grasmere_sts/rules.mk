@@ -96,7 +96,8 @@ top-pdn: top-floorplan
 # Global placement with the gate checks
 top-global-place: top-pdn
 	@$(STAGE) $(TOP_BUILD)/4_1_global_place \
-	  --in "$(TOP_BUILD)/3_pdn.odb flow/grasmere_sts/global_place.tcl flow/grasmere_sts/scan.tcl flow/common/scan.tcl $(TOP_TCL)" \
+	  --in "$(TOP_BUILD)/3_pdn.odb flow/grasmere_sts/global_place.tcl flow/grasmere_sts/scan.tcl flow/common/scan.tcl \
+	        flow/common/scan_ports.tcl $(TOP_TCL)" \
 	  --out $(TOP_BUILD)/4_1_global_place.odb \
 	  -- '$(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/global_place.tcl'
 
