@@ -2,6 +2,30 @@
 
 source $::env(FLOW_COMMON)/markers.tcl
 
+# Open a routed database for an ECO named NAME with its wires extracted in
+# a session of their own, report it, and note every net and cell so that
+# close_eco finds what changed
+proc open_eco {database spef name} {
+  global build_dir
+  open_level_after_tree $database
+  file mkdir $build_dir/reports
+  read_extracted $spef
+  read_tree_constraints
+  report_level_clocks ${name}_before
+  report_stage ${name}_before
+  set ::eco_nets [net_signatures]
+  set ::eco_places [instance_places]
+  global_route -start_incremental
+}
+
+# Legalize the new cells, route what changed and write the database
+proc close_eco {name {halo_um 1.0}} {
+  legalize_new_cells $::eco_places
+  global_connect
+  route_changes $::eco_nets $::eco_places $name $halo_um
+  write_stage $name
+}
+
 # Read the routed wires, extracted in a session of their own (extract.tcl),
 # for each corner on its own, so that both corners carry them
 proc read_extracted {spef} {
