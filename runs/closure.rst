@@ -1,0 +1,151 @@
+Closure: resized tile and the top's clock-tree stage
+===================================================
+
+This record follows the first full pass (runs/clean_rebuild.rst, runs/top_signoff.rst). Its
+misses were moved back into the stages that made them: the tile's outline into its floorplan,
+the tile's slew repair into global route, and the top's three ECO rounds into its clock-tree
+stage, with one ECO round left on the routed top. The RTL did not change.
+
+Tile outline
+------------
+
+The floorplan now swaps the flops for scan flops before it sizes the core, so the core follows
+the cell area that placement starts with (``make tile-floorplan`` at 92e7e71):
+
+::
+
+    Floorplan: 24811 cells, 3052.5 um2 synthesized
+    Floorplan: 3251.1 um2 with scan flops
+    Floorplan: core 55.89 x 111.78 um, die 58.05 x 116.10 um, utilization 0.520
+
+.. list-table:: Tile before and after the resize
+   :header-rows: 1
+
+   * - Figure
+     - 55.4% tile (043017c)
+     - 52.0% tile (2653145)
+   * - Core, die (um)
+     - 54.16 x 108.27, 56.32 x 112.59
+     - 55.89 x 111.78, 58.05 x 116.10
+   * - Die area (um2; goal 6,600 to 6,880)
+     - 6,341
+     - 6,740
+   * - Cells after global route
+     - 26,289
+     - 25,786
+   * - Global route setup at SS, hold at FF (ps)
+     - +8.9, +12.0
+     - +7.8, +12.0
+   * - Detailed route markers by iteration
+     - 12,591, 2,818, 2,505, 130, 4, 0
+     - 13,288, 3,157, 2,890, 150, 13, 0
+   * - Detailed route (ten threads)
+     - 6,958 s
+     - 7,479 s, beside two other runs
+   * - ECO on the extracted wires (``make tile-eco``)
+     - 2 nets buffered for slew (345.0 ps at FF), 192 nets rerouted in 107 minutes
+     - nothing over its limit, no route
+   * - Final setup at SS, hold at FF (ps)
+     - +4.8, +8.9
+     - +12.9, +7.2
+
+Global route now repairs slew and capacitance with a 10% margin (``design_margin_pct`` in the
+level's settings), which is the margin that the tile's ECO used on the extracted wires. On the
+resized tile the ECO found nothing to repair and left the routing as it was:
+
+::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    ECO: 0 new or resized cells; 0 changed nets and 0 nets around the new cells taken off
+    ECO: no cell or net changed, so the routing stands as it was
+
+The stage times of ``make tile-boundary`` from the new floorplan were 24, 33, 188, 65, 26, 142,
+246, 7,479, 89, 102, 9, 48, 48, 50, 32 and 31 s (floorplan to the FF boundary table).
+
+Shared stage scripts
+--------------------
+
+Global route, detailed route and the final stage are one script each in ``flow/common`` for
+both levels. Each level gives its hooks in its own ``level.tcl`` (how a database is opened after
+the tree, the clock report, the resistance of M8 and M9) and its global-route layer adjustments
+in its settings. The ECO scripts open and close through ``open_eco`` and ``close_eco``
+(``flow/common/eco_common.tcl``). The first tile ECO after the change stopped at once, because
+28d951d named the two procedures without adding them; 2653145 added them.
+
+The top's clock tree
+--------------------
+
+The top's clock-tree stage (``flow/grasmere_sts/cts.tcl``) now does the work of the first
+pass's three ECO rounds:
+
+- The tile and SRAM trunks are driven from the ``clk`` port through spine buffers at most
+  100 um apart. The port net no longer gets repair buffers, which the balancing used to split
+  between branches (the ``wire7289`` and ``wire7288`` pair of the first pass).
+- Registers that the tree builder hangs on branch nets are moved to the nearest leaf net, the
+  cause of the 100 ps clock slew at TT that the second ECO round mended.
+- The 1,074 top registers on paths through tile pins are clocked from small trees of their own
+  (``clkbuf_edge_N``), one for each tile, hung on the net of that tile's clock pin. The top's
+  trunk then carries each tile and its registers together, and only the small tree must match
+  the tile's own insertion, which the tile's boundary tables give (``make tile-boundary``). Each
+  small tree is shifted with delay buffers at its root into its registers' windows, 8 ps inside
+  the 30 ps of review finding R7, and registers that stay early get a buffer of their own.
+- The built tree is timed with clock wires of 25 ohm and 0.11 fF a micron, what the routed
+  top's extraction gave for its clock nets (15 nets with the double-spacing rule: 21.7 ohm and
+  0.096 fF a micron; 141 plain clock nets: 28.4 ohm and 0.135 fF). With the platform's M5
+  figures the top's ``clk`` flops timed 71 ps later than on the extracted wires of the same
+  routed top; with these figures the ``axi_clk`` tree, a small tree like the boundary ones,
+  timed within 0.3 ps of the extraction.
+- ``scan_en`` is timed in both modes and buffered by placement's repair, and every scan port
+  has a buffer of its own (e7d5268).
+
+One ECO round is left (``make top-eco``): on the extracted wires it evens the tile clock pins
+(each with its small tree), takes buffers out of or adds them below the tile and ``axi_clk``
+chains, delays boundary registers that came early (6 ps inside the limit, since the changed
+nets lose their extraction), repairs setup at SS and hold at FF, and routes the changed nets.
+
+Trial on the first pass's placed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new clock-tree stage was run on the first pass's placed top (e6fad8d, on the tile's views
+from before the resize), outside ``build/``. Its first run put every boundary register up to
+185 ps late: the SRAM balancing counted the registers on the small trees as SRAM sinks and
+delayed them. With that corrected, the stage ended with:
+
+::
+
+    Clock: 164 registers on u_tile_0's paths on a tree of 4 levels
+    Clock: 130 registers on u_tile_1's paths on a tree of 4 levels
+    Boundary: after the small trees: 1074 top registers on tile paths, 308 outside their windows, worst by 37.6 ps
+    Boundary: pass 1, a delay buffer in front of 307 register clock pins
+    Boundary: after pass 2: 1074 top registers on tile paths, 2 outside their windows, worst by 40.4 ps
+
+The two left were the ``core_srch_valid`` registers of stations 6 and 7, which came late
+because the shift of their small trees was chosen halfway between the earliest register's need
+and the latest's room. The shift now goes only as far as the latest register allows, and early
+registers are left to their own buffers. The stage's other figures against the first pass:
+
+.. list-table:: Clock-tree stage on the same placed top
+   :header-rows: 1
+
+   * - Figure
+     - First pass (e6fad8d)
+     - Trial
+   * - Cells
+     - 30,925
+     - 31,976
+   * - Setup at SS, hold at FF after repair (ps)
+     - +0.4, +11.0
+     - -3.7 (one endpoint), +11.0
+   * - ``clk`` flops at SS, mean and spread (ps)
+     - 562.3, 76.7
+     - 536.4, 86.7
+   * - Tile flops less top flops at SS, FF (ps)
+     - +8.6, +22.3
+     - +3.6, +4.7
+   * - ``axi_clk`` less ``clk`` at SS, FF (ps)
+     - +7.6, -7.0
+     - -1.6, -17.8
+
+Global route on the trial gave -32.9 ps setup at SS (the first pass: -28.6) and +11.8 ps hold
+at FF. Its detailed route and ECO round were still running when this record was written.
