@@ -22,27 +22,27 @@ HANDOFF_SCRIPTS := flow/common/open_final.tcl flow/common/corner_cells.tcl
 
 views: views-tile views-top
 
-# Reference arrivals of each mode at SS and FF, then the stand-alone SDCs:
-# $(call handoff_sdcs,LEVEL,DATABASE,SPEF,VT,MACRO_LIBS), where the macro
-# libraries may name the corner as $$corner
+# Reference arrivals of each mode at each corner, then one stand-alone SDC
+# of that mode and corner from them: $(call handoff_sdcs,LEVEL,DATABASE,SPEF,VT,MACRO_LIBS),
+# where the macro libraries may name the corner as $$corner
+HANDOFF_CORNERS := ss tt ff
 define handoff_sdcs
 for mode in func shift; do \
-  for corner in ss ff; do \
+  for corner in $(HANDOFF_CORNERS); do \
+    arrivals=$(HANDOFF_WORK)/$(1)_arrival_$${mode}_$$corner.txt; \
+    sdc=$(HANDOFF)/$(1)/$(1)_$${mode}_$$corner.sdc; \
     $(STAGE) $(HANDOFF_WORK)/$(1)_arrival_$${mode}_$$corner \
       --in "$(2) $(3) $(5) constraints/$(1)_$$mode.sdc scripts/reference_arrival.tcl $(HANDOFF_SCRIPTS)" \
-      --out $(HANDOFF_WORK)/$(1)_arrival_$${mode}_$$corner.txt \
+      --out $$arrivals \
       -- "env FLOW_HOME=$(FLOW_HOME) HANDOFF_CORNER=$$corner HANDOFF_DB=$(2) HANDOFF_SPEF=$(3) \
             HANDOFF_VT='$(4)' HANDOFF_MACRO_LIBS='$(5)' HANDOFF_SDC=constraints/$(1)_$$mode.sdc \
-            HANDOFF_TABLE=$(HANDOFF_WORK)/$(1)_arrival_$${mode}_$$corner.txt \
-            $(OPENROAD) scripts/reference_arrival.tcl" || exit 1; \
+            HANDOFF_TABLE=$$arrivals $(OPENROAD) scripts/reference_arrival.tcl" || exit 1; \
+    $(STAGE) $(HANDOFF_WORK)/$(1)_sdc_$${mode}_$$corner \
+      --in "constraints/$(1)_$$mode.sdc $$arrivals scripts/handoff_sdc.tcl" \
+      --out $$sdc \
+      -- "mkdir -p $(HANDOFF)/$(1) && tclsh scripts/handoff_sdc.tcl constraints/$(1)_$$mode.sdc \
+            $$corner $$arrivals $$sdc" || exit 1; \
   done; \
-  $(STAGE) $(HANDOFF_WORK)/$(1)_sdc_$$mode \
-    --in "constraints/$(1)_$$mode.sdc $(HANDOFF_WORK)/$(1)_arrival_$${mode}_ss.txt \
-          $(HANDOFF_WORK)/$(1)_arrival_$${mode}_ff.txt scripts/handoff_sdc.tcl" \
-    --out $(HANDOFF)/$(1)/$(1)_$$mode.sdc \
-    -- "mkdir -p $(HANDOFF)/$(1) && tclsh scripts/handoff_sdc.tcl constraints/$(1)_$$mode.sdc \
-          $(HANDOFF_WORK)/$(1)_arrival_$${mode}_ss.txt $(HANDOFF_WORK)/$(1)_arrival_$${mode}_ff.txt \
-          $(HANDOFF)/$(1)/$(1)_$$mode.sdc" || exit 1; \
 done
 endef
 

@@ -1,11 +1,12 @@
 #!/usr/bin/env tclsh
-# Stand-alone hand-off SDC of one mode
+# Stand-alone hand-off SDC of one mode and corner
 
 if {[llength $argv] != 4} {
-  puts stderr "usage: handoff_sdc.tcl MODE_SDC SLOW_ARRIVALS FAST_ARRIVALS OUTPUT"
+  puts stderr "usage: handoff_sdc.tcl MODE_SDC CORNER ARRIVALS OUTPUT"
   exit 2
 }
-lassign $argv sdc_file slow_file fast_file output
+lassign $argv sdc_file corner arrival_file output
+set corner_name [string toupper $corner]
 
 # Stop when the SDC cannot be written, with a nonzero exit
 proc fail {message} {
@@ -13,14 +14,22 @@ proc fail {message} {
   exit 1
 }
 
-# Read a table of "clock reference_pin late early" rows
-proc read_arrivals {file} {
+# Read a table of "clock reference_pin late early" rows. Its title line must
+# name this mode's SDC and this corner, so that a table of another corner
+# or mode is never written into the file.
+proc read_arrivals {file sdc_file corner} {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
   set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set title [list "#" [file tail $sdc_file] $corner]
+  if {[lindex $lines 0] ne [join $title " "]} {
+    fail "$file is not the table of [file tail $sdc_file] at $corner: '[lindex $lines 0]'"
+  }
   set arrivals [dict create]
-  foreach line [split [read $stream] \n] {
+  foreach line $lines {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
       continue
     }
@@ -31,11 +40,9 @@ proc read_arrivals {file} {
     lassign $line clock pin late early
     dict set arrivals $clock [dict create pin $pin late $late early $early]
   }
-  close $stream
   return $arrivals
 }
-set slow [read_arrivals $slow_file]
-set fast [read_arrivals $fast_file]
+set arrivals [read_arrivals $arrival_file $sdc_file $corner]
 
 # Objects stand as numbered tokens while the SDC is evaluated, and are
 # written back as the command that found them
@@ -74,7 +81,7 @@ proc emit {command args} {
 # mean arrival. The first call propagates the clocks, as in the flow.
 set propagated 0
 proc mean_arrival {clock} {
-  if {![dict exists $::slow $clock] || ![dict exists $::fast $clock]} {
+  if {![dict exists $::arrivals $clock]} {
     fail "no reference arrival of $clock"
   }
   if {!$::propagated} {
@@ -85,8 +92,8 @@ proc mean_arrival {clock} {
 }
 
 # Turn a port delay against a reference register into plain numbers: the
-# late arrival at the slow corner for -max, the early one at the fast corner
-# for -min. An input adds the arrival, an output takes it off.
+# late arrival for -max, the early one for -min, both at this corner. An
+# input adds the arrival, an output takes it off.
 proc port_delay {command args} {
   set flags {}
   set sides {}
@@ -132,9 +139,9 @@ proc port_delay {command args} {
   }
   foreach side $sides {
     if {$side eq "max"} {
-      set arrival [dict get $::slow $clock late]
+      set arrival [dict get $::arrivals $clock late]
     } else {
-      set arrival [dict get $::fast $clock early]
+      set arrival [dict get $::arrivals $clock early]
     }
     if {$command eq "set_input_delay"} {
       set value [expr {$delay + $arrival}]
@@ -206,22 +213,17 @@ foreach line [lrange $lines 1 end] {
   }
   lappend body $line
 }
-set header [list "[lindex $lines 0], hand-off" "#" \
-  "# Written by scripts/handoff_sdc.tcl from $sdc_file; do not edit." \
-  "# Each port delay counts from the clock's edge at its pin. It is the budget" \
-  "# plus the clock's arrival at the register nearest the mean arrival, late at" \
-  "# SS for -max and early at FF for -min, measured on the final database with" \
-  "# its extracted wires. Read at SS, the file gives sign-off's setup, and at FF" \
-  "# its hold. Hold at SS and setup at FF are off by the shift of the arrival" \
-  "# between the corners, pessimistic at inputs and optimistic at outputs." "#"]
-dict for {clock slow_arrival} $slow {
-  set fast_arrival [dict get $fast $clock]
+set header [list "[lindex $lines 0], hand-off at $corner_name" "#" \
+  "# Written by scripts/handoff_sdc.tcl from $sdc_file" \
+  "# and the clock arrivals at $corner_name. Do not edit." "#" \
+  "# Read this file at $corner_name only. Each port delay counts from the clock's edge" \
+  "# at its pin. It is the budget plus the clock's arrival at the register nearest" \
+  "# the mean arrival, late for -max and early for -min, measured at $corner_name on the" \
+  "# final database with its extracted wires." "#"]
+dict for {clock arrival} $arrivals {
   lappend header \
-    [format "#   %s late at SS %.2f ps, early at FF %.2f ps; shift %.2f ps late, %.2f ps early" $clock \
-       [dict get $slow_arrival late] [dict get $fast_arrival early] \
-       [expr {[dict get $slow_arrival late] - [dict get $fast_arrival late]}] \
-       [expr {[dict get $slow_arrival early] - [dict get $fast_arrival early]}]] \
-    "#     at [dict get $slow_arrival pin] (SS), [dict get $fast_arrival pin] (FF)"
+    [format "#   %s late %.2f ps, early %.2f ps, at %s" $clock \
+       [dict get $arrival late] [dict get $arrival early] [dict get $arrival pin]]
 }
 set stream [open $output w]
 puts $stream [join [concat $header {""} $body] \n]

@@ -105,6 +105,7 @@ about 2.4 hours.
 | `make flat-timing` | flat timing of both levels in `sta`, both modes at SS and FF, with the R7 boundary report |
 | `make four-state` | Icarus run of the top in which no control output may be unknown after reset |
 | `make netlist-sim` | the testbench's nine runs on the final netlists of the top and its eight tiles in Verilator, every result word compared with the model's vectors |
+| `make views`, `make views-compare` | the hand-off views of both levels in `build/views/`, with a stand-alone SDC of each mode at SS, TT and FF (runs/handoff_views.rst); each Liberty model timed against its own layout, port by port |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. The top is built on
 the routed tile's own views (`make tile-views`); CI builds it on views written from the placed
