@@ -4,7 +4,7 @@ Hand-off views of both levels
 ``make views`` writes the views that chip integration takes into ``build/views/sts_tile`` and
 ``build/views/grasmere_sts``: the GDS, the abstract LEF, Liberty models at SS, TT and FF, the
 final netlist, one SPEF (the kit's extraction rules have one corner) and a stand-alone SDC for
-each of the ``func`` and ``shift`` modes. The tile's files are those of ``make tile-views``. The
+each of the ``func`` and ``shift`` modes at each of SS, TT and FF. The tile's files are those of ``make tile-views``. The
 top's model is one cell for the whole macro, with its eight tiles and nine SRAMs inside, written
 in one openroad session a corner from ``constraints/grasmere_sts_views.sdc``, which has the two
 clocks and no driver, load, derate or uncertainty. The tiles inside are timed by the tile's own
@@ -17,7 +17,7 @@ with the scripts of 755e351. The flow's own stages were not run again::
 
    make views views-compare THREADS=2 VIEWS_TILE_STAGE= VIEWS_TOP_STAGE=
 
-The tile's views and SDCs took 3 minutes, the top's 13.5 minutes (the models 141 s with the
+In that first run the tile's views and SDCs took 3 minutes, the top's 13.5 minutes (the models 141 s with the
 abstract, 84 and 92 s, the four arrival sessions 102 to 121 s), and the comparison 8 minutes.
 
 Models against the own layouts
@@ -174,94 +174,183 @@ Stand-alone SDCs
 
 ``scripts/handoff_sdc.tcl`` evaluates a mode's SDC with each command writing itself out, drops
 ``source /opt/signoff/sdc.tcl`` and gives every delay counted from ``at_mean_arrival`` as a plain
-number. A ``-max`` input delay is the budget plus the reference register's late clock arrival at
-SS, and a ``-min`` one the budget plus the early arrival at FF; an output delay takes the arrival
-off. ``scripts/reference_arrival.tcl`` measures the arrivals, one openroad session for each mode
-and corner on the final database with its SPEF, the way sign-off reads the SDC. Both modes gave
-the same registers.
+number for one corner. A ``-max`` input delay is the budget plus the reference register's late
+clock arrival at that corner, and a ``-min`` one the budget plus its early arrival there. An
+output delay takes the arrival off. ``scripts/reference_arrival.tcl`` measures the arrivals, one
+openroad session for each mode and corner on the final database with its SPEF, the way sign-off
+reads the SDC.
+
+The first version (755e351) wrote one file for each mode, with the late arrival at SS for
+``-max`` and the early one at FF for ``-min``. That file was right for setup at SS and hold at FF
+only, and wrong elsewhere by the shift of the reference arrival between the corners (on the top
+178 to 216 ps). Read at SS for hold, the top's ``func`` file gave -137.859 ps as the worst input
+hold slack where the mode's own SDC gives +49.173 ps, and read at FF for setup it gave +417.998 ps
+at the outputs against +213.802 ps, which is optimistic. ``make views`` now writes one file for
+each mode and corner, ``LEVEL_MODE_CORNER.sdc`` with the corner ``ss``, ``tt`` or ``ff``, each
+from that corner's own table, and the header of each file names the corner at which it may be
+read. The generator also stops when the table's title names another SDC or corner than the file
+it is asked to write.
+
+The per-corner files were written with the scripts of e768b91 on the same copies of the previous
+build, with the flow's own stages not run again::
+
+   make views THREADS=2 VIEWS_TILE_STAGE= VIEWS_TOP_STAGE=
+
+It took 24 minutes: the tile's six arrival sessions 33 to 51 s, the top's models 182, 100 and
+106 s and its six arrival sessions 108 to 131 s. The LEF came out byte-identical to the first
+run's. The ``-max`` delays of the SS files and the ``-min`` delays of the FF files equal those of
+the first version's files. Both modes gave the same registers at each corner.
 
 .. list-table:: Reference arrivals (ps)
    :header-rows: 1
 
    * - Level
      - Clock
-     - Register at SS
-     - Late at SS
-     - Register at FF
-     - Early at FF
-   * - top
-     - ``clk``
-     - ``u_segment_control.slot_sequence[0]$_DFFE_PP_``
-     - 525.54
-     - ``u_pass_control.passes[2]$_DFFE_PP_``
-     - 283.21
+     - Corner
+     - Register
+     - Late
+     - Early
    * - top
      - ``axi_clk``
+     - SS
      - ``u_axi_regs.s_axi_bvalid$_SDFF_PN0_``
      - 517.15
+     - 458.12
+   * - top
+     - ``clk``
+     - SS
+     - ``u_segment_control.slot_sequence[0]$_DFFE_PP_``
+     - 525.54
+     - 461.02
+   * - top
+     - ``axi_clk``
+     - TT
+     - ``u_axi_regs.s_axi_rdata[23]$_SDFFCE_PN0P_``
+     - 381.62
+     - 338.69
+   * - top
+     - ``clk``
+     - TT
+     - ``u_polarity_acf.sums[357]$_DFFE_PP_``
+     - 395.62
+     - 347.16
+   * - top
+     - ``axi_clk``
+     - FF
      - ``u_axi_regs.s_axi_rdata[3]$_SDFFCE_PN0P_``
+     - 301.50
      - 268.00
+   * - top
+     - ``clk``
+     - FF
+     - ``u_pass_control.passes[2]$_DFFE_PP_``
+     - 321.34
+     - 283.21
    * - tile
      - ``clk``
+     - SS
      - ``u_correct/g_table[1].value[5]$_DFF_P_``
      - 245.22
+     - 209.30
+   * - tile
+     - ``clk``
+     - TT
+     - ``u_regfile/g_entry[6].value[23]$_DFF_P_``
+     - 178.12
+     - 153.20
+   * - tile
+     - ``clk``
+     - FF
      - ``u_regfile/g_entry[31].value[1]$_DFF_P_``
+     - 140.80
      - 121.79
 
-Each hand-off SDC was read against its mode's own SDC in sessions alike (final database, SPEF, one
-corner, ``set clock_tree_built 1``), taking the worst slack of the paths from all inputs and to
-all outputs. The script of these sessions is not part of the repository.
+Each hand-off SDC was read against its mode's own SDC at its own corner in sessions alike (final
+database, SPEF, that corner alone, ``set clock_tree_built 1``, one thread each, two sessions at a
+time, 14 minutes for all 24), taking the worst slack of the paths from all inputs and to all
+outputs. The script of these sessions is not part of the repository.
 
-.. list-table:: Worst port slack (ps), mode's SDC against hand-off SDC
+.. list-table:: Worst port slack (ps), mode's SDC against hand-off SDC of the same corner
    :header-rows: 1
 
    * - Level, mode
-     - Setup at SS, inputs / outputs
-     - Hold at FF, inputs / outputs
-     - Hold at SS, inputs / outputs
-     - Setup at FF, inputs / outputs
+     - Corner
+     - Setup, inputs / outputs
+     - Hold, inputs / outputs
    * - top, ``func``
+     - SS
      - 45.940 / 28.446 against 45.943 / 28.443
+     - 49.173 / 82.903 against 49.167 / 82.908
+   * - top, ``func``
+     - TT
+     - 162.455 / 147.735 against 162.458 / 147.732
+     - 28.195 / 48.765 against 28.193 / 48.769
+   * - top, ``func``
+     - FF
+     - 208.861 / 213.802 against 208.864 / 213.798
      - 13.279 / 25.564 against 13.281 / 25.561
-     - 49.173 / 82.903 against -137.859 / 260.718
-     - 208.861 / 213.802 against 4.665 / 417.998
    * - top, ``shift``
+     - SS
      - 430.890 / 7476.846 against 430.893 / 7476.844
+     - 49.173 / 85.811 against 49.167 / 85.808
+   * - top, ``shift``
+     - TT
+     - 574.592 / 7596.134 against 574.595 / 7596.132
+     - 28.195 / 57.237 against 28.193 / 57.239
+   * - top, ``shift``
+     - FF
+     - 655.560 / 7662.202 against 655.563 / 7662.199
      - 13.279 / 40.776 against 13.281 / 40.771
-     - 49.173 / 85.811 against -137.859 / 275.928
-     - 655.560 / 7662.202 against 451.363 / 7866.399
    * - tile, ``func``
+     - SS
      - 4.780 / 127.528 against 4.775 / 127.533
+     - 106.391 / 83.534 against 106.389 / 83.536
+   * - tile, ``func``
+     - TT
+     - 131.228 / 189.925 against 131.231 / 189.922
+     - 50.949 / 55.723 against 50.949 / 55.722
+   * - tile, ``func``
+     - FF
+     - 188.149 / 226.554 against 188.153 / 226.551
      - 12.460 / 39.415 against 12.458 / 39.418
-     - 106.391 / 83.534 against 18.879 / 171.046
-     - 188.149 / 226.554 against 83.733 / 330.971
    * - tile, ``shift``
+     - SS
      - 6184.234 / 7775.928 against 6184.230 / 7775.933
+     - 106.391 / 83.534 against 106.389 / 83.536
+   * - tile, ``shift``
+     - TT
+     - 6665.604 / 7838.325 against 6665.607 / 7838.322
+     - 50.949 / 55.723 against 50.949 / 55.722
+   * - tile, ``shift``
+     - FF
+     - 6897.428 / 7874.954 against 6897.431 / 7874.951
      - 12.460 / 39.415 against 12.458 / 39.418
-     - 106.391 / 83.534 against 18.879 / 171.046
-     - 6897.428 / 7874.954 against 6793.011 / 7979.370
 
-Setup at SS and hold at FF agree within the 0.01 ps to which the numbers are written; the
-``rst_n`` bound at SS (``set_max_delay -ignore_clock_latency``) gave 430.890 against 430.893 ps.
-One number for each delay cannot be right at both corners. Hold at SS and setup at FF are off by
-the shift of the reference arrival between the corners (``clk`` of the top 204.2 ps late and 177.8
-ps early, ``axi_clk`` 215.7 and 190.1 ps, the tile 104.4 and 87.5 ps), pessimistic at the inputs
-and optimistic at the outputs. Each SDC's header says so and lists the arrivals. Read at SS for
-hold, the top's ``func`` file gives -137.9 ps as the worst input hold slack, where the mode's own
-SDC gives +49.2 ps.
+Every pair agrees within the 0.01 ps to which the numbers are written. The largest difference is
+0.006 ps (the top's input hold at SS, 49.173 against 49.167 ps). The ``shift`` input setup of the
+top is the ``rst_n`` bound (``set_max_delay -ignore_clock_latency``), 430.890 against 430.893 ps
+at SS.
 
 Checks of the scripts and what was not run
 ------------------------------------------
 
 The generator stopped with ``FAIL hand-off SDC`` and exit 1 on an SDC with an unknown command, on
 a missing arrival table, and on the top's SDC with the tile's arrivals (no arrival of
-``axi_clk``). The comparison stopped with ``FAIL model arcs`` on a model table short of three
+``axi_clk``). The per-corner generator stops, with exit 1, on the FF table given for the SS file::
+
+   FAIL hand-off SDC: build/views/work/grasmere_sts_arrival_func_ff.txt is not the table of
+   grasmere_sts_func.sdc at ss: '# grasmere_sts_func.sdc ff'
+
+and likewise on a missing table (``cannot read``) and on the SS table with its ``axi_clk`` row
+taken out (``no reference arrival of axi_clk``). The same command on the right table wrote a file
+equal to the one of ``make views``. The comparison stopped with ``FAIL model arcs`` on a model table short of three
 rows, and on its first run on the top, where openroad gave the four unread address inputs
 (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``) a slack of zero and the model none.
 ``scripts/port_arcs.tcl`` now skips a port with no cell on its net.
 
 Not run: flat timing of a model against both netlists, a chip with two copies of the macro, a
-router or DRC run on the LEF and GDS, and sign-off on the views. The top's own side reads the
+router or DRC run on the LEF and GDS, sign-off on the views, and ``make views-compare`` after the
+per-corner SDCs (it reads ``constraints/*_views.sdc``, which did not change). The top's own side reads the
 tiles by their models, so the tile model's own errors (the tile rows above) come on top of the
 top's. The SRAM cells in the top's GDS are empty, because the kit ships the fakeram macros as
 abstracts only. The top of e6fad8d was built on the tile's views from before the tile's repair
