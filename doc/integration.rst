@@ -1,87 +1,279 @@
 Grasmere-STS integration notes
 ==============================
 
-Grasmere-STS is delivered as one ASAP7 hard macro, ``grasmere_sts``, of about 600 x 300 um with
-its long side east-west. You place one copy for each receive chain. Samples, polarities and the
-template enter on the west edge, results leave on the east edge, and the register port, clocks,
-resets and scan are on the north edge. The LEF gives the final outline and the layer and position
-of every pin. What each port does is specified in Grasmere-STS interface.
+Grasmere-STS is delivered as one ASAP7 hard macro, ``grasmere_sts``, of 618.84 x 309.42 um with
+its long side east-west. The chip carries two copies, one for each receive chain. Each copy has
+its own clocks, resets, register port and scan chains, and the two copies share nothing inside.
+Samples, polarities and the template enter on the west edge, results leave on the east edge,
+and the register port, clocks, resets and scan are on the north edge. What each port does is
+specified in Grasmere-STS interface.
+
+``make views`` writes the views that you take into ``build/views/grasmere_sts``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``grasmere_sts.gds``
+     - Layout of the top with its eight tiles. The SRAM cells are empty, because the kit ships
+       the fakeram macros as abstracts only
+   * - ``grasmere_sts.lef``
+     - Outline, signal pins, the M9 power pins, and obstructions on M1 to M7 over the whole die
+       and on the M8 and M9 straps
+   * - ``grasmere_sts_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing model of the whole macro at each corner
+   * - ``grasmere_sts.v``, ``grasmere_sts.spef``
+     - Final netlist of the top and its extracted parasitics (one SPEF, because the kit's
+       extraction rules have one corner). The tiles are in ``build/views/sts_tile``
+   * - ``grasmere_sts_func_ss.sdc`` and so on
+     - Stand-alone constraints of each mode (``func``, ``shift``) at each corner (``ss``,
+       ``tt``, ``ff``), for reading with that corner's model or netlist only
+
+Unless a figure names another run, it comes from the previous build, which is the top's final
+database of e6fad8d on the repaired tile of 043017c (runs/clean_rebuild.rst), and from ``make
+views`` on that build at e768b91 (runs/handoff_views.rst). The macro is not signed off (read
+*Estimates and open items* below).
+
+Placement
+---------
+
+The pins and the power straps decide the orientations in which you can place a copy. The pins
+on the west and east edges are on M4, which runs east-west, and those on the north edge on M5,
+which runs north-south. The power pins are M9 straps running north-south. The LEF's origin is
+the south-west corner.
+
+.. list-table:: Orientations, with the copy's origin on the 0.432 x 2.16 um grid
+   :header-rows: 1
+   :widths: 15 35 30 20
+
+   * - Orientation
+     - Signal pins
+     - M9 power pins
+     - Use
+   * - R0
+     - On the M4 and M5 tracks
+     - VSS west of VDD, first VSS strap at x = 5.36 um
+     - Yes
+   * - MY
+     - On the M4 and M5 tracks, with the data edges swapped
+     - VDD west of VSS, first VDD strap at x = 5.08 um from the new west edge
+     - Yes
+   * - MX, R180
+     - West and east pins 0.012 um off the M4 tracks, because the die height (309.42 um) is not
+       a multiple of the 0.048 um track pitch
+     - As in R0 (MX) or in MY (R180)
+     - Not recommended
+   * - R90, R270, MXR90, MYR90
+     - M4 pins on the north and south edges, across the M4 direction
+     - East-west, so that a Pad-layer strap would have to run north-south to cross them
+     - Not recommended
+
+The 0.432 x 2.16 um grid is the one on which the top places its own tiles and SRAMs
+(``flow/grasmere_sts/floorplan.tcl``). It is a common multiple of the site (0.054 x 0.27 um) and
+of the M4 and M5 track pitch (0.048 um), so that the pins land on the tracks. The macro itself
+was built and checked in R0 only.
+
+Keep a halo of at least 2 um free of your cells around each copy, as the top does around its own
+macros (``macro_halo_um`` in ``flow/grasmere_sts/settings.json``). On an edge with pins, add the
+channel that your router needs to reach them. No other spacing between the two copies follows
+from the macro. Where your M9 straps continue those of the macro and both copies have the same
+orientation, place the copies so that their origins differ in x by a multiple of 21.6 um, so
+that one M9 grid lands on the straps of both. Side by side, a step of 626.4 um leaves 7.56 um
+between the copies, and one of 648.0 um leaves 29.16 um.
 
 Pins
 ----
 
+Every signal pin is a shape 0.024 um wide and 0.144 um deep at the die edge, and the pins of a
+group are 1.92 um apart (40 tracks). Positions are pin centres from the LEF, in um from the
+south-west corner. Buses are written high bit first but placed bit 0 first, so ``smp_i[0]`` is
+the northernmost bit of ``smp_i`` and ``s_axi_wdata[0]`` the westernmost of ``s_axi_wdata``.
+``flow/grasmere_sts/floorplan.tcl`` places the pins, and ``flow/common/pins.tcl`` gives their
+shape.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 15 15
+   :widths: 12 8 8 22 50
 
    * - Edge
-     - Ports
-     - Clock
+     - Layer
      - Pins
+     - Position
+     - Ports, in order
    * - West
-     - ``smp_valid``, ``smp_start``, ``smp_seg[1:0]``, ``smp_i[7:0]``, ``smp_q[7:0]``
-     - ``clk``
-     - 20
-   * - West
-     - ``pol_valid``, ``pol_ready``, ``pol_sign``, ``pol_first``, ``pol_seg[1:0]``
-     - ``clk``
-     - 6
-   * - West
-     - ``tpl_valid``, ``tpl_ready``, ``tpl_last``, ``tpl_i[11:0]``, ``tpl_q[11:0]``
-     - ``clk``
-     - 27
+     - M4
+     - 53
+     - y = 116.892 to 17.052
+     - North to south: ``smp_valid``, ``smp_start``, ``smp_seg[1:0]``, ``smp_i[7:0]``,
+       ``smp_q[7:0]``, ``pol_valid``, ``pol_ready``, ``pol_first``, ``pol_seg[1:0]``,
+       ``pol_sign``, ``tpl_valid``, ``tpl_ready``, ``tpl_last``, ``tpl_i[11:0]``, ``tpl_q[11:0]``
    * - East
-     - ``res_valid``, ``res_ready``, ``res_data[39:0]``, ``res_last``, ``res_report``
-     - ``clk``
+     - M4
      - 44
-   * - North
-     - ``s_axi_*`` (AXI4-Lite, 8-bit address, 32-bit data), ``irq``
-     - ``axi_clk``
-     - 99
-   * - North
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - y = 99.756 to 17.196
+     - North to south: ``res_valid``, ``res_ready``, ``res_last``, ``res_report``,
+       ``res_data[39:0]``
+   * - North, above tile 0
+     - M5
+     - 6
+     - x = 65.676 to 75.276
+     - West to east: ``scan_in[0]`` to ``scan_in[4]``, ``scan_out[4]``
+   * - North, centre
+     - M5
+     - 106
+     - x = 208.62 to 410.22
+     - West to east: ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``,
+       ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wstrb[3:0]``, ``s_axi_wdata[31:0]``,
+       ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``scan_in[6]``,
+       ``scan_out[6]``, ``scan_en``, ``axi_rst_n``, ``axi_clk`` (x = 316.14), ``clk``
+       (x = 318.06), ``rst_n``, ``irq``, ``s_axi_arvalid``, ``s_axi_arready``,
+       ``s_axi_araddr[7:0]``, ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rresp[1:0]``,
+       ``s_axi_rdata[31:0]``
+   * - North, above tile 7
+     - M5
+     - 6
+     - x = 543.468 to 553.068
+     - West to east: ``scan_in[5]``, ``scan_out[5]``, ``scan_out[0]`` to ``scan_out[3]``
+   * - South
      -
-     - 4
-   * - North
-     - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
-     - both, in ``shift``
-     - 15
+     - 0
+     -
+     -
    * - Top surface
-     - ``VDD``, ``VSS`` on the M9 straps
-     -
-     -
+     - M9
+     - 2
+     - 29 straps each
+     - ``VDD``, ``VSS`` (see *Power*)
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the M9 straps of the macro's M8 and M9 mesh. Each strap is 1.6 um wide
+and runs from y = 2.151 to 307.269 um. The VSS straps start at x = 5.36 um and the VDD straps at
+x = 7.36 um, 29 of each on a 21.6 um pitch (``flow/grasmere_sts/pdn.tcl``). You can connect to
+them from above, with V9 cuts from straps on the Pad layer that cross the copy east-west (the LEF
+has no obstruction on that layer), or with M9 straps of your own that continue them in line
+beyond the north and south edges. Any M9 strap of yours over a copy must lie on a strap of its
+own net, and for the second way the 21.6 um step between copies under *Placement* applies.
+
+The static IR drop is at most 3% per rail, counted from the M9 pins. It is shared as 1% inside a
+tile, from its M6 pins, and 2% in the top's grid. The drop of your grid up to the M9 pins comes
+on top of the macro's own.
+
+.. list-table:: Power and IR drop of one copy (estimates)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Run
+   * - Power on the workload, TT (0.7 V)
+     - 98.5 mW, about 141 mA
+     - ``signoff run signoff/grasmere_sts.toml``, e6fad8d (runs/signoff.csv)
+   * - IR drop in the top's grid, worst rail (VDD), against 2%
+     - 0.72%
+     - as above (runs/top_signoff.rst)
+   * - IR drop inside a tile, against 1%
+     - 0.47%
+     - ``signoff run signoff/sts_tile.toml`` on the repaired tile, 043017c (runs/clean_rebuild.rst)
+   * - Both levels, at most, against 3%
+     - 1.19%
+     - sum of the two rows above
+
+The power counts each tile with its own run's 5.38 mW and each SRAM by its typical view and the
+load that the requirements give (2.0 mW for each ``fakeram_256x64``, 1.0 mW for the
+``fakeram7_256x32``), because the SRAMs have no other views. The drop of 1.19% is the sum of the worst drops of the two
+levels, which need not fall on the same cell. Two copies draw about 197 mW.
+
+Routing over the macro
+----------------------
+
+The macro routes its signals on M1 to M7, and the LEF obstructs M1 to M7 over the whole die. On
+M8 and M9 it obstructs the strap pairs only: each VSS and VDD pair with its gap is 3.6 um wide
+on the 21.6 um pitch, and leaves 18.0 um free between pairs. The M8 pairs run east-west from
+x = 3.888 to 613.76 um at y = 5.36 um plus multiples of 21.6 um, up to y = 289.76 um. Your
+signal wires can cross a copy on M8 and M9 in these gaps, but they cannot reach down to M7.
+Coupling between such wires and the macro's M7 wires is in neither the macro's SPEF nor its
+models, and no run checked such a crossing.
 
 Clocks
 ------
 
 Drive ``clk`` at 998.4 MHz and ``axi_clk`` at 499.2 MHz from one source. ``axi_clk`` must be
 synchronous to ``clk``, with each of its rising edges on a rising edge of ``clk`` (every other
-one). The macro has no synchronizer between the two domains, because its register block and core
-exchange data on paths that are timed with both pins switching together. Balance your
-trees to the two pins as one clock, and check the difference that they leave with flat timing on
-the delivered netlist and SPEF.
+one). The macro has no synchronizer between the two domains. Its register block and core
+exchange data on paths that were timed with both pins switching together, so the two pins of a
+copy must see equal arrivals. Any difference that your tree leaves between them comes off the
+macro's slack, whose worst is +28.4 ps for setup and +10.8 ps for hold over every mode and
+corner (``signoff run signoff/grasmere_sts.toml``, e6fad8d, runs/signoff.csv). The slack of the
+crossing paths alone was not reported. In scan shift both clocks run at 100 MHz, in phase.
 
-Inside the macro, both trees reach every flop within 595 ps of their pin at SS, with at most
-100 ps of skew. The Liberty models give the latency. In scan shift both clocks run at 100 MHz.
+Nothing in the macro assumes a relation between the clocks of the two copies. Give each copy its
+own branch to its ``clk`` and ``axi_clk`` pins, which sit 1.92 um apart. Where your logic moves
+data between the two copies, time that path yourself against each copy's own pin arrival.
 
-Resets
-------
+The macro's limits are 595 ps from either clock pin to any flop at SS and 100 ps of skew, and the
+table below gives what the build reached. The port budgets count from the mean clock arrival at
+the macro's registers, so your flops that launch into a copy and capture from it should be
+clocked later than the copy's pins by that mean arrival. Treat each clock pin as a sink with the
+latency below.
 
-``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low and asynchronous. Each is synchronized
-inside the macro in its own domain, so you can assert and release it at any time. A reset acts
-two to three cycles of its domain's clock after the pin changes, and that clock must run during
-the reset. You can reset either domain alone while the other keeps running. Grasmere-STS
-interface, section *Clocks and resets*, gives what each reset does at the ports. Hold
-``scan_en`` at 0 in functional mode.
+.. list-table:: Clock latency from the pin to the macro's registers (ps)
+   :header-rows: 1
+   :widths: 12 14 24 25 25
+
+   * - Corner
+     - Clock
+     - Reference register, late / early
+     - All flops, earliest to latest
+     - Run
+   * - SS
+     - ``clk``
+     - 525.5 / 461.0
+     - 474.3 to 544.7
+     - ``make views``; ``make flat-timing``, e6fad8d
+   * - SS
+     - ``axi_clk``
+     - 517.2 / 458.1
+     - 485.6 to 490.8
+     - as above
+   * - TT
+     - ``clk``
+     - 395.6 / 347.2
+     - not run
+     - ``make views``
+   * - TT
+     - ``axi_clk``
+     - 381.6 / 338.7
+     - not run
+     - ``make views``
+   * - FF
+     - ``clk``
+     - 321.3 / 283.2
+     - 288.5 to 345.7
+     - ``make views``; ``make flat-timing``, e6fad8d
+   * - FF
+     - ``axi_clk``
+     - 301.5 / 268.0
+     - up to 287.0
+     - as above
+
+The reference register is the one nearest the mean arrival, as sign-off picks it, and its late
+and early arrivals are those that the stand-alone SDCs add to the budgets. The mean lies midway,
+about 493 ps for ``clk`` at SS. Set this latency on the pins by hand. The Liberty models also
+give ``clk`` a clock-tree latency, but on the rising edge its minimum is above its maximum
+(448.6 against 299.9 ps at SS), so a tool that balances to those values would be misled.
 
 Port budgets
 ------------
 
-These are the specification's limits (Grasmere-STS specification, section *Timing budgets*).
-A figure is the delay outside the macro, counted from the clock edge at the macro's registers
-(their mean arrival). Balance the flops that launch into the macro and capture from it to that
-arrival. The minimum delay is 0 on every port, and the macro is timed with a
-``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
+These are the specification's limits (Grasmere-STS specification, *Timing budgets*), locked for
+sign-off in ``signoff/grasmere_sts.limits.toml``. A figure is the delay outside the macro,
+counted from the clock edge at the macro's registers (their mean arrival). The minimum delay is
+0 on every port, and the macro is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and
+5 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -111,45 +303,158 @@ arrival. The minimum delay is 0 on every port, and the macro is timed with a
      - ``axi_clk``
      - 1,000 ps
      - 1,000 ps
-   * - Scan, ``shift`` mode
+   * - Scan, ``func`` mode
+     - ``clk``
+     - 500 ps
+     - 450 ps
+   * - Every port, ``shift`` mode (10 ns clocks)
      - both
      - 2 ns
      - 2 ns
 
-Power and routing
------------------
+The stand-alone SDCs give these budgets as plain numbers counted from the edge at the pins: the
+budget plus the late arrival of the reference register for ``-max`` and the early one for
+``-min``, each measured at the file's own corner. Read ``grasmere_sts_func_ss.sdc`` with the SS
+model, ``grasmere_sts_func_ff.sdc`` with the FF model, and so on. At its own corner each file
+gives the same worst port slack as the mode's own SDC, within 0.01 ps (runs/handoff_views.rst).
+The resets are bounded to one period of their domain's clock from the pin to the first
+synchronizer stage (``set_max_delay -ignore_clock_latency``), and their hold is not checked.
 
-``VDD`` and ``VSS`` are the M9 straps of the macro's own M8 and M9 mesh, and your grid connects
-to them there. The macro's own budget is a static drop of 3% per rail from these pins, so the
-drop of your grid up to the pins comes on top of it.
+The models are close to the layout except for the earliest clock-to-output. A model holds one
+arc for each output, taken from its latest path, so hold on a path that your flops capture
+from the macro is optimistic by up to 26.3 ps at SS and 14.5 ps at FF (``res_data[38]``). Input
+setup in the model is up to 10.7 ps optimistic at SS and 3.0 ps at FF (``make views-compare``,
+runs/handoff_views.rst). Leave that margin on those paths, or time them flat on the netlist and
+SPEF.
 
-The macro routes its signals on M1 to M7, and its LEF blocks M1 to M7 over the whole outline.
-M8 and M9 carry the mesh, so your wires on those layers can cross the macro only between its
-straps, as the LEF shows them.
+Resets
+------
 
-Views
------
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low and asynchronous at the pins. Each
+passes through a two-stage synchronizer of plain flops in its own domain, which samples the pin
+on every rising edge, so it acts two to three cycles of that clock after the pin changes, in both
+directions. The clock must run during the reset. A pulse that contains no rising edge of its
+clock is missed. The shortest resets that the testbench applies are those at power-up, 16
+``clk`` cycles (8 ``axi_clk`` cycles), and shorter ones were not tested. You can reset either domain alone while
+the other keeps running, and you can release the two in either order. Hold ``scan_en`` at 0 in
+functional mode.
 
-.. list-table::
+To reset the core alone:
+
+1. Keep ``clk`` running and drive ``rst_n`` low. Two to three cycles later the segment being
+   filled, replayed or cancelled is dropped without a result or an error, and ``pol_ready``,
+   ``tpl_ready`` and ``res_valid`` go low. STATUS, COUNTS and MAX_PASS read as zero. The AXI
+   port keeps answering, and the configuration registers keep their values.
+2. Drive ``rst_n`` high. Every tile clears its entries, and ``pol_ready``, ``tpl_ready`` and
+   ``res_valid`` stay low until about 10 cycles after the reset ends. Samples sent in that time
+   are lost.
+3. Start the next segment with ``smp_start``. The macro discards polarities until one with
+   ``pol_first`` and the segment's ``pol_seg``, and the sequence numbers start again from 0.
+4. Send a complete template (256 taps, ending with ``tpl_last``) before the segment's
+   cancellation is due. The template counts as missing after a core reset, and the cancellation
+   waits for a complete load.
+
+To reset the AXI domain alone:
+
+1. Keep ``axi_clk`` running and drive ``axi_rst_n`` low. Two to three ``axi_clk`` cycles later
+   every ready and valid output of the AXI port is low, ``irq`` is low, and the configuration
+   registers return to their reset values. No AXI handshake completes during the reset, so
+   reset your AXI master or interconnect with it. STATUS belongs to the core and is kept, and a
+   segment already started finishes with the configuration that it latched.
+2. Drive ``axi_rst_n`` high. Two to three ``axi_clk`` cycles later the port leaves the reset,
+   and an access in its first cycle is served.
+3. Where the reset values do not suit you, write CONFIG, THRESHOLD, GAIN and IRQ_ENABLE again
+   before the next ``smp_start``, because a segment takes the configuration that stands at its
+   start.
+
+Each copy must have its own ``rst_n`` and ``axi_rst_n``, so that you can reset one receive chain
+without stopping the other. Grasmere-STS interface, section *Clocks and resets*, gives what each
+reset does at the ports.
+
+Scan
+----
+
+``scan_en`` high selects shift in every chain and forces every clock gate open. Shift runs at
+100 MHz on both clocks, with budgets of 2 ns at every port (``shift`` mode). The scan flops have
+only an inverted output, so the data inverts at every flop. The table gives whether each chain
+inverts from its ``scan_in`` to its ``scan_out``.
+
+.. list-table:: Scan chains (``make top-scan``, e6fad8d)
    :header-rows: 1
-   :widths: 20 80
+   :widths: 10 20 20 12 13 25
 
-   * - View
-     - Contents
-   * - GDS
-     - The layout of the top with its eight tiles
-   * - LEF
-     - Outline, pins, routing blockages on M1 to M7, and the M9 power straps
-   * - Liberty
-     - Timing models at SS and FF, one file for each corner
-   * - Netlist
-     - The final Verilog netlist of the top and of the tile
-   * - SPEF
-     - Extracted parasitics of the top and of the tile
-   * - SDC
-     - The constraints of the ``func`` and ``shift`` modes
+   * - Chain
+     - ``scan_in`` pin
+     - ``scan_out`` pin
+     - Clock
+     - Flops
+     - Path, end to end
+   * - 0
+     - above tile 0
+     - above tile 7
+     - ``clk``
+     - 5,448
+     - tiles 0 to 7, 681 each, not inverting
+   * - 1
+     - above tile 0
+     - above tile 7
+     - ``clk``
+     - 5,448
+     - tiles 0 to 7, 681 each, not inverting
+   * - 2
+     - above tile 0
+     - above tile 7
+     - ``clk``
+     - 5,448
+     - tiles 0 to 7, 681 each, not inverting
+   * - 3
+     - above tile 0
+     - above tile 7
+     - ``clk``
+     - 5,456
+     - tiles 0 to 7, 682 each, not inverting
+   * - 4
+     - above tile 0
+     - above tile 0
+     - ``clk``
+     - 2,484
+     - top's own flops, not inverting
+   * - 5
+     - above tile 7
+     - above tile 7
+     - ``clk``
+     - 2,484
+     - top's own flops, not inverting
+   * - 6
+     - centre
+     - centre
+     - ``axi_clk``
+     - 151
+     - top's own flops, inverting
+
+The chains hold 26,919 flops in all, and a full load takes 5,456 shift cycles, 54.6 us at
+100 MHz. No chain ends on a synchronizer's first stage. These lengths are those of the previous
+build. A change to the top's stitching puts one of the top's own flops at the head of each of
+chains 0 to 3 and takes those four out of chains 4 and 5, so take the lengths and polarities of
+the build that you receive from its ``make top-scan`` report. ``scan_out[5]`` and ``scan_out[6]`` are the nets
+of their chains' last flops, which also drive logic inside, with no port buffer of their own.
+Keep their load near the 5 fF that the macro is timed with.
+
+Estimates and open items
+------------------------
 
 The SRAMs (``fakeram_256x64`` and ``fakeram7_256x32``) have only typical views. Their timing at
-SS and FF is the typical view derated by 10%, and their power is taken as 2.0 mW for each
-``fakeram_256x64`` and 1.0 mW for the ``fakeram7_256x32``. Every figure that rests on these views
-is an estimate: the SRAM paths in the Liberty models, the macro's power and its IR drop.
+SS and FF is the typical view derated by 10%, and their power is the fixed load above. Every
+figure that rests on these views is an estimate: the macro's setup and hold slack on SRAM
+paths, its power and its IR drop. No port reaches an SRAM without a register, so no arc of the
+Liberty models rests on them.
+
+The macro is not signed off. The top's whole sign-off run on e6fad8d ended SIGNOFF FAIL, with
+electrical as the one failed check, for the missing port buffers of ``scan_out[5]`` and
+``scan_out[6]`` (runs/top_signoff.rst). ``make signoff`` has not yet run from a clean checkout
+to its end.
+
+These were not run: a chip with two copies (placement, routing, DRC, LVS, timing or IR drop
+with your grid), any orientation other than R0, a connection to the M9 straps from the Pad
+layer, wires over the macro on M8 and M9, a clock tree tool reading the models, sign-off on the
+views, and flat timing at TT.
