@@ -4,9 +4,10 @@ Grasmere-STS design review
 The specification was reviewed before design work by working concrete cases through it. Rows
 R1 to R8 are the findings of the first review, and S1 to S6 those of a second review of the
 corrected specification. Each of their fixes is in the specification or in Grasmere-STS
-interface. Rows B1 to B6 are faults found in a later review of the built design, with fixes in
-the flow, the constraints or the testbench. A fix marked as planned has not yet been run and
-verified, and the misses that it is to mend stand in ``signoff/pending``. A bench run is named
+interface. Rows B1 to B6 are faults that the sign-off runs and the project's checks found in the
+built design, with fixes in the flow, the constraints or the testbench. A fix that the rebuilt
+top has still to confirm says so, and the misses that it is to mend stand in
+``signoff/pending``. A bench run is named
 by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
 
 .. list-table::
@@ -143,9 +144,10 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
        floorplan swapped 2,725 plain flops for scan flops, so placement started at 55.4% of a
        54.16 x 108.27 um core against 52%.
      - medium
-     - Planned: size the core from the cell area after the scan swap, 3,251.1 um2 / 0.52 at
-       1:2, which gives a core of 55.89 x 111.78 um, a die of 58.05 x 116.10 um and 52.0% at
-       the start of placement.
+     - The core is sized from the cell area after the scan swap, 3,251.1 um2 / 0.52 at 1:2: a
+       core of 55.89 x 111.78 um, a die of 58.05 x 116.10 um (6,739.6 um2) and 52.0% at the
+       start of placement. The floorplan check and the tile's goals pass on the rebuilt tile
+       (runs/closure.rst).
      - ``make tile-metrics``, the floorplan check (``make tile-check``, in CI), and the
        sign-off goal of 6,600 to 6,880 um2 for the tile's die
    * - B2
@@ -153,15 +155,17 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
        which also drive functional logic, with no port buffer, so the top's whole sign-off run
        failed ``electrical`` on ``port_buffers``.
      - medium
-     - Planned: each ``scan_out`` gets its own buffer in the top's chain stitching, as in the
-       tile.
+     - Each ``scan_out`` and ``scan_in`` gets its own buffer in the top's chain stitching. The
+       floorplan check finds one buffer for each on the placed top; the top's whole run on the
+       rebuilt top is still to confirm it.
      - ``electrical`` in the top's whole sign-off run
    * - B3
      - ``scan_in[0]`` reached tile 0's first scan flop through the tile's ten hold buffers on
        its ``scan_in``, and flat timing missed setup in ``func`` at SS by 12.1 ps on that path.
      - medium
-     - Planned: a head flop for each chain at the top, so that every chain enters a tile from
-       a top flop.
+     - Each tile chain starts with a station-0 flop at the top, so that every chain enters a
+       tile from a top flop. On the first pass's placed top the head-to-tile path had +624.8 ps
+       of setup; flat timing on the rebuilt top is still to confirm it.
      - ``make flat-timing``, setup in ``func`` at SS, and ``make top-scan``
    * - B4
      - Both top SDCs held ``scan_en`` constant (0 in ``func``, 1 in ``shift``), so no stage
@@ -169,8 +173,9 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
        net, with 211 ns of slew at the far enables, until the first ECO round lifted the case
        analysis in its own session.
      - medium
-     - Planned: ``scan_en`` is timed as in the tile, hold in ``func``, and setup and hold in
-       ``shift`` at 100 MHz, so that every stage builds and repairs its tree.
+     - ``scan_en`` is timed as in the tile, hold in ``func`` (setup into the ``axi_clk`` flops
+       stays timed), and setup and hold in ``shift`` at 100 MHz. Placement's repair builds its
+       tree: 119 buffers on the first pass's placed top, against the ECO's 253.
      - Setup, hold and ``electrical`` in the top's whole sign-off run, in both modes
    * - B5
      - After three ECO rounds on the routed top, review finding R7's boundary window was still
@@ -178,8 +183,11 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
        about 31 ps after tile 0's capturing flops, which a delay at the top's registers cannot
        mend.
      - medium
-     - Planned: the top's clock-tree stage balances the top's registers on tile paths to the
-       boundary windows taken from the tile's views, before routing.
+     - The top's clock-tree stage clocks the 1,074 top registers on tile paths from small trees
+       on their tile's own trunk net, shifted into the boundary windows from the tile's views,
+       before routing (runs/closure.rst). At the rebuild's clock-tree stage 4 registers on tile
+       0's paths stay up to 0.6 ps past the limit on estimated wires; flat timing on the
+       rebuilt top decides.
      - ``make flat-timing``, boundary report at SS and FF
    * - B6
      - A mutant that inverts ``search_start`` in the tile's read-issue condition

@@ -7,50 +7,77 @@ cancellation passes and streams out the residual window with a first-path report
 a row of eight hardened correlator tiles (`sts_tile`) under a top level (`grasmere_sts`) with
 eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Lite register block.
 
-<img src="runs/grasmere_sts_place.png" width="520" alt="Placed grasmere_sts: tile row on the south edge, SRAM columns in the west">
-<img src="runs/sts_tile_route.png" width="130" alt="Routed sts_tile, M2 to M6, with the M6 supply straps">
-<img src="runs/grasmere_sts_route.png" width="520" alt="Routed grasmere_sts after the ECO rounds, M2 to M7">
+<img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **not signed off**. The tile is routed and signed off: rebuilt from an empty
-`build/` on this machine, repaired on its extracted wires (`make tile-eco`) and judged by a
-whole `signoff` run in both modes, SIGNOFF PASS (runs/clean_rebuild.rst; the earlier machine's
-run is in runs/tile_signoff.rst). The top is built on the routed tile's views, detailed-routed
-with no marker, mended by three scripted ECO rounds on the routed database (runs/top_eco.rst,
-runs/clean_rebuild.rst), and has its final database and GDS; its whole `signoff` run and the
-project's own checks over both levels are in runs/top_signoff.rst, and every miss stands in
-`signoff/pending`.
+The design is **not signed off**. The tile is resized to the specification's outline and passes
+every check of its whole `signoff` run but `record`, whose recorded figures are the earlier
+tile's (runs/closure.rst). The top is being rebuilt on the resized tile with its new clock-tree
+stage; the figures of the top below are those of the first pass (e6fad8d), whose whole run
+failed electrical only (runs/top_signoff.rst). Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Segment rate | at most 65,536 cycles | 65,536 (`bench_segment_cycles`) | `signoff run signoff/grasmere_sts.toml --only lock,design,bench,coverage,mutants`, a4fc5c3 |
-| Cancellation pass | at most 56 cycles | 46 between search starts (`bench_max_pass_cycles`, equals MAX_PASS, which every run holds to exactly 46); 53 from search start to last corrected tap | as above; tile and top latencies from the RTL unit runs |
-| Bench runs | all pass | 9 of 9 | as above |
-| Coverage | 90% lines and branches | top 98.8% lines, 97.8% branches; tile 99.4%, 99.1% | as above; tile `--only bench,coverage,mutants`, a4fc5c3 |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30, 19 of 20; tile 28 of 30, 20 of 20 | as above; tile `signoff run signoff/sts_tile.toml --only mutants`, runs/tile_signoff.rst |
-| Tile cells | estimate 26,000 (ceiling 52,000) | 24,811 synthesized, 26,285 placed | `make tile-synth`, tile whole run |
-| Top's own cells | planned 28,000 after the first estimate of 17,000 (ceiling 34,000) | 28,071 synthesized, 30,925 after the clock tree and repair, 31,765 after the three ECO rounds | `make top-synth`, runs/top_placement.rst; rebuild, e6fad8d |
-| Tile outline | 52% at the start of placement, 1:2 | 55.4% at the start of placement (52.1% before the scan flops), 54.16 x 108.27 um core | `make tile-metrics`, cb4a0b7 |
-| Tile setup at SS, 5% OCV | WNS >= 0 | +4.8 ps (func), +6,184 ps (shift) | tile whole run on the rebuilt tile, 043017c |
-| Tile hold | WNS >= 0 | +8.9 ps at FF | as above |
-| Tile slew | at most 320 ps | 278.5 ps at SS, 274.9 ps at FF, after `make tile-eco` (345.0 ps before it) | as above |
-| Tile insertion delay and skew | plan 230 ps in a tile | 227.4 ps mean at SS, 45.5 ps skew | `make tile-clock`, as above |
-| Tile routing, DRC, LVS | clean | 0 markers, 0 DRC, LVS traced clean | as above |
-| Tile power, IR drop | IR at most 1.0% | 5.38 mW on the workload, 0.47% drop | as above |
-| SLVT share | at most 28% | tile 0.1%; top 1.2% (global route) | `make tile-metrics`; `make top-grt`, 4ff3f91 |
-| Top setup at SS | WNS >= 0 | +27.8 ps on the final extracted top (+21.4 ps on the routed top before the ECO rounds); flat over both netlists -12.1 ps in `func` on the path from `scan_in[0]` into tile 0's first scan flop, which carries no data while `scan_en` is 0; estimate, SRAM views typical-only | `make top-final`, `make flat-timing`, rebuild, e6fad8d |
-| Top hold at FF | WNS >= 0 | +10.7 ps on the final extracted top (-12.8 ps before the ECO rounds); flat +8.9 ps (`func`) | as above |
-| Insertion and skew over both levels | at most 595 ps and 100 ps | flat: `clk` 474.3 to 544.7 ps, skew 70.4 ps at SS (57.3 ps at FF); `axi_clk` 485.6 to 490.8 ps, 5.2 ps; both clocks together 70.4 ps at SS, 62.8 ps at FF | `make flat-timing`, rebuild, e6fad8d |
-| Boundary arrivals (review finding R7) | within 30 ps | 31.6 ps at SS, 26.7 ps at FF: 19 of 1,606 tile pins over at SS, 11 of them tile 0's `west_*` inputs from the top's feeder, launched at 532.4 ps and captured at 500.8 ps (36.9 ps at SS before the third ECO round, on the earlier machine's top) | `make flat-timing`, rebuild, e6fad8d |
-| Top routing | no marker | 0 markers after the route (4 iterations, 74 min on 10 threads) and after each of the three ECO rounds (73, 58 and 59 min of detailed route on 7 threads) | `make top-route`, 35a316e; `make top-gds`, e6fad8d |
-| Top shape | 2:1, channels at most 12 um | 618.84 x 309.42 um die, 11.934 um channels, macros R0 or MY | `make top-check`, `make tile-metrics` |
-| Scan | every chain flushes, none ends on a synchronizer | tile 4 chains; top 7 chains through 26,919 flops of both levels on the final netlists, 0 wrong bits; no chain ends on a first stage | `make tile-scan`, `make top-scan`, rebuild, e6fad8d |
-| Four-state reset | no control output unknown after reset | 0 unknown values in 482 cycles | `make four-state`, e6fad8d |
-| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ, on the final netlists of the top and its tiles of the previous build (runs/netlist_simulation.rst) | `make netlist-sim` at 882c3be on the e6fad8d top |
+Tile figures come from `make signoff` at 2653145 (the tile's stages and its whole `signoff`
+run, runs/closure.rst). Top figures come from the first pass at e6fad8d, built on the earlier
+tile (runs/clean_rebuild.rst, runs/top_signoff.rst). Paths and power through the SRAMs use their
+typical-only views and are estimates.
 
-Figures of the top that rest on SRAM paths use the SRAMs' typical-only timing views and are
-estimates. Each miss stands in `signoff/pending` with its figure.
+| Target (requirements) | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Core and AXI clocks | 998.4 MHz, 499.2 MHz synchronous | both levels timed at 1,001.6 ps and 2,003.2 ps | SDCs in `constraints/`, both whole runs |
+| Modes | functional, scan shift at 100 MHz | `func` and `shift` at SS, TT and FF in both whole runs | as above |
+| Uncertainty | 30 ps setup, 8 ps hold | in every SDC | as above |
+| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +28.4 ps, hold +10.8 ps with them | top whole run, e6fad8d |
+| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`), +6,240 ps (`shift`) | tile whole run, 2653145 |
+| Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
+| Top setup at SS | WNS >= 0 | +28.4 ps on the top alone; flat over both netlists -12.1 ps from `scan_in[0]` into tile 0 (estimate) | top whole run, `make flat-timing`, e6fad8d |
+| Top hold at FF | WNS >= 0 | +10.8 ps; flat +8.9 ps | as above |
+| Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS; flat over both levels 474.3 to 544.7 ps, 70.4 ps at SS | `make tile-clock`, 2653145; `make flat-timing`, e6fad8d |
+| Boundary paths (review finding R7) | launch and capture within 30 ps | 31.6 ps at SS on 19 of 1,606 pins, 26.7 ps at FF | `make flat-timing`, e6fad8d |
+| Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-check`, tile whole run, 2653145 |
+| Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 618.84 x 309.42 um (191,481 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, e6fad8d |
+| SLVT share | at most 28% | tile 0.4%, top 1.2% | stage reports, 2653145 and e6fad8d |
+| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS; top 0.72% VDD (SRAM power as specified: estimate) | tile whole run, 2653145; top whole run, e6fad8d |
+| Register file | cell area and worst port slack reported | 1,930 um2 of the tile at synthesis; worst port slack 39.7 ps (service read port) at SS | runs/first_synthesis.rst; `make tile-metrics`, e6fad8d |
+| West-to-east hop | exactly two cycles | not checked at the tile's pins on its own; every bench run matches the model, whose tap alignment rests on the two cycles | `make ci` |
+| Cancellation pass | at most 56 cycles | 53 from search start to the last corrected tap; 46 between search starts (MAX_PASS, held exactly) | `make ci` |
+| Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
+| Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
+| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the e6fad8d netlists |
+| Sign-off | both levels | tile: every check but `record`; top: every check but electrical `port_buffers` | tile 2653145, top e6fad8d |
+
+## What is closed and what is open
+
+Closed in this pass:
+
+- The tile's outline: its core is sized from the cell area after the scan swap, so placement
+  starts at 52.0% (it started at 55.4%), and its die meets the outline goal.
+- The tile's slew: global route repairs slew and capacitance with a 10% margin, so the tile's
+  ECO on its extracted wires found nothing to do.
+- The top's scan ports: each `scan_out` and `scan_in` has a buffer of its own, and each tile
+  chain starts with a top head flop, which takes the port's delay off the path into tile 0's
+  hold buffers. `scan_en` is timed in both top modes and buffered by placement's repair.
+- The top's clock tree carries the work of the first pass's three ECO rounds (runs/closure.rst),
+  so one ECO round is left.
+- The stage scripts that both levels repeated are shared in `flow/common`.
+- The hand-off views (`make views`) and the netlist simulation (`make netlist-sim`) exist.
+
+Open (each in `signoff/pending` with its figure):
+
+- The top is to be rebuilt on the resized tile and judged: whole `signoff` run, flat timing for
+  R7 and the scan input path, scan flush, netlist simulation and views on its final netlists.
+- `make signoff` has not run from a clean checkout to its end; the run at 2653145 is under way.
+- The recorded figures in `runs/signoff.csv` are the earlier tile's and the first pass top's;
+  the tile's are being recorded again.
+
+Noticed and left as they are:
+
+- In the trial of the new clock-tree stage and in the rebuild, the feeder's registers on tile
+  0's small tree come up to 8.6 ps late against their windows' 8 ps margin at the clock-tree
+  stage, because one tree serves both the feeder column and station 0. A tree for each unit
+  would let each be shifted on its own.
+- The tile keeps its own copy of the scan output buffering, which the top now takes from
+  `flow/common/scan_ports.tcl`, so that the tile's stage inputs stay as they were built.
 
 ## Layout of the repository
 
@@ -97,7 +124,7 @@ about 2.4 hours.
 | --- | --- |
 | `python3 model/gen_cases.py` | writes the vectors in `tests/cases/` from `tests/cases/cases.json` |
 | `make tile-place`, `make top-place` | each level through placement, one content-hashed stage at a time |
-| `make tile-views`, `make top-gds` | the tile through routing, its repair on the extracted wires (`make tile-eco`), GDS and its hand-off views, and its pins' boundary clock windows (`make tile-boundary`); the top through routing, the three ECO rounds (`make top-eco`, `make top-eco-fix`, `make top-eco-boundary`), fill and GDS on them |
+| `make tile-views`, `make top-gds` | the tile through routing, its check on the extracted wires (`make tile-eco`), GDS and its hand-off views, and its pins' boundary clock windows (`make tile-boundary`); the top through routing, its ECO round on the extracted wires (`make top-eco`), fill and GDS |
 | `make tile-check`, `make top-check` | floorplan and scan rules on a level's database |
 | `make tile-scan`, `make top-scan` | scan flush through every chain of a level's final netlist |
 | `make tile-clock` | insertion delay and skew from the tile's clock pin to every flop, at SS and FF |
@@ -135,45 +162,6 @@ leaves two survivors, both in the service sequencer's search start:
 | --- | --- |
 | `tile_service.sv:110`, `search_start` inverted in the choice of the first residue | The residue is used at the start cycle only if a search read issues then while corrections are pending. The top sends SEARCH the cycle after CORRECT, while the correction lane still holds the service port, so nothing issues at the start and the two residues are equal afterwards. A side-by-side run of a mutated and an unmutated tile differed only for a SEARCH 5 or 6 cycles after a CORRECT, which the top never sends. |
 | `tile_service.sv:133`, `search_start` stuck at 1 in the update of `skip_residue` | The register then follows the correction residue one cycle late. The two differ only when a CORRECT arrives during a SEARCH, which the interface forbids and the top never does. |
-
-## What is open
-
-Every measured miss below also stands in `signoff/pending` with its figure. The planned fixes of
-the misses found in the built design are rows B1 to B5 of Grasmere-STS design review.
-
-- The top's whole `signoff` run on the final database (runs/top_signoff.rst) ended SIGNOFF FAIL
-  with 28 checks passed, among them setup and hold in both modes at every corner, DRC, LVS,
-  routing, the grid, IR drop and the function checks, and electrical failed: `scan_out[5]` and
-  `scan_out[6]` are the nets of their chains' last flops, which also drive logic, with no port
-  buffer of their own.
-- `make signoff` has not yet run from a clean checkout to its end. From an empty `build/` the
-  tile was built, repaired on its extracted wires and signed off, and its own checks passed; the
-  top's ECO rounds, final stage and GDS ran on the top built on the tile's views from before the
-  repair (same abstract, Liberty arcs a few tenths of a picosecond apart), with make pointed at a
-  copy of those views. A `make signoff` with the defaults builds the top again from synthesis
-  on the repaired views (runs/clean_rebuild.rst).
-- Boundary arrivals (review finding R7) are 31.6 ps apart at SS against 30 ps: the feeder's flops
-  launch into tile 0 about 31 ps after tile 0's capturing flops, which a delay at the top's
-  registers cannot mend, and station registers of tiles 5 and 6 come up to 1.4 ps past the limit
-  on extracted wires after the third ECO round placed them inside its 4 ps margin.
-- Flat setup in `func` at SS misses by 12.1 ps on the path from `scan_in[0]` into tile 0's first
-  scan flop, which carries no data while `scan_en` is 0 and meets shift mode by 424.4 ps.
-- The tile's cells take 55.4% of its core at the start of placement against 52%, because the
-  core was sized before the scan flops replaced the plain flops.
-
-Noticed and left as they are:
-
-- The flow reports SS and FF only; sign-off's TT corner found the clock-slew miss that the
-  second ECO round mended.
-- A repair buffer pair (`wire7289`, `wire7288`) has hung without a load on a `clk` branch since
-  the clock-tree stage, where a late leaf was moved onto an on-time net.
-- The tile's stage scripts for global route, detailed route and the final stage are repeated in
-  the top's flow, and the four ECO scripts (three at the top, one in the tile) open their sessions
-  and end with the same repair and route steps; they move to shared files
-  with the next change of each level's flow, so that the current stamps stay valid. The tile's
-  `route.tcl` runs `check_antennas` once more after its last repair round, where the check in
-  the loop's condition already gives the result; the top's no longer does, which saves about
-  14 minutes of its route stage.
 
 ## RTL freeze
 
