@@ -63,6 +63,54 @@ resized tile the ECO found nothing to repair and left the routing as it was:
 The stage times of ``make tile-boundary`` from the new floorplan were 24, 33, 188, 65, 26, 142,
 246, 7,479, 89, 102, 9, 48, 48, 50, 32 and 31 s (floorplan to the FF boundary table).
 
+Tile sign-off
+~~~~~~~~~~~~~
+
+``make signoff`` at 2653145 ran the resized tile's whole ``signoff run signoff/sts_tile.toml
+-j 4`` beside the top's build. Every check passed but ``record``, whose figures were the earlier
+tile's:
+
+::
+
+    FAIL  record       11 of 15 items passed, 0 s
+            fail core_area_um2: 6247.4, recorded as 5864.1 (within 117)
+            fail die_area_um2: 6739.6, recorded as 6341.3 (within 127)
+            fail power_mw: 5.244, recorded as 5.3789 (within 0.108)
+            fail wire_length_um: 1.6935e+05, recorded as 1.8056e+05 (within 3.61e+03)
+    SIGNOFF FAIL sts_tile (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The same run with ``--record`` (``--out build/signoff_record/sts_tile``, 32 minutes) wrote the
+resized tile's figures to runs/signoff.csv:
+
+::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sts_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Resized tile, whole run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS (``func``, ``shift``)
+     - +11.8 ps, +6,240 ps
+   * - Hold at FF (both modes)
+     - +7.2 ps
+   * - Worst slew, SS and FF (limit 320 ps)
+     - 282.5 ps, 273.2 ps
+   * - Power on the workload (TT), IR drop
+     - 5.244 mW, 0.23% VDD and 0.21% VSS
+   * - Die goal (6,600 to 6,880 um2)
+     - 6,739.6 um2
+   * - DRC, LVS, routing
+     - passed (DRC on 36 of 72 windows), traced clean, 0 opens, shorts and rule violations
+
+The tile's own checks in the same ``make signoff`` passed: the floorplan check on the final
+database (24 passed, 52.0% at the start of placement), the scan flush (4 chains, 2,725 flops,
+0 wrong), the four-state run and the clock-tree report (SS 192.3 to 233.3 ps, mean 215.1 ps,
+41.1 ps skew; FF 110.2 to 137.2 ps, 27.0 ps skew).
+
 Shared stage scripts
 --------------------
 

@@ -9,9 +9,8 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **not signed off**. The tile is resized to the specification's outline and passes
-every check of its whole `signoff` run but `record`, whose recorded figures are the earlier
-tile's (runs/closure.rst). The top is being rebuilt on the resized tile with its new clock-tree
+The design is **not signed off**. The tile is resized to the specification's outline and signed
+off: its whole `signoff` run with `--record` ended SIGNOFF PASS (runs/closure.rst). The top is being rebuilt on the resized tile with its new clock-tree
 stage; the figures of the top below are those of the first pass (e6fad8d), whose whole run
 failed electrical only (runs/top_signoff.rst). Every miss stands in `signoff/pending`.
 
@@ -44,7 +43,7 @@ typical-only views and are estimates.
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
 | Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the e6fad8d netlists |
-| Sign-off | both levels | tile: every check but `record`; top: every check but electrical `port_buffers` | tile 2653145, top e6fad8d |
+| Sign-off | both levels | tile SIGNOFF PASS, 27 checks; top SIGNOFF FAIL on electrical `port_buffers` alone | tile `signoff run --record` at 2653145; top e6fad8d |
 
 ## What is closed and what is open
 
@@ -67,8 +66,9 @@ Open (each in `signoff/pending` with its figure):
 - The top is to be rebuilt on the resized tile and judged: whole `signoff` run, flat timing for
   R7 and the scan input path, scan flush, netlist simulation and views on its final netlists.
 - `make signoff` has not run from a clean checkout to its end; the run at 2653145 is under way.
-- The recorded figures in `runs/signoff.csv` are the earlier tile's and the first pass top's;
-  the tile's are being recorded again.
+- The recorded figures of the top in `runs/signoff.csv` are the first pass's, so the rebuilt
+  top's first whole run will fail `record` until it is recorded again. The tile's were recorded
+  again on the resized tile.
 
 Noticed and left as they are:
 
