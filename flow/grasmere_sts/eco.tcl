@@ -220,12 +220,76 @@ if {$axi_removed < 0} {
 }
 report_top_clocks 5_3_eco_clock_edits
 
-# Delay the top registers on tile paths that come early. The changed nets
-# lose their extracted wires until the final stage, so the windows keep
+# Plan, for each top register on a tile path that comes late, a move one
+# level up its clock tree onto the input net of the buffer that drives it,
+# with as many delay buffers as bring it back inside its window at both
+# corners. The plan is made on the extracted wires before any edit.
+proc plan_late_registers {bounds} {
+  set registers [top_register_clocks]
+  set plan {}
+  set names [dict keys $bounds]
+  set arrivals [pin_arrivals [lmap name $names {dict get $registers $name}] clk]
+  foreach name $names ss [dict get $arrivals ss] ff [dict get $arrivals ff] {
+    set late 0
+    foreach corner {ss ff} time [list $ss $ff] {
+      lassign [dict get $bounds $name $corner] low high
+      if {$time < $low} {
+        set late 0
+        break
+      }
+      if {$time > $high} {
+        set late 1
+      }
+    }
+    if {!$late} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [dict get $registers $name]]
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      puts "Boundary: $name comes late, and its clock is driven by no buffer"
+      continue
+    }
+    lassign [arrival [sta_pin [$buffer findITerm A]]] up_ss up_ff
+    set count 0
+    foreach corner {ss ff} up [list $up_ss $up_ff] step {24.0 15.0} {
+      lassign [dict get $bounds $name $corner] low high
+      set count [expr {max($count, int(ceil(($low - $up) / $step)))}]
+    }
+    dict set plan $name [list $iterm [$buffer findITerm A] $count]
+    puts [format "Boundary: %s late at %.1f ps at SS, %.1f ps above its buffer %s; %d delay buffers" \
+            $name $ss $up_ss [$buffer getName] $count]
+  }
+  return $plan
+}
+
+# Bring the top registers on tile paths inside their windows: late ones one
+# level up their clock trees, early ones behind delay buffers. The changed
+# nets lose their extracted wires until the final stage, so the windows keep
 # 6 ps inside the limit.
 read_boundary_windows $::env(FLOW_BOUNDARY_TABLES)
 set bounds [register_bounds 6.0]
+set late_plan [plan_late_registers $bounds]
 delay_early_registers $bounds 3 {}
+set registers [top_register_clocks]
+dict for {name entry} $late_plan {
+  lassign $entry iterm parent_pin count
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [$parent_pin getNet]
+
+  # Take out a delay buffer that the move leaves without a load
+  if {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    set buffer [[lindex [$old_net getITerms] 0] getInst]
+    puts "Boundary: [$buffer getName] left without a load, taken out"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    delay_register_clock [dict get $registers $name]
+  }
+}
+puts "Boundary: [dict size $late_plan] late registers moved one level up their clock trees"
 report_top_clocks 5_3_eco_boundary_edits
 
 # Repair setup at SS and hold at FF
