@@ -196,4 +196,36 @@ registers are left to their own buffers. The stage's other figures against the f
      - -1.6, -17.8
 
 Global route on the trial gave -32.9 ps setup at SS (the first pass: -28.6) and +11.8 ps hold
-at FF. Its detailed route and ECO round were still running when this record was written.
+at FF. Detailed route on five threads left 9,550, 820, 426, 25 and 0 markers in 105 minutes.
+
+The ECO round on the trial's extracted wires found the tile clock pins 43.3 ps apart (tiles 4
+to 7 one trunk buffer earlier than tiles 0 to 3, as in the first pass) and delayed tiles 4 to
+7 by a buffer each, with their small trees. Of the 1,074 boundary registers, 122 were then
+outside their windows (6 ps inside the limit), by up to 35.1 ps. Delays in front of the early
+ones left 31, all late: the capture registers of stations 0 and 1 on the tiles' ``rd_*`` and
+``srch_*`` outputs, at up to 603.8 ps against windows that end at 589.5 ps. A round that only
+delays early registers stops there. The round now also plans, on the extracted wires and before
+any edit, a move of each late register one level up its clock tree, onto the input net of the
+buffer that drives it, with the delay buffers that bring it back inside:
+
+::
+
+    Boundary: after pass 3: 1074 top registers on tile paths, 31 outside their windows, worst by 35.1 ps
+    Boundary: g_station[0].u_service_station/core_srch_mag[20]$_DFF_P_ late at 603.8 ps at SS, 553.0 ps above its buffer clkbuf_edge_0_1_0_1_1; 0 delay buffers
+    Boundary: clkbuf_edge_0_1_0_1_1 left without a load, taken out
+    Boundary: 31 late registers moved one level up their clock trees
+    Boundary: after the repairs: 1074 top registers on tile paths, 0 outside their windows, worst by 0.0 ps
+
+The last line rests on the extracted wires of the unchanged nets and on no wire for the changed
+ones; flat timing of the final database decides.
+
+Rebuild on the resized tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at 2653145 built the top on the resized tile's views. Its clock-tree stage
+(1,025 s) shifted the eight small trees by 0 to 2 delay buffers and delayed 298 early registers,
+leaving 4 of tile 0's registers (three feeder ``west_*`` registers and one station-0 register)
+up to 8.6 ps into the 8 ps margin at SS; it ended at +10.9 ps setup and +10.7 ps hold (the
+first pass: +0.4 and +11.0). Global route (2,109 s) ended at -28.1 ps setup at SS and +6.8 ps
+hold at FF on its estimates (the first pass: -28.6 and +12.0). Detailed route, the ECO round,
+the final stage and the top's whole run follow.

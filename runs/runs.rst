@@ -280,3 +280,73 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0 markers; flat R7 31.6 ps at SS
      - 61,669 with the macros
      - clean_rebuild, top_signoff
+   * - tile
+     - tile-grt on the resized tile, make signoff (2653145)
+     - global route
+     - +7.8
+     - 0
+     - +12.0
+     - 0
+     - n/a
+     - 3,413
+     - closure
+   * - tile
+     - tile-route, tile-eco and tile-final on the resized tile, make signoff (2653145)
+     - final, extracted
+     - +12.9
+     - 0
+     - +7.2
+     - 0
+     - 0 markers after the 5th iteration; the ECO changed nothing
+     - 3,377 (sign-off)
+     - closure
+   * - top
+     - top-cts with the small boundary trees, trial on the first pass's placement (28d951d)
+     - clock tree
+     - -3.7
+     - -3.7
+     - +11.0
+     - n/a
+     - n/a
+     - 61,642 with the macros
+     - closure
+   * - top
+     - top-grt, trial as above
+     - global route
+     - -32.9
+     - -542.6
+     - +11.8
+     - 0
+     - n/a
+     - 61,687 with the macros
+     - closure
+   * - top
+     - top-route, trial as above, five threads
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 markers
+     - 61,687 with the macros
+     - closure
+   * - top
+     - top-cts on the resized tile, make signoff (2653145)
+     - clock tree
+     - +10.9
+     - 0
+     - +10.7
+     - n/a
+     - n/a
+     - 64,972 with the macros
+     - closure
+   * - top
+     - top-grt on the resized tile, make signoff (2653145)
+     - global route
+     - -28.1
+     - -286.3
+     - +6.8
+     - 0
+     - n/a
+     - 65,030 with the macros
+     - closure
