@@ -150,3 +150,10 @@ left the four survivors that the README argues, and its figures were
 ``bench_segment_cycles=65536 bench_pass_cycles=46``. Most of the flow line runs on one thread
 whatever the count, so with more threads it would set the length instead. No run with more
 than three threads was made.
+
+The same ``.ci/run`` with an empty ``HOME`` and ``CI_JOBS=3``, in a clean clone of f2c82b0 with
+its own empty ``build/``, ran beside the top's detailed route (ten threads) and a trial ECO
+route (six threads): 12 of 12 steps passed in 26.0 minutes. The flow line took 672, 215, 178,
+148 and 158 s (tile flow, its check, tile early run, top synthesis, top early run), and the top
+function run 1,462 s; the longer times against the run above come from the 16 threads of the
+routes beside it.
