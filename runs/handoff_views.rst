@@ -331,6 +331,14 @@ Every pair agrees within the 0.01 ps to which the numbers are written. The large
 top is the ``rst_n`` bound (``set_max_delay -ignore_clock_latency``), 430.890 against 430.893 ps
 at SS.
 
+Resized tile
+------------
+
+``make views-tile VIEWS_TILE_STAGE= THREADS=2`` at f2c82b0 wrote the tile's views and its six
+stand-alone SDCs from the resized tile of ``make signoff`` at 2653145 (its final database and
+views in ``build/``), in six arrival sessions of 57 to 66 s. The top's views wait for the top
+rebuilt on that tile; the comparison of the models against their own layouts was not run again.
+
 Checks of the scripts and what was not run
 ------------------------------------------
 
