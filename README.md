@@ -78,6 +78,11 @@ Noticed and left as they are:
   would let each be shifted on its own.
 - The tile keeps its own copy of the scan output buffering, which the top now takes from
   `flow/common/scan_ports.tcl`, so that the tile's stage inputs stay as they were built.
+- A trial of one small tree for each tile, unit and direction (launching into the tile or
+  capturing from it) on the first pass's placement left the feeder and station-0 registers
+  inside their windows, but the `core_srch_valid` registers of stations 6 and 7 sit far from
+  their stations, and a move up their tree does not bring them in before routing. It is not in
+  the flow, because it would start the rebuild again from its clock tree.
 
 ## Layout of the repository
 
