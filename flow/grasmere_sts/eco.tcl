@@ -133,40 +133,35 @@ foreach pin $tile_pins time $tile_ss {
           [get_full_name $pin] $time [expr {$tile_high - $time}] $count]
 }
 
-# Tile flops at SS after the pins are evened: each pin's arrival plus the
-# added buffers, plus the view's early and late insertion
-lassign [tile_view_insertion $tile_views/sts_tile_ss.lib] view_early view_late
-set evened {}
-foreach time $tile_ss count $added {
-  lappend evened [expr {$time + $count * $tile_step_ss}]
+# Tile flops after the pins are evened: the pins' mean plus the added
+# buffers' mean, plus the middle of the view's insertion
+set added_mean [expr {[tcl::mathop::+ {*}$added] / double([llength $added])}]
+foreach corner {ss ff} step [list $tile_step_ss $tile_step_ff] {
+  set even_mean($corner) [expr {[tile_flop_mean $corner] + $added_mean * $step}]
 }
-lassign [low_high $evened] even_low even_high
-set top_flops {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  lappend top_flops [expr {[dict get $corners ss] * 1e12}]
-}
-lassign [low_high $top_flops] top_low top_high
 
-# Take out as many tile chain buffers as give the least skew over the top's
-# and the tiles' flops at SS, or add up to four below the chain (a negative
-# count taken out)
+# Take out as many tile chain buffers as bring the tile flops' mean closest
+# to the top's clk flops at both corners, or add up to four below the chain
+# (a negative count taken out). The boundary registers move with the tiles,
+# so the spread over all flops would favour no count.
+set tile_gap_ss [expr {$even_mean(ss) - [mean_clock_arrival clk ss]}]
+set tile_gap_ff [expr {$even_mean(ff) - [mean_clock_arrival clk ff]}]
+puts [format "ECO: tile flops after the top's clk flops by %.1f ps at SS, %.1f at FF" $tile_gap_ss $tile_gap_ff]
 set best_removed 0
-set best_skew ""
+set best_gap ""
 set counts {}
 for {set removed 0} {$removed <= [llength $tile_chain]} {incr removed} {
   lappend counts $removed
 }
 foreach removed [concat $counts {-1 -2 -3 -4}] {
-  set shift [expr {$removed * $tile_step_ss}]
-  set low [expr {min($top_low, $even_low + $view_early - $shift)}]
-  set high [expr {max($top_high, $even_high + $view_late - $shift)}]
-  puts [format "ECO: %d tile chain buffers out: clk flops of both levels %.1f to %.1f ps at SS, skew %.1f" \
-          $removed $low $high [expr {$high - $low}]]
-  if {$best_skew eq "" || $high - $low < $best_skew - 1.0} {
-    set best_skew [expr {$high - $low}]
+  set worst [expr {max(abs($tile_gap_ss - $removed * $tile_step_ss), abs($tile_gap_ff - $removed * $tile_step_ff))}]
+  if {$best_gap eq "" || $worst < $best_gap} {
+    set best_gap $worst
     set best_removed $removed
   }
 }
+puts [format "ECO: %d tile chain buffers out, tile flops %.1f ps from the top's at the worse corner" \
+        $best_removed $best_gap]
 
 # axi_clk: take out as many chain buffers as bring its registers closest to
 # clk's at both corners
