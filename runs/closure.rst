@@ -227,5 +227,34 @@ Rebuild on the resized tile
 leaving 4 of tile 0's registers (three feeder ``west_*`` registers and one station-0 register)
 up to 8.6 ps into the 8 ps margin at SS; it ended at +10.9 ps setup and +10.7 ps hold (the
 first pass: +0.4 and +11.0). Global route (2,109 s) ended at -28.1 ps setup at SS and +6.8 ps
-hold at FF on its estimates (the first pass: -28.6 and +12.0). Detailed route, the ECO round,
-the final stage and the top's whole run follow.
+hold at FF on its estimates (the first pass: -28.6 and +12.0). Detailed route on ten threads
+left 9,180, 1,011, 592, 10, 3 and 0 markers in 4,090 s.
+
+The extraction before the ECO round (``5_3_eco_before``) found the tile clock pins 21.7 ps apart
+(tiles 4 to 7 earlier), the tile flops 39.0 ps after the top's ``clk`` flops at SS (21.8 at
+FF), ``axi_clk`` 37.4 ps after ``clk``, and setup at -149.4 ps at SS with -13,761 ps in all,
+hold at -44.1 ps at FF:
+
+::
+
+    Startpoint: g_station[4].u_service_station/core_rd_data[12]$_SDFF_PN0_
+    Endpoint: u_result_stream.fifo[292]$_DFFE_PP_
+        598.82  clock network delay (propagated)       launch, a boundary register
+        467.10  clock network delay (propagated)       capture, in the column east of tile 7
+       -149.42  slack (VIOLATED)
+
+Two causes stand out. The floorplan kept all 473 result stream registers in the column east of
+tile 7, so every station's readout crosses the die to the stream's buffer through OR trees and
+wire buffers with 200 ps slews; the issue asked only for the output stage beside the ``res_*``
+pins. And the clock-tree stage's estimate put the top's ``clk`` flops about 40 ps later than the
+extracted wires did (559.6 against 520.0 ps at SS), while it met the tile trunk within 3 ps, so
+the boundary registers, which follow the tiles, come out some 40 ps after the registers they
+talk to in the top. The ECO round kept its tile chain, since it chose the count by the spread
+over all flops, which the boundary registers set, not by the tiles' mean.
+
+The floorplan now holds only the 43 registers that drive the ``res_*`` pins in the column
+(2bf9d33), and the ECO round chooses the tile chain count by the tile flops' mean against the
+top's at both corners, as it does for ``axi_clk``. Both change the top's stages from the
+floorplan on, so the top is to be built again. The ECO round of this build was left to run
+with the earlier script; of the 1,074 boundary registers, 121 were outside their windows before
+its edits, by up to 19.6 ps, and its plan moved 56 late ones up their clock trees.
