@@ -258,3 +258,8 @@ top's at both corners, as it does for ``axi_clk``. Both change the top's stages 
 floorplan on, so the top is to be built again. The ECO round of this build was left to run
 with the earlier script; of the 1,074 boundary registers, 121 were outside their windows before
 its edits, by up to 19.6 ps, and its plan moved 56 late ones up their clock trees.
+
+``make signoff`` at 5ba1832 then started the top again from its floorplan on the same tile
+views (the tile's stages stood up to date): a die of 632.34 x 316.17 um (199,927 um2, against the
+goal of at most 204,000), 11.934 um channels, and 43 result stream output registers in the
+column east of tile 7. It was still running when this record was written.

@@ -11,8 +11,9 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 The design is **not signed off**. The tile is resized to the specification's outline and signed
 off: its whole `signoff` run with `--record` ended SIGNOFF PASS (runs/closure.rst). The top is being rebuilt on the resized tile with its new clock-tree
-stage; the figures of the top below are those of the first pass (e6fad8d), whose whole run
-failed electrical only (runs/top_signoff.rst). Every miss stands in `signoff/pending`.
+stage by `make signoff` at 5ba1832 (die 632.34 x 316.17 um); the figures of the top below are
+those of the first pass (e6fad8d), whose whole run failed electrical only
+(runs/top_signoff.rst). Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
