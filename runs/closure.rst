@@ -262,4 +262,9 @@ its edits, by up to 19.6 ps, and its plan moved 56 late ones up their clock tree
 ``make signoff`` at 5ba1832 then started the top again from its floorplan on the same tile
 views (the tile's stages stood up to date): a die of 632.34 x 316.17 um (199,927 um2, against the
 goal of at most 204,000), 11.934 um channels, and 43 result stream output registers in the
-column east of tile 7. It was still running when this record was written.
+column east of tile 7. Its power grid took 572 s; its global placement stopped after 338 s
+with no message in its log, in the placer's iterations over the main area and the 43-register
+``result_stream`` group (``build/grasmere_sts/logs/4_1_global_place.log``). The same placement
+with all 473 result stream registers in the group had run through on the first pass's
+floorplan. Not yet examined: whether it repeats, and whether so small a group in so large a
+region is the cause.

@@ -10,8 +10,8 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
 The design is **not signed off**. The tile is resized to the specification's outline and signed
-off: its whole `signoff` run with `--record` ended SIGNOFF PASS (runs/closure.rst). The top is being rebuilt on the resized tile with its new clock-tree
-stage by `make signoff` at 5ba1832 (die 632.34 x 316.17 um); the figures of the top below are
+off: its whole `signoff` run with `--record` ended SIGNOFF PASS (runs/closure.rst). The top's rebuild on the resized tile by `make signoff` at 5ba1832 (die
+632.34 x 316.17 um) stopped in global placement with no message; the figures of the top below are
 those of the first pass (e6fad8d), whose whole run failed electrical only
 (runs/top_signoff.rst). Every miss stands in `signoff/pending`.
 
