@@ -135,58 +135,6 @@ set halo [dict get $floorplan macro_halo_um]
 # Swap flops for scan flops
 swap_top_flops scan_en
 
-# Keep the result stream's output stage, the registers that drive the
-# res_* pins, in the column east of tile 7 beside those pins. Left free, the
-# placer drew them to the centre of the band and the column stood empty.
-# The stream's buffer stays free: held in the column, it stretched every
-# station's readout across the die (-149 ps at SS on the extracted wires).
-proc output_register {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      return $inst
-    }
-    if {![regexp {^(BUF|INV)} [$master getName]]} {
-      return ""
-    }
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input $iterm
-      }
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-set row_end [expr {$margin + $row_start + $row_width + $channel}]
-set region [odb::dbRegion_create $block result_stream]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($row_end * $dbu)}] [expr {round($margin * $dbu)}] \
-  [expr {round(($margin + $core_width) * $dbu)}] \
-  [expr {round(($margin + $tile_height + [dict get $floorplan station_band_um]) * $dbu)}]
-set group [odb::dbGroup_create $region result_stream]
-set members {}
-foreach term [$block getBTerms] {
-  if {[$term getIoType] ne "OUTPUT" || ![string match res_* [$term getName]]} {
-    continue
-  }
-  set register [output_register [$term getNet]]
-  if {$register eq ""} {
-    error "[$term getName] does not leave from a register"
-  }
-  if {$register ni $members} {
-    $group addInst $register
-    lappend members $register
-  }
-}
-puts "Floorplan: [llength $members] result stream output registers kept east of tile 7"
-
 # Cut the rows around the macros and insert taps. Row pieces shorter than
 # the minimum are removed, so the channels between tiles hold no cells
 # beyond a tap's reach.
