@@ -263,8 +263,22 @@ its edits, by up to 19.6 ps, and its plan moved 56 late ones up their clock tree
 views (the tile's stages stood up to date): a die of 632.34 x 316.17 um (199,927 um2, against the
 goal of at most 204,000), 11.934 um channels, and 43 result stream output registers in the
 column east of tile 7. Its power grid took 572 s; its global placement stopped after 338 s
-with no message in its log, in the placer's iterations over the main area and the 43-register
-``result_stream`` group (``build/grasmere_sts/logs/4_1_global_place.log``). The same placement
-with all 473 result stream registers in the group had run through on the first pass's
-floorplan. Not yet examined: whether it repeats, and whether so small a group in so large a
-region is the cause.
+in the placer's iterations over the main area and the 43-register ``result_stream`` group.
+The step's own summary held the cause, which the stage log had cut off:
+
+::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing
+    relative to minimum,and the HPWL has significantly worsened. Consider re-running with a
+    smaller max_phi_cof value.
+
+The group's overflow fell to 0.215 at iteration 100 and rose to 0.39 by 120, while the main
+area's stood at 0.87: with 43 cells alone in a region of 3,979 um2, the placer's check for
+divergence fired on the group's overflow, with no saved snapshot to return to, and the check
+then stops the step. The same placement with all 473 result
+stream registers in the group had run through on the first pass's floorplan.
+
+The floorplan now makes no group (ab57ba2). Global placement puts the 43 registers beside their
+``res_*`` pins, 4 um inside the core's east edge on the row of each pin, holds them fixed while
+it places the rest, so that they draw only their own fan-in east, and releases them after it;
+placement's legalization and repair then treat them as any other cell.
