@@ -11,82 +11,16 @@ set place [dict get $settings place]
 # Buffer the ports, so each one sees a single cell
 buffer_ports -inputs -outputs
 
-# Hold the result stream's output stage, the registers that drive the
-# res_* pins, beside those pins in the column east of tile 7 while the rest
-# is placed. Left free, the placer drew them to the centre of the band and
-# the column stood empty; held whole in that column, the stream stretched
-# every station's readout across the die (-149 ps at SS on the extracted
-# wires); kept there as a region group of their own, the placer's
-# divergence check stopped it (GPL-0307). Fixed during the global placement,
-# they draw only their own fan-in east; they are then released, so the
-# later stages legalize and resize them as any other cell.
-proc output_register {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      return $inst
-    }
-    if {![regexp {^(BUF|INV)} [$master getName]]} {
-      return ""
-    }
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input $iterm
-      }
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-proc anchor_output_registers {pattern inset_um} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set row [lindex [$block getRows] 0]
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set row_height [$site getHeight]
-  set row_y [lindex [$row getOrigin] 1]
-  set anchored {}
-  foreach term [$block getBTerms] {
-    if {[$term getIoType] ne "OUTPUT" || ![string match $pattern [$term getName]]} {
-      continue
-    }
-    set register [output_register [$term getNet]]
-    if {$register eq ""} {
-      error "[$term getName] does not leave from a register"
-    }
-    if {$register in $anchored} {
-      continue
-    }
-    set box [[lindex [$term getBPins] 0] getBBox]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set y [expr {$row_y + round(double($pin_y - $row_y) / $row_height) * $row_height}]
-    set x [expr {[$core xMax] - round($inset_um * $dbu) - [[$register getMaster] getWidth]}]
-    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-    $register setLocation $x $y
-    $register setPlacementStatus FIRM
-    lappend anchored $register
-  }
-  if {![llength $anchored]} {
-    error "no output registers found for $pattern"
-  }
-  return $anchored
-}
-set anchored [anchor_output_registers res_* [dict get $place output_register_inset_um]]
-puts "Global placement: [llength $anchored] result stream output registers held beside their pins"
+# The result stream is placed freely, its output stage too. Held beside the
+# res_* pins, the output registers left res_ready's path into them to cross
+# the band to the stream's buffer and back: -133.7 ps at SS after
+# placement's repair. Held whole in the column east of tile 7, the stream
+# stretched every station's readout across the die; as a region group of
+# the 43 output registers alone, the placer's divergence check stopped
+# global placement (GPL-0307).
 
 # Place timing-driven
 global_placement -timing_driven -density [dict get $place density]
-foreach register $anchored {
-  $register setPlacementStatus PLACED
-}
 
 # Stitch the top's own chains by clock and location, with a head flop on
 # each tile chain, and buffer every scan port
