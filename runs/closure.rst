@@ -245,7 +245,7 @@ hold at -44.1 ps at FF:
 
 Two causes stand out. The floorplan kept all 473 result stream registers in the column east of
 tile 7, so every station's readout crosses the die to the stream's buffer through OR trees and
-wire buffers with 200 ps slews; the issue asked only for the output stage beside the ``res_*``
+wire buffers with 200 ps slews, where only the output stage needed to be near the ``res_*``
 pins. And the clock-tree stage's estimate put the top's ``clk`` flops about 40 ps later than the
 extracted wires did (559.6 against 520.0 ps at SS), while it met the tile trunk within 3 ps, so
 the boundary registers, which follow the tiles, come out some 40 ps after the registers they
@@ -278,7 +278,30 @@ divergence fired on the group's overflow, with no saved snapshot to return to, a
 then stops the step. The same placement with all 473 result
 stream registers in the group had run through on the first pass's floorplan.
 
-The floorplan now makes no group (ab57ba2). Global placement puts the 43 registers beside their
-``res_*`` pins, 4 um inside the core's east edge on the row of each pin, holds them fixed while
-it places the rest, so that they draw only their own fan-in east, and releases them after it;
-placement's legalization and repair then treat them as any other cell.
+The floorplan then made no group (ab57ba2), and global placement put the 43 registers beside
+their ``res_*`` pins, 4 um inside the core's east edge on the row of each pin, held them fixed
+while it placed the rest and released them after it. Placement ran through (519 s), and its
+repair left setup at -133.7 ps at SS (-4,596.7 ps in all), every violating path ending at a
+``res_data`` register and starting at ``res_ready``:
+
+::
+
+    Startpoint: res_ready (input port clocked by clk)
+    Endpoint: u_result_stream.res_data[38]$_DFFE_PP_
+      450.00  450.00 v input external delay
+       61.57  552.80 v place7738/Y (BUFx12f_ASAP7_75t_SL)
+       81.63  634.43 v _41957_/Y (OR2x6_ASAP7_75t_SL)
+      ...
+       53.48  920.44 v place6006/Y (BUFx16f_ASAP7_75t_SL)
+      143.35 1063.79 ^ _46319_/Y (AOI21x1_ASAP7_75t_SL)
+                     -133.71   slack (VIOLATED)
+
+The stream loads its output registers on ``load = !res_valid | res_ready`` and chooses between
+the FIFO's head and the held report words on ``pop = load & (fill != 0)``; synthesis folded
+that choice into the FIFO's read multiplexer, which sits with the FIFO's storage near the
+stations. With the output registers at the east edge, ``res_ready`` crosses the band to the
+multiplexer and its result crosses back, some 250 ps of buffered wire. The output stage is
+therefore placed freely with the rest of the stream (73cacd4); the column east of tile 7 holds
+the port buffers only. Narrowing the column instead would lower the die's
+height with its width (2:1) and bring the west SRAM columns down to 9 um above tile 0, into
+the station band, so the column is kept; the die meets its goal with it.
