@@ -43,11 +43,19 @@ top_checks() {
 # the tile is judged
 step tile_build make tile-boundary
 start_group tile_checks tile_checks
+top_failed_before=$failed
 step top_build make top-gds
 
-# Judge the top, with its own checks beside it
-start_group top_checks top_checks
-signoff_level grasmere_sts signoff/grasmere_sts.toml "$TOP_JOBS"
+# Judge the top, with its own checks beside it. A top that did not build is
+# not judged: its database would be an earlier run's, or none
+if [ "$failed" -eq "$top_failed_before" ]; then
+  start_group top_checks top_checks
+  signoff_level grasmere_sts signoff/grasmere_sts.toml "$TOP_JOBS"
+else
+  failed=$((failed + 1))
+  failures="$failures grasmere_sts"
+  echo "$STEP_PREFIX: grasmere_sts: FAILED, not run: the top did not build"
+fi
 join_groups
 
 step_summary
