@@ -169,7 +169,13 @@ proc delay_register_clock {clock_pin} {
   set inst [$iterm getInst]
   set net [$iterm getNet]
   lassign [$inst getLocation] x y
-  while {[$block findInst clkbuf_boundary_$boundary_count] ne "NULL"} {
+  # A name that a cell held when the ECO opened is never given again, even
+  # if that cell has gone since: the ECO's legalization holds in place every
+  # cell whose name and master it noted at the opening, so a new buffer with
+  # a freed name would be locked on top of its register unlegalized
+  while {[$block findInst clkbuf_boundary_$boundary_count] ne "NULL"
+         || ([info exists ::eco_places]
+             && [dict exists $::eco_places clkbuf_boundary_$boundary_count])} {
     incr boundary_count
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
