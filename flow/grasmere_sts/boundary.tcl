@@ -117,7 +117,7 @@ proc register_bounds {margin {found ""}} {
 }
 
 # List the registers outside their windows: {register {corner {early_by late_by time}}}
-proc boundary_misses {bounds label} {
+proc boundary_misses {bounds label {what "top registers on tile paths"}} {
   set registers [top_register_clocks]
   set names [dict keys $bounds]
   set pins {}
@@ -138,8 +138,8 @@ proc boundary_misses {bounds label} {
       }
     }
   }
-  puts [format "Boundary: %s: %d top registers on tile paths, %d outside their windows, worst by %.1f ps" \
-          $label [llength $names] [dict size $misses] $worst]
+  puts [format "Boundary: %s: %d %s, %d outside their windows, worst by %.1f ps" \
+          $label [llength $names] $what [dict size $misses] $worst]
   set listed 0
   dict for {name corners} $misses {
     dict for {corner values} $corners {
@@ -193,8 +193,8 @@ proc delay_register_clock {clock_pin} {
 
 # Delay the early registers one buffer at a time until each is inside its
 # window at both corners, or a buffer more would put it past the late side
-proc delay_early_registers {bounds most_buffers estimate} {
-  set misses [boundary_misses $bounds "before the delays"]
+proc delay_early_registers {bounds most_buffers estimate {what "top registers on tile paths"}} {
+  set misses [boundary_misses $bounds "before the delays" $what]
   set added {}
   for {set pass 1} {$pass <= $most_buffers} {incr pass} {
     set early_ones {}
@@ -223,7 +223,7 @@ proc delay_early_registers {bounds most_buffers estimate} {
     }
     {*}$estimate
     puts "Boundary: pass $pass, a delay buffer in front of [llength $early_ones] register clock pins"
-    set misses [boundary_misses $bounds "after pass $pass"]
+    set misses [boundary_misses $bounds "after pass $pass" $what]
   }
   dict for {name count} $added {
     puts "Boundary: $name has $count delay buffers in front of its clock pin"

@@ -511,6 +511,45 @@ proc axi_side_loads {side} {
 balance "axi_clk flops against clk flops" axi_gap axi_side_loads
 estimate_parasitics -placement
 
+# Bring the registers that capture from the core's data input ports up to
+# the registers' mean clock arrival, from which the port budgets count
+# (at_mean_arrival). The tree builder clocks the top's own registers well
+# before the mean, which the boundary registers on the tiles' trunks pull
+# late: in make signoff at 73cacd4 the result stream's registers on
+# res_ready's paths came 80 ps before it, and global route left -43.6 ps at
+# SS on them. The registers on tile paths keep their windows and are left
+# out. Each is delayed one buffer at a time until it is no more than the
+# margin before the mean at both corners.
+set port_margin 20.0
+set port_bounds {}
+set registers [top_register_clocks]
+set means {}
+foreach corner {ss ff} {
+  dict set means $corner [mean_clock_arrival clk $corner]
+}
+foreach port [get_ports {smp_* pol_valid pol_sign pol_first pol_seg tpl_valid tpl_last tpl_i tpl_q res_ready}] {
+  foreach other [get_fanout -from $port -endpoints_only -flat] {
+    set name [get_full_name [$other instance]]
+    if {![dict exists $registers $name] || [dict exists $bounds $name]} {
+      continue
+    }
+    foreach corner {ss ff} {
+      set mean [dict get $means $corner]
+      dict set port_bounds $name $corner [list [expr {$mean - $port_margin}] [expr {$mean + $port_margin}]]
+    }
+    if {![dict exists $port_bounds $name pins]} {
+      dict set port_bounds $name pins {}
+    }
+    dict set port_bounds $name pins [lsort -unique [concat [dict get $port_bounds $name pins] [get_full_name $port]]]
+  }
+}
+if {![dict size $port_bounds]} {
+  error "no top register captures from the core's data input ports"
+}
+delay_early_registers $port_bounds 4 {estimate_parasitics -placement} "top registers on input port paths"
+detailed_placement
+estimate_parasitics -placement
+
 # Delay the top registers on tile paths that still come early
 set bounds [register_bounds $boundary_margin $found]
 delay_early_registers $bounds 3 {estimate_parasitics -placement}
