@@ -305,3 +305,55 @@ therefore placed freely with the rest of the stream (73cacd4); the column east o
 the port buffers only. Narrowing the column instead would lower the die's
 height with its width (2:1) and bring the west SRAM columns down to 9 um above tile 0, into
 the station band, so the column is kept; the die meets its goal with it.
+
+Rebuild with the result stream placed freely
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at 73cacd4 rebuilt both levels. The tile's whole ``signoff`` run ended SIGNOFF
+PASS with 28 checks (setup +11.8 ps at SS, hold +7.2 ps at FF, 5.244 mW, die 6,739.6 um2), and
+its own checks passed: the floorplan check (24 passed), the scan flush (4 chains, 2,725 flops),
+the four-state simulation and the clock-tree report (110.2 to 137.2 ps at FF, 27.0 ps skew).
+
+The top's stages on it, with the figures that each stage's log printed:
+
+- Floorplan and power grid, 618 s; global placement, 608 s, with no group.
+- Placement: setup +27.4 ps at SS, hold -10.8 ps at FF before the clock tree, 0.3% SLVT,
+  28,847 cells of the top's own, 32.9% utilization. The result stream landed at x = 250 to
+  310 um, y = 125 to 145 um, above tiles 3 and 4.
+- Clock tree, 881 s: setup +9.9 ps, hold +10.3 ps. Of the 1,074 boundary registers, 305 were
+  outside their windows before the delays, 288 after the small trees, and 4 after the first
+  delay pass, by up to 4.8 ps into the 8 ps margin (tile 0's tree needed 2.8 ps and had room
+  for -4.8).
+- Global route, 1,602 s: setup -43.6 ps at SS (-829.5 ps in all), hold +11.7 ps at FF. Every
+  worst path starts at ``res_ready`` and ends at the result stream's ``fill``, ``used`` or
+  ``res_data`` registers. The port's budget counts from the reference register at the clock's
+  mean arrival, 666.2 ps, while the capturing registers' clock came at 585.6 ps, and the
+  path's long wires took repair buffers of 131 ps each.
+- Detailed route, 3,308 s: 0 markers.
+
+The ECO round stopped after 224 s in its legalization (DPL-0033: overlaps). Its log showed
+the tile flops 26.6 ps after the top's ``clk`` flops at SS (19.4 ps at FF), one tile chain
+buffer taken out (11.0 ps left), one ``axi_clk`` chain buffer taken out (13.6 ps left) and 71
+late registers moved one level up their trees. The overlapping cells were new boundary delay
+buffers, ``clkbuf_boundary_1`` to ``_4``, on top of registers of stations 6 and 7
+(``core_srch_valid``, ``core_rd_data[4]`` and ``[5]``). The moves of late registers had left
+the clock-tree stage's buffers of those names without a load and taken them out; the delay
+buffers added next reused the freed names, and the legalization, which holds in place every
+cell whose name and master it noted when the round opened, locked the new buffers where they
+had been put, on their registers. A new boundary buffer now never takes a name that a cell held
+when the round opened (a1f0c31).
+
+After the round, the top's signoff run and its checks started on the database of an earlier
+build, since ``make signoff`` went on after a failed top build; they were stopped before they ended, and
+their results are not used. ``make signoff`` now judges the top only after its build ran
+through (1b314fe).
+
+The ``res_ready`` paths are moved to the clock-tree stage (db293da): the registers that capture
+from the core's data input ports, other than those on tile paths, are brought to within 20 ps
+of the registers' mean arrival at both corners with delay buffers in front of their clock pins,
+so that the port budget is not spent on the tree's skew. The paths that these registers launch
+lose the same time, and the stage's repairs follow it.
+
+The build folder of that run was not kept, so ``make signoff`` started again from an empty build
+folder at 1b314fe, and the top's stages read the scripts as of db293da. The changes to the
+ECO's buffer names and the clock tree have not run yet.

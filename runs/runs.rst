@@ -350,3 +350,53 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - n/a
      - 65,030 with the macros
      - closure
+   * - top
+     - top-place, result stream placed freely, make signoff (73cacd4)
+     - placement
+     - +27.4
+     - 0
+     - -10.8
+     - n/a
+     - n/a
+     - not kept
+     - closure
+   * - top
+     - top-cts, as above
+     - clock tree
+     - +9.9
+     - 0
+     - +10.3
+     - n/a
+     - n/a
+     - not kept
+     - closure
+   * - top
+     - top-grt, as above
+     - global route
+     - -43.6
+     - -829.5
+     - +11.7
+     - not kept
+     - n/a
+     - not kept
+     - closure
+   * - top
+     - top-route, as above, ten threads
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers
+     - not kept
+     - closure
+   * - top
+     - top-eco, as above
+     - stopped in legalization (DPL-0033)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure
