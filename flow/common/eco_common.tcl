@@ -55,8 +55,10 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Legalize new and resized cells only: every other instance is locked
-# while the detailed placer runs, then given back its status
+# Legalize new, resized and moved cells only: every other instance is
+# locked while the detailed placer runs, then given back its status. A cell
+# counts as the same only with the name, master and place that it had when
+# the ECO opened, so a new cell that takes a freed name is legalized too
 proc legalize_new_cells {before} {
   set block [ord::get_db_block]
   set held {}
@@ -64,7 +66,8 @@ proc legalize_new_cells {before} {
     set status [$inst getPlacementStatus]
     if {[dict exists $before [$inst getName]] && $status eq "PLACED"} {
       lassign [dict get $before [$inst getName]] master x y
-      if {$master eq [[$inst getMaster] getName]} {
+      lassign [$inst getLocation] now_x now_y
+      if {$master eq [[$inst getMaster] getName] && $x == $now_x && $y == $now_y} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
       }
