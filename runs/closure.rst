@@ -357,3 +357,36 @@ lose the same time, and the stage's repairs follow it.
 The build folder of that run was not kept, so ``make signoff`` started again from an empty build
 folder at 1b314fe, and the top's stages read the scripts as of db293da. The changes to the
 ECO's buffer names and the clock tree have not run yet.
+
+Rebuild from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` started at 1b314fe on an empty build folder; every stage of both levels read
+its scripts as of 25570bf (the ECO naming, the legalization's hold on unmoved cells only, and
+the clock tree's step for input port registers all landed before the stages that read them
+ran). The tile's build took 3,086 s and its whole ``signoff`` run ended ``SIGNOFF PASS
+sts_tile: 28 passed``; its floorplan check, scan flush, four-state simulation and clock-tree
+report passed. The top's build ran through to GDS in 5,856 s. Figures from each stage's
+summary (setup at SS, hold at FF):
+
+- Placement: +27.4 ps, -10.8 ps before the tree, 28,847 cells, 0.3% SLVT.
+- Clock tree: +9.9 ps, +10.3 ps. The new step found 127 top registers on the data input
+  ports' paths and 7 of them outside 20 ps of the mean, all late (``u_input_stage``
+  ``port_sample`` registers, up to 27.2 ps), none early, so it added no buffer: at the tree's
+  estimate the result stream's ``res_ready`` registers sat within 20 ps of the mean. The 80 ps
+  gap that global route showed at 73cacd4 therefore comes with the global-route parasitics of
+  the clock nets, not from the tree's estimate, and this step does not reach it.
+- Global route: -43.6 ps (-829.4 ps in all), +11.9 ps, as at 73cacd4.
+- Detailed route: 0 markers.
+- ECO round on the extracted wires: before it -46.9 ps (-322.5 ps in all) and -36.5 ps; tile
+  flops 41.1 ps after the top's ``clk`` flops at SS (24.9 ps at FF), one tile chain buffer
+  taken out (4.9 ps left), one ``axi_clk`` chain buffer taken out (12.1 ps left); of the 1,074
+  boundary registers 108 outside their windows before the delays, 19 after, 0 after the late
+  moves and repairs. The legalization ran through. After its repairs: +10.8 ps, +12.0 ps.
+- Final stage, on its own extraction: setup -0.1 ps at SS (``g_station[6]`` ``core_srch_mag[1]``
+  to ``u_path_select.pair_mag[81]``, a boundary path from tile 6's station register), hold
+  -1.5 ps at FF (``u_path_select.pair_tap[0]`` to ``g_station[0]`` ``core_srch_mag[3]``), 33,081
+  cells of the top's own.
+
+The top's whole ``signoff`` run and its own checks started on this final database; they had
+not ended when this record was written, so the top's verdict is still open.

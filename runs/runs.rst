@@ -400,3 +400,63 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - n/a
      - n/a
      - closure
+   * - top
+     - top-place, make signoff from an empty build folder (1b314fe, stages as of 25570bf)
+     - placement
+     - +27.4
+     - 0
+     - -10.8
+     - n/a
+     - n/a
+     - 64,490 without the macros
+     - closure
+   * - top
+     - top-cts, as above
+     - clock tree
+     - +9.9
+     - 0
+     - +10.3
+     - n/a
+     - n/a
+     - 64,858 without the macros
+     - closure
+   * - top
+     - top-grt, as above
+     - global route
+     - -43.6
+     - -829.4
+     - +11.9
+     - n/a
+     - n/a
+     - 64,900 without the macros
+     - closure
+   * - top
+     - top-route, as above, ten threads
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers
+     - 64,900 without the macros
+     - closure
+   * - top
+     - top-eco, as above
+     - ECO round on extracted wires
+     - +10.8
+     - 0
+     - +12.0
+     - n/a
+     - n/a
+     - 64,927 without the macros
+     - closure
+   * - top
+     - top-final, as above
+     - final, GDS
+     - -0.1
+     - -0.1
+     - -1.5
+     - n/a
+     - n/a
+     - 182,928 with the macros
+     - closure

@@ -10,13 +10,13 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
 The design is **not signed off**. The tile is resized to the specification's outline and signed
-off: its whole `signoff` run ended SIGNOFF PASS with 28 checks in `make signoff` at 73cacd4
-(runs/closure.rst). The top that run built on it was placed, clock-treed and routed with 0
-markers, with -43.6 ps setup at SS left after global route on the `res_ready` paths, and its ECO
-round stopped in legalization on a fault of its own buffer naming; both are changed (a1f0c31,
-db293da) and have not run yet. The figures of the top below are those of the first pass
-(e6fad8d), whose whole run failed electrical only (runs/top_signoff.rst). Every miss stands in
-`signoff/pending`.
+off: its whole `signoff` run ended SIGNOFF PASS with 28 checks in `make signoff` from an empty
+build folder (started at 1b314fe, stages as of 25570bf; runs/closure.rst). The same run built the
+top to GDS: detailed route with 0 markers, one ECO round, and the final stage at -0.1 ps setup at
+SS and -1.5 ps hold at FF on its own extraction; the top's whole `signoff` run had not ended when
+this README was written. The figures of the top in the table below are still those of the first
+pass (e6fad8d), whose whole run failed electrical only (runs/top_signoff.rst). Every miss stands
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -69,10 +69,11 @@ Open (each in `signoff/pending` with its figure):
 
 - The top is to be rebuilt on the resized tile and judged: whole `signoff` run, flat timing for
   R7 and the scan input path, scan flush, netlist simulation and views on its final netlists.
-  In the rebuild at 73cacd4 it reached detailed routing (0 markers); its ECO round stopped
+  In the rebuild from an empty build folder it was built to GDS (runs/closure.rst).
   (runs/closure.rst).
-- `make signoff` has not run from a clean checkout to its end. A run from an empty build
-  folder started at 1b314fe and was still in the tile's stages when this README was written.
+- `make signoff` has not run from a clean checkout to its end. The run from an empty build
+  folder built both levels to GDS and signed off the tile; the top's whole run and its checks
+  had not ended when this README was written.
 - Release 1.0 is not named yet: it is the commit of the first `make signoff` that runs to its
   end.
 - The recorded figures of the top in `runs/signoff.csv` are the first pass's, so the rebuilt
