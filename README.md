@@ -70,7 +70,6 @@ Open (each in `signoff/pending` with its figure):
 - The top is to be rebuilt on the resized tile and judged: whole `signoff` run, flat timing for
   R7 and the scan input path, scan flush, netlist simulation and views on its final netlists.
   In the rebuild from an empty build folder it was built to GDS (runs/closure.rst).
-  (runs/closure.rst).
 - `make signoff` has not run from a clean checkout to its end. The run from an empty build
   folder built both levels to GDS and signed off the tile; the top's whole run and its checks
   had not ended when this README was written.
