@@ -287,10 +287,14 @@ dict for {name entry} $late_plan {
 puts "Boundary: [dict size $late_plan] late registers moved one level up their clock trees"
 report_top_clocks 5_3_eco_boundary_edits
 
-# Repair setup at SS and hold at FF
+# Repair setup at SS and hold at FF. The repaired nets carry estimated
+# wires until the final stage extracts them: at 25570bf the final stage read
+# 10.9 ps less setup slack (+10.8 to -0.1 ps) and 13.5 ps less hold slack
+# (+12.0 to -1.5 ps) than this round did after its repairs, so the margins
+# are 20 ps
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 12
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 20
 report_stage 5_3_eco_repaired
 boundary_misses $bounds "after the repairs"
 
