@@ -390,3 +390,42 @@ summary (setup at SS, hold at FF):
 
 The top's whole ``signoff`` run and its own checks started on this final database; they had
 not ended when this record was written, so the top's verdict is still open.
+
+Clean rebuild at dfb3f07
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO round now repairs to 20 ps of setup and hold margin (it was 10 and 12 ps), since
+at 25570bf the final stage's own extraction read 10.9 ps less setup slack and 13.5 ps less
+hold slack than the round's estimate after its repairs. ``make signoff`` ran from an empty
+build folder at dfb3f07, with the defaults; every stage of both levels read the scripts of
+that commit.
+
+- Tile: build 6,311 s (its detailed route took 4,646 s of it, with the same markers by
+  iteration as at 2653145: 13,288, 3,157, 2,890, 150, 13, 0). Whole ``signoff`` run:
+  ``SIGNOFF PASS sts_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
+  levels, faults`` in 1,860 s, with the recorded figures (setup +11.8 ps, hold +7.2 ps,
+  5.244 mW, 6,739.6 um2). Its floorplan check, scan flush, four-state simulation and
+  clock-tree report passed. ``signoff run signoff/sts_tile.toml --release -j 3`` on the same
+  build, beside the top's build, also ended ``SIGNOFF PASS sts_tile: 28 passed`` (DRC on 36
+  of the die's 72 windows, LVS by tracing the metal to the cells' pins, as the tool notes).
+- Top, up to detailed route: the same figures as at 25570bf, stage by stage (placement
+  +27.4 / -10.8 ps, clock tree +9.9 / +10.3 ps, global route -43.6 / +11.9 ps, 0 markers).
+- Top ECO round, on the extracted wires: before it -46.9 ps (-322.5 ps in all) and -36.5 ps.
+  Tiles 4 to 7 got one delay buffer at their clock pins (26.4 to 30.4 ps early), one tile chain
+  buffer came out (tile flops 4.9 ps from the top's at the worse corner), 89 boundary
+  registers got a delay buffer and 19 late ones moved one level up their trees; 0 of the 1,074
+  boundary registers were outside their windows after the repairs. Setup repair resized 39
+  cells (-11.5 ps to +20.2 ps). Hold repair at the 20 ps margin inserted 3,184 hold buffers on
+  3,180 endpoints, most of them scan inputs (``SI``) whose slack lay between 0 and 20 ps, the
+  worst real miss -13.4 ps. After its repairs: +20.2 ps, +20.0 ps, 36,032 cells. Legalization
+  held 32,692 cells in place; 6,407 changed nets and 22,204 nets around the new cells were
+  routed again, ending with 0 markers (10,018, 752, 264, 4, 0).
+- Final stage, on its own extraction: **setup +5.5 ps at SS** (``g_station[6]``
+  ``core_srch_mag[1]`` to ``u_path_select.pair_mag[81]``, the path that missed by 0.1 ps at
+  25570bf) and **hold +0.7 ps at FF** (``u_path_select.pair_mag[15]`` to ``g_station[0]``
+  ``core_srch_mag[2]``). The extraction took 14.7 ps of setup and 19.3 ps of hold slack off
+  the round's estimate, more than at 25570bf, so the 20 ps margins left little to spare.
+- The top's build took 11,632 s (ECO round 42 minutes, final stage 27 minutes).
+
+The top's whole ``signoff`` run and its own checks started on this final database at the end
+of the build.

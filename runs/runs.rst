@@ -460,3 +460,33 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - n/a
      - 182,928 with the macros
      - closure
+   * - tile
+     - make signoff from an empty build folder, dfb3f07
+     - whole ``signoff`` run, and ``--release``
+     - +11.8
+     - 0
+     - +7.2
+     - n/a
+     - 0 markers
+     - 3,377
+     - closure
+   * - top
+     - top-eco, dfb3f07 (20 ps margins)
+     - ECO round on extracted wires
+     - +20.2
+     - 0
+     - +20.0
+     - n/a
+     - 0 markers
+     - 65,142 without the macros
+     - closure
+   * - top
+     - top-final, dfb3f07
+     - final, GDS
+     - +5.5
+     - 0
+     - +0.7
+     - n/a
+     - n/a
+     - 36,032 cells of the top's own
+     - closure

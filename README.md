@@ -9,20 +9,23 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **not signed off**. The tile is resized to the specification's outline and signed
-off: its whole `signoff` run ended SIGNOFF PASS with 28 checks in `make signoff` from an empty
-build folder (started at 1b314fe, stages as of 25570bf; runs/closure.rst). The same run built the
-top to GDS: detailed route with 0 markers, one ECO round, and the final stage at -0.1 ps setup at
-SS and -1.5 ps hold at FF on its own extraction; the top's whole `signoff` run had not ended when
-this README was written. The figures of the top in the table below are still those of the first
-pass (e6fad8d), whose whole run failed electrical only (runs/top_signoff.rst). Every miss stands
-in `signoff/pending`.
+The design is **not signed off**. `make signoff` ran from an empty build folder at dfb3f07
+with the defaults (runs/closure.rst, "Clean rebuild at dfb3f07"). The tile's whole `signoff` run
+ended SIGNOFF PASS with 28 checks, and so did `signoff run signoff/sts_tile.toml --release` on
+the same build. The same run built the top to GDS: detailed route with 0 markers, one ECO round,
+and the final stage at +5.5 ps setup at SS and +0.7 ps hold at FF on its own extraction. The
+top's whole `signoff` run and its own checks had not ended when this README was written, so the
+top has no verdict from this build. The figures of the top in the table below that name e6fad8d
+are still those of the first pass, whose whole run failed electrical only
+(runs/top_signoff.rst). Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
 Tile figures come from `make signoff` at 2653145 (the tile's stages and its whole `signoff`
-run, runs/closure.rst). Top figures come from the first pass at e6fad8d, built on the earlier
-tile (runs/clean_rebuild.rst, runs/top_signoff.rst). Paths and power through the SRAMs use their
+run, runs/closure.rst); the rebuild at dfb3f07 gave the same tile, whose whole run matched the
+recorded figures. Top figures come from the first pass at e6fad8d, built on the earlier tile
+(runs/clean_rebuild.rst, runs/top_signoff.rst), except where a row names the final stage at
+dfb3f07. Paths and power through the SRAMs use their
 typical-only views and are estimates.
 
 | Target (requirements) | Specification | Measured | Run |
@@ -33,8 +36,8 @@ typical-only views and are estimates.
 | Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +28.4 ps, hold +10.8 ps with them | top whole run, e6fad8d |
 | Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`), +6,240 ps (`shift`) | tile whole run, 2653145 |
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
-| Top setup at SS | WNS >= 0 | +28.4 ps on the top alone; flat over both netlists -12.1 ps from `scan_in[0]` into tile 0 (estimate) | top whole run, `make flat-timing`, e6fad8d |
-| Top hold at FF | WNS >= 0 | +10.8 ps; flat +8.9 ps | as above |
+| Top setup at SS | WNS >= 0 | +5.5 ps in the final stage at dfb3f07 (not yet judged by sign-off); first pass +28.4 ps on the top alone; flat over both netlists -12.1 ps from `scan_in[0]` into tile 0 (estimate) | `make top-final`, dfb3f07; top whole run, `make flat-timing`, e6fad8d |
+| Top hold at FF | WNS >= 0 | +0.7 ps in the final stage at dfb3f07 (not yet judged by sign-off); first pass +10.8 ps, flat +8.9 ps | `make top-final`, dfb3f07; top whole run, `make flat-timing`, e6fad8d |
 | Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS; flat over both levels 474.3 to 544.7 ps, 70.4 ps at SS | `make tile-clock`, 2653145; `make flat-timing`, e6fad8d |
 | Boundary paths (review finding R7) | launch and capture within 30 ps | 31.6 ps at SS on 19 of 1,606 pins, 26.7 ps at FF | `make flat-timing`, e6fad8d |
 | Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-check`, tile whole run, 2653145 |
@@ -47,7 +50,7 @@ typical-only views and are estimates.
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
 | Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the e6fad8d netlists |
-| Sign-off | both levels | tile SIGNOFF PASS, 27 checks; top SIGNOFF FAIL on electrical `port_buffers` alone | tile `signoff run --record` at 2653145; top e6fad8d |
+| Sign-off | both levels | tile SIGNOFF PASS, 28 checks, and PASS with `--release`; top: no verdict on the dfb3f07 build yet, first pass SIGNOFF FAIL on electrical `port_buffers` alone | tile whole run and `--release` run, dfb3f07; top e6fad8d |
 
 ## What is closed and what is open
 
