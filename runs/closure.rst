@@ -429,3 +429,31 @@ that commit.
 
 The top's whole ``signoff`` run and its own checks started on this final database at the end
 of the build.
+
+``make flat-timing`` on this build (its ``func`` session at SS, run beside the whole
+``signoff`` run into a folder of its own, 468 s; the other three sessions had not ended when
+this record was written)::
+
+    FAIL flat setup at func ss: WNS -2.7 ps, TNS -17.8 ps
+    Flat setup: -2.7 ps from scan_en to u_axi_regs.held_data[26]$_DFFE_PP_/SE
+    PASS flat hold at func ss: WNS 19.1 ps, TNS 0.0 ps
+    PASS flat insertion clk at func ss: 570.2 ps, limit 595 ps
+    PASS flat skew clk at func ss: 86.9 ps, limit 100 ps
+    PASS flat insertion axi_clk at func ss: 513.8 ps, limit 595 ps
+    PASS flat skew clk and axi_clk together at func ss: 86.9 ps, limit 100 ps
+    Flat boundary: 33.6 ps at u_tile_4/srch_mag[20], launch 537.1 ps u_tile_4/u_search/srch_mag[20]$_SDFFE_PP0P_, capture 503.4 ps g_station[4].u_service_station/core_srch_mag[20]$_DFF_P_
+    Flat boundary: 32.5 ps at u_tile_0/svc_amp_i[12], launch 497.5 ps g_station[0].u_service_station/svc_amp_i[12]$_DFF_P_, capture 530.0 ps u_tile_0/u_service/command_amp_i[12]$_DFF_P_
+    FAIL flat boundary at func ss: worst arrival difference 33.6 ps, limit 30 ps
+
+- Setup: every negative path starts at ``scan_en`` and ends at an ``SE`` pin in
+  ``u_axi_regs`` (11 endpoints), where the top alone reads +5.5 ps at worst. Flat timing loads
+  the ``scan_en`` tree with the tiles' own netlists and wires instead of their views' pin
+  capacitance, which is the likely cause; it was not traced further. No path from a
+  ``scan_in`` port is among the reported worst paths, so the head flop of each tile chain
+  took the first pass's -12.1 ps scan input path off.
+- Boundary (review finding R7): 33.6 ps against 30, worse than the first pass's 31.6 ps. The ECO
+  round gave tiles 4 to 7 one delay buffer each at their clock pins for 26.4 to 30.4 ps, where
+  a buffer of the tile chain measured 37.6 ps at SS, and the worst pin is tile 4's; tile 0's
+  service paths launch from station 0 about 32 ps before the tile captures. The round found 0
+  of 1,074 boundary registers outside the windows of the tile's views, so those windows and
+  flat timing disagree by up to about 10 ps. Both stand in ``signoff/pending``.
