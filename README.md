@@ -38,8 +38,8 @@ typical-only views and are estimates.
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
 | Top setup at SS | WNS >= 0 | +5.5 ps in the final stage at dfb3f07 (not yet judged by sign-off); first pass +28.4 ps on the top alone; flat over both netlists -12.1 ps from `scan_in[0]` into tile 0 (estimate) | `make top-final`, dfb3f07; top whole run, `make flat-timing`, e6fad8d |
 | Top hold at FF | WNS >= 0 | +0.7 ps in the final stage at dfb3f07 (not yet judged by sign-off); first pass +10.8 ps, flat +8.9 ps | `make top-final`, dfb3f07; top whole run, `make flat-timing`, e6fad8d |
-| Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS; flat over both levels 474.3 to 544.7 ps, 70.4 ps at SS | `make tile-clock`, 2653145; `make flat-timing`, e6fad8d |
-| Boundary paths (review finding R7) | launch and capture within 30 ps | 31.6 ps at SS on 19 of 1,606 pins, 26.7 ps at FF | `make flat-timing`, e6fad8d |
+| Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS; flat over both levels 483.3 to 570.2 ps, 86.9 ps at SS | `make tile-clock`, 2653145; `make flat-timing` (`func` at SS), dfb3f07 |
+| Boundary paths (review finding R7) | launch and capture within 30 ps | 33.6 ps at SS (`func`); first pass 31.6 ps at SS, 26.7 ps at FF | `make flat-timing`, dfb3f07 and e6fad8d |
 | Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-check`, tile whole run, 2653145 |
 | Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 618.84 x 309.42 um (191,481 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, e6fad8d |
 | SLVT share | at most 28% | tile 0.4%, top 1.2% | stage reports, 2653145 and e6fad8d |
@@ -70,12 +70,13 @@ Closed in this pass:
 
 Open (each in `signoff/pending` with its figure):
 
-- The top is to be rebuilt on the resized tile and judged: whole `signoff` run, flat timing for
-  R7 and the scan input path, scan flush, netlist simulation and views on its final netlists.
-  In the rebuild from an empty build folder it was built to GDS (runs/closure.rst).
-- `make signoff` has not run from a clean checkout to its end. The run from an empty build
-  folder built both levels to GDS and signed off the tile; the top's whole run and its checks
-  had not ended when this README was written.
+- The top rebuilt on the resized tile (dfb3f07) has no sign-off verdict yet: its whole
+  `signoff` run had not ended. Flat timing of its `func` mode at SS (`make flat-timing`,
+  runs/closure.rst) passed hold (+19.1 ps), clock insertion (570.2 ps) and skew (86.9 ps), and
+  failed setup by 2.7 ps on `scan_en` into the AXI registers' scan enables and the boundary
+  arrivals of review finding R7 (33.6 ps against 30).
+- `make signoff` has not run from a clean checkout to its end: the run at dfb3f07 built both
+  levels and signed off the tile; the top's whole run and its checks had not ended.
 - Release 1.0 is not named yet: it is the commit of the first `make signoff` that runs to its
   end.
 - The recorded figures of the top in `runs/signoff.csv` are the first pass's, so the rebuilt
