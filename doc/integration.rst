@@ -1,7 +1,7 @@
 Grasmere-STS integration notes
 ==============================
 
-Grasmere-STS is delivered as one ASAP7 hard macro, ``grasmere_sts``, of 618.84 x 309.42 um with
+Grasmere-STS is delivered as one ASAP7 hard macro, ``grasmere_sts``, of 632.34 x 316.17 um with
 its long side east-west. The chip carries two copies, one for each receive chain. Each copy has
 its own clocks, resets, register port and scan chains, and the two copies share nothing inside.
 Samples, polarities and the template enter on the west edge, results leave on the east edge,
@@ -31,9 +31,12 @@ specified in Grasmere-STS interface.
      - Stand-alone constraints of each mode (``func``, ``shift``) at each corner (``ss``,
        ``tt``, ``ff``), for reading with that corner's model or netlist only
 
-Unless a figure names another run, it comes from the previous build, which is the top's final
-database of e6fad8d on the repaired tile of 043017c (runs/clean_rebuild.rst), and from ``make
-views`` on that build at e768b91 (runs/handoff_views.rst). The macro is not signed off (read
+The outline, pin positions and power straps come from the LEF of the build at dfb3f07
+(``make views`` on the database of ``make signoff`` at that commit, runs/closure.rst). Unless
+a figure names another run, the other figures come from the previous build, which is the top's
+final database of e6fad8d on the repaired tile of 043017c (runs/clean_rebuild.rst), and from
+``make views`` on that build at e768b91 (runs/handoff_views.rst); they are to be taken again
+from the dfb3f07 build. The macro is not signed off (read
 *Estimates and open items* below).
 
 Placement
@@ -61,7 +64,7 @@ the south-west corner.
      - VDD west of VSS, first VDD strap at x = 5.08 um from the new west edge
      - Yes
    * - MX, R180
-     - West and east pins 0.012 um off the M4 tracks, because the die height (309.42 um) is not
+     - West and east pins off the M4 tracks, because the die height (316.17 um) is not
        a multiple of the 0.048 um track pitch
      - As in R0 (MX) or in MY (R180)
      - Not recommended
@@ -80,8 +83,8 @@ macros (``macro_halo_um`` in ``flow/grasmere_sts/settings.json``). On an edge wi
 channel that your router needs to reach them. No other spacing between the two copies follows
 from the macro. Where your M9 straps continue those of the macro and both copies have the same
 orientation, place the copies so that their origins differ in x by a multiple of 21.6 um, so
-that one M9 grid lands on the straps of both. Side by side, a step of 626.4 um leaves 7.56 um
-between the copies, and one of 648.0 um leaves 29.16 um.
+that one M9 grid lands on the straps of both. Side by side, a step of 648.0 um leaves 15.66 um
+between the copies, and one of 669.6 um leaves 37.26 um.
 
 Pins
 ----
@@ -105,36 +108,36 @@ shape.
    * - West
      - M4
      - 53
-     - y = 116.892 to 17.052
+     - y = 120.108 to 20.268
      - North to south: ``smp_valid``, ``smp_start``, ``smp_seg[1:0]``, ``smp_i[7:0]``,
        ``smp_q[7:0]``, ``pol_valid``, ``pol_ready``, ``pol_first``, ``pol_seg[1:0]``,
        ``pol_sign``, ``tpl_valid``, ``tpl_ready``, ``tpl_last``, ``tpl_i[11:0]``, ``tpl_q[11:0]``
    * - East
      - M4
      - 44
-     - y = 99.756 to 17.196
+     - y = 101.484 to 18.924
      - North to south: ``res_valid``, ``res_ready``, ``res_last``, ``res_report``,
        ``res_data[39:0]``
    * - North, above tile 0
      - M5
      - 6
-     - x = 65.676 to 75.276
+     - x = 66.108 to 75.708
      - West to east: ``scan_in[0]`` to ``scan_in[4]``, ``scan_out[4]``
    * - North, centre
      - M5
      - 106
-     - x = 208.62 to 410.22
+     - x = 215.388 to 416.988
      - West to east: ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``,
        ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wstrb[3:0]``, ``s_axi_wdata[31:0]``,
        ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``scan_in[6]``,
-       ``scan_out[6]``, ``scan_en``, ``axi_rst_n``, ``axi_clk`` (x = 316.14), ``clk``
-       (x = 318.06), ``rst_n``, ``irq``, ``s_axi_arvalid``, ``s_axi_arready``,
+       ``scan_out[6]``, ``scan_en``, ``axi_rst_n``, ``axi_clk`` (x = 322.908), ``clk``
+       (x = 324.828), ``rst_n``, ``irq``, ``s_axi_arvalid``, ``s_axi_arready``,
        ``s_axi_araddr[7:0]``, ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rresp[1:0]``,
        ``s_axi_rdata[31:0]``
    * - North, above tile 7
      - M5
      - 6
-     - x = 543.468 to 553.068
+     - x = 555.996 to 565.596
      - West to east: ``scan_in[5]``, ``scan_out[5]``, ``scan_out[0]`` to ``scan_out[3]``
    * - South
      -
@@ -151,7 +154,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are the M9 straps of the macro's M8 and M9 mesh. Each strap is 1.6 um wide
-and runs from y = 2.151 to 307.269 um. The VSS straps start at x = 5.36 um and the VDD straps at
+and runs from y = 2.151 to 314.019 um. The VSS straps start at x = 5.36 um and the VDD straps at
 x = 7.36 um, 29 of each on a 21.6 um pitch (``flow/grasmere_sts/pdn.tcl``). You can connect to
 them from above, with V9 cuts from straps on the Pad layer that cross the copy east-west (the LEF
 has no obstruction on that layer), or with M9 straps of your own that continue them in line
@@ -193,7 +196,8 @@ Routing over the macro
 The macro routes its signals on M1 to M7, and the LEF obstructs M1 to M7 over the whole die. On
 M8 and M9 it obstructs the strap pairs only: each VSS and VDD pair with its gap is 3.6 um wide
 on the 21.6 um pitch, and leaves 18.0 um free between pairs. The M8 pairs run east-west from
-x = 3.888 to 613.76 um at y = 5.36 um plus multiples of 21.6 um, up to y = 289.76 um. Your
+x = 3.888 to 613.76 um at y = 5.36 um plus multiples of 21.6 um, up to y = 289.76 um, on the
+previous build's outline (e6fad8d). Your
 signal wires can cross a copy on M8 and M9 in these gaps, but they cannot reach down to M7.
 Coupling between such wires and the macro's M7 wires is in neither the macro's SPEF nor its
 models, and no run checked such a crossing.
@@ -436,9 +440,10 @@ The chains hold 26,919 flops in all, and a full load takes 5,456 shift cycles, 5
 100 MHz. No chain ends on a synchronizer's first stage. These lengths are those of the previous
 build. A change to the top's stitching puts one of the top's own flops at the head of each of
 chains 0 to 3 and takes those four out of chains 4 and 5, so take the lengths and polarities of
-the build that you receive from its ``make top-scan`` report. ``scan_out[5]`` and ``scan_out[6]`` are the nets
-of their chains' last flops, which also drive logic inside, with no port buffer of their own.
-Keep their load near the 5 fF that the macro is timed with.
+the build that you receive from its ``make top-scan`` report. On the dfb3f07 build every
+``scan_out`` port is driven by a buffer of its own (``make top-check``: "scan output buffers: 7
+ports, each driven by a buffer of its own"), and its scan flush passed (``make top-scan``).
+Keep each port's load near the 5 fF that the macro is timed with.
 
 Estimates and open items
 ------------------------
@@ -451,8 +456,10 @@ Liberty models rests on them.
 
 The macro is not signed off. The top's whole sign-off run on e6fad8d ended SIGNOFF FAIL, with
 electrical as the one failed check, for the missing port buffers of ``scan_out[5]`` and
-``scan_out[6]`` (runs/top_signoff.rst). ``make signoff`` has not yet run from a clean checkout
-to its end.
+``scan_out[6]`` (runs/top_signoff.rst). The top built at dfb3f07 has no sign-off verdict yet;
+its flat timing missed setup by 2.7 ps at SS on ``scan_en`` into the AXI registers and the
+30 ps boundary limit of review finding R7 by 3.6 ps (runs/closure.rst). ``make signoff`` has
+not yet run from a clean checkout to its end.
 
 These were not run: a chip with two copies (placement, routing, DRC, LVS, timing or IR drop
 with your grid), any orientation other than R0, a connection to the M9 straps from the Pad

@@ -428,7 +428,10 @@ that commit.
 - The top's build took 11,632 s (ECO round 42 minutes, final stage 27 minutes).
 
 The top's whole ``signoff`` run and its own checks started on this final database at the end
-of the build.
+of the build. Of the checks, the floorplan check (28 items, 267 s, among them "scan output
+buffers: 7 ports, each driven by a buffer of its own"), tile metrics (19 items, 111 s) and the
+scan flush (``PASS scan flush: 7 chains, 26919 flops``, 1,117 s) passed; the netlist simulation
+and the whole run had not ended when this record was written.
 
 ``make flat-timing`` on this build (its ``func`` session at SS, run beside the whole
 ``signoff`` run into a folder of its own, 468 s; the other three sessions had not ended when
@@ -457,3 +460,31 @@ this record was written)::
   service paths launch from station 0 about 32 ps before the tile captures. The round found 0
   of 1,074 boundary registers outside the windows of the tile's views, so those windows and
   flat timing disagree by up to about 10 ps. Both stand in ``signoff/pending``.
+
+The later flat sessions on the same build (``make flat-timing`` into its own folder)::
+
+    PASS flat setup at func ff: WNS 200.4 ps, TNS 0.0 ps
+    PASS flat hold at func ff: WNS 1.5 ps, TNS 0.0 ps
+    PASS flat insertion clk at func ff: 361.6 ps, limit 595 ps
+    PASS flat skew clk at func ff: 69.4 ps, limit 100 ps
+    PASS flat boundary at func ff: worst arrival difference 21.8 ps, limit 30 ps
+    PASS flat timing at func ff
+    PASS flat setup at shift ss: WNS 388.1 ps, TNS 0.0 ps
+    PASS flat hold at shift ss: WNS 19.1 ps, TNS 0.0 ps
+    FAIL flat boundary at shift ss: worst arrival difference 33.6 ps, limit 30 ps
+
+Flat hold at FF is +1.5 ps, against +0.7 ps on the top alone.
+
+Hand-off views of this build (``make views views-compare THREADS=2 VIEWS_TILE_STAGE=
+VIEWS_TOP_STAGE=``, beside the whole run): each model less its own layout, at SS, over all port
+arcs (a negative late or positive early figure is optimistic for the chip)::
+
+    Model arcs: grasmere_sts model ss against grasmere_sts own ss
+    Model arcs: input  axi_clk late    56 arcs,   -8.68 to   -3.97 ps, largest -8.68 at s_axi_awaddr[3]
+    Model arcs: input  clk     late    60 arcs,   -7.69 to   -0.33 ps, largest -7.69 at smp_q[1]
+    Model arcs: output axi_clk early   41 arcs,  +13.22 to  +18.66 ps, largest +18.66 at s_axi_awready
+    Model arcs: output clk     early   51 arcs,   +5.30 to  +25.33 ps, largest +25.33 at res_valid
+    Model arcs: output clk     late    51 arcs,  -10.02 to   -0.28 ps, largest -10.02 at res_data[39]
+    Model arcs: sts_tile model ss against sts_tile own ss
+    Model arcs: input  clk     late   104 arcs,   -7.24 to   -4.12 ps, largest -7.24 at acf_value[13]
+    Model arcs: output clk     early  106 arcs,   +9.58 to  +19.06 ps, largest +19.06 at srch_mag[7]
