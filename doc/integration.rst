@@ -383,7 +383,7 @@ Scan
 only an inverted output, so the data inverts at every flop. The table gives whether each chain
 inverts from its ``scan_in`` to its ``scan_out``.
 
-.. list-table:: Scan chains (``make top-scan``, e6fad8d)
+.. list-table:: Scan chains (``make top-scan``, dfb3f07)
    :header-rows: 1
    :widths: 10 20 20 12 13 25
 
@@ -397,37 +397,37 @@ inverts from its ``scan_in`` to its ``scan_out``.
      - above tile 0
      - above tile 7
      - ``clk``
-     - 5,448
-     - tiles 0 to 7, 681 each, not inverting
+     - 5,449
+     - a top head flop, then tiles 0 to 7, 681 each, inverting
    * - 1
      - above tile 0
      - above tile 7
      - ``clk``
-     - 5,448
-     - tiles 0 to 7, 681 each, not inverting
+     - 5,449
+     - a top head flop, then tiles 0 to 7, 681 each, inverting
    * - 2
      - above tile 0
      - above tile 7
      - ``clk``
-     - 5,448
-     - tiles 0 to 7, 681 each, not inverting
+     - 5,449
+     - a top head flop, then tiles 0 to 7, 681 each, inverting
    * - 3
      - above tile 0
      - above tile 7
      - ``clk``
-     - 5,456
-     - tiles 0 to 7, 682 each, not inverting
+     - 5,457
+     - a top head flop, then tiles 0 to 7, 682 each, inverting
    * - 4
      - above tile 0
      - above tile 0
      - ``clk``
-     - 2,484
+     - 2,482
      - top's own flops, not inverting
    * - 5
      - above tile 7
      - above tile 7
      - ``clk``
-     - 2,484
+     - 2,482
      - top's own flops, not inverting
    * - 6
      - centre
@@ -436,11 +436,10 @@ inverts from its ``scan_in`` to its ``scan_out``.
      - 151
      - top's own flops, inverting
 
-The chains hold 26,919 flops in all, and a full load takes 5,456 shift cycles, 54.6 us at
-100 MHz. No chain ends on a synchronizer's first stage. These lengths are those of the previous
-build. A change to the top's stitching puts one of the top's own flops at the head of each of
-chains 0 to 3 and takes those four out of chains 4 and 5, so take the lengths and polarities of
-the build that you receive from its ``make top-scan`` report. On the dfb3f07 build every
+The chains hold 26,919 flops in all, and a full load takes 5,457 shift cycles, 54.6 us at
+100 MHz. No chain ends on a synchronizer's first stage. Each of chains 0 to 3 starts at one of
+the top's own flops, which the stitching took out of chains 4 and 5. Take the lengths and
+polarities of the build that you receive from its ``make top-scan`` report. On the dfb3f07 build every
 ``scan_out`` port is driven by a buffer of its own (``make top-check``: "scan output buffers: 7
 ports, each driven by a buffer of its own"), and its scan flush passed (``make top-scan``).
 Keep each port's load near the 5 fF that the macro is timed with.
