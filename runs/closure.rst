@@ -472,11 +472,17 @@ The later flat sessions on the same build (``make flat-timing`` into its own fol
     PASS flat setup at shift ss: WNS 388.1 ps, TNS 0.0 ps
     PASS flat hold at shift ss: WNS 19.1 ps, TNS 0.0 ps
     FAIL flat boundary at shift ss: worst arrival difference 33.6 ps, limit 30 ps
+    PASS flat setup at shift ff: WNS 632.7 ps, TNS 0.0 ps
+    PASS flat hold at shift ff: WNS 1.5 ps, TNS 0.0 ps
+    PASS flat boundary at shift ff: worst arrival difference 21.8 ps, limit 30 ps
+    PASS flat timing at shift ff
 
-Flat hold at FF is +1.5 ps, against +0.7 ps on the top alone.
+Flat hold at FF is +1.5 ps, against +0.7 ps on the top alone. At FF both modes pass every flat
+check; at SS both modes miss the boundary limit, and ``func`` misses setup on ``scan_en``.
 
 Hand-off views of this build (``make views views-compare THREADS=2 VIEWS_TILE_STAGE=
-VIEWS_TOP_STAGE=``, beside the whole run): each model less its own layout, at SS, over all port
+VIEWS_TOP_STAGE=``, beside the whole run, 32 minutes, exit status 0): every view of both
+levels in ``build/views``, and each model less its own layout, at SS, over all port
 arcs (a negative late or positive early figure is optimistic for the chip)::
 
     Model arcs: grasmere_sts model ss against grasmere_sts own ss

@@ -74,7 +74,9 @@ Open (each in `signoff/pending` with its figure):
   `signoff` run had not ended. Flat timing of its `func` mode at SS (`make flat-timing`,
   runs/closure.rst) passed hold (+19.1 ps), clock insertion (570.2 ps) and skew (86.9 ps), and
   failed setup by 2.7 ps on `scan_en` into the AXI registers' scan enables and the boundary
-  arrivals of review finding R7 (33.6 ps against 30).
+  arrivals of review finding R7 (33.6 ps against 30, in both modes); at FF every flat check
+  passed (hold +1.5 ps, boundary 21.8 ps). Its floorplan check, tile metrics and scan flush
+  passed, and `make views views-compare` built every view of both levels from it.
 - `make signoff` has not run from a clean checkout to its end: the run at dfb3f07 built both
   levels and signed off the tile; the top's whole run and its checks had not ended.
 - Release 1.0 is not named yet: it is the commit of the first `make signoff` that runs to its
