@@ -430,8 +430,17 @@ that commit.
 The top's whole ``signoff`` run and its own checks started on this final database at the end
 of the build. Of the checks, the floorplan check (28 items, 267 s, among them "scan output
 buffers: 7 ports, each driven by a buffer of its own"), tile metrics (19 items, 111 s) and the
-scan flush (``PASS scan flush: 7 chains, 26919 flops``, 1,117 s) passed; the netlist simulation
-and the whole run had not ended when this record was written.
+scan flush (``PASS scan flush: 7 chains, 26919 flops``, 1,117 s) passed. By the time this
+record was written, the whole run had passed lock, size, structure (7 of 7), design (14 of 14),
+equiv (6 of 6), bench (13 of 13), coverage, gatesim (18 of 18), mutants, rtl (6 of 6) and
+placement (4 of 4), with frozen, rebuilt and antenna not applicable; its timing, layout, deck
+and project checks had not ended, so the top has no verdict from this build.
+
+``make netlist-sim`` on this build's final netlists (the top's with eight copies of the tile's),
+against the model's vectors, had run six of its nine cases when this record was written, each
+with every result word equal: workload (204,942 cycles, 774 words), pass_pair (24,724, 516),
+back_to_back (100,038, 2,322), saturation (81,524, 516), ties (40,578, 1,032) and overflow
+(115,474, 2,064). The other three had not ended.
 
 ``make flat-timing`` on this build (its ``func`` session at SS, run beside the whole
 ``signoff`` run into a folder of its own, 468 s; the other three sessions had not ended when
