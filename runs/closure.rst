@@ -437,10 +437,10 @@ placement (4 of 4), with frozen, rebuilt and antenna not applicable; its timing,
 and project checks had not ended, so the top has no verdict from this build.
 
 ``make netlist-sim`` on this build's final netlists (the top's with eight copies of the tile's),
-against the model's vectors, had run six of its nine cases when this record was written, each
-with every result word equal: workload (204,942 cycles, 774 words), pass_pair (24,724, 516),
-back_to_back (100,038, 2,322), saturation (81,524, 516), ties (40,578, 1,032) and overflow
-(115,474, 2,064). The other three had not ended.
+against the model's vectors, passed in 1,418 s: ``PASS netlist simulation: 9 runs, 696864
+cycles, 9288 result words compared with the model``, every word equal (workload 204,942 cycles
+and 774 words; the others pass_pair, back_to_back, saturation, ties, overflow, core_reset, axi
+and template).
 
 ``make flat-timing`` on this build (its ``func`` session at SS, run beside the whole
 ``signoff`` run into a folder of its own, 468 s; the other three sessions had not ended when

@@ -49,7 +49,7 @@ typical-only views and are estimates.
 | Cancellation pass | at most 56 cycles | 53 from search start to the last corrected tap; 46 between search starts (MAX_PASS, held exactly) | `make ci` |
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
-| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the e6fad8d netlists |
+| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the dfb3f07 netlists |
 | Sign-off | both levels | tile SIGNOFF PASS, 28 checks, and PASS with `--release`; top: no verdict on the dfb3f07 build yet, first pass SIGNOFF FAIL on electrical `port_buffers` alone | tile whole run and `--release` run, dfb3f07; top e6fad8d |
 
 ## What is closed and what is open
