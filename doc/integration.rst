@@ -196,8 +196,8 @@ Routing over the macro
 The macro routes its signals on M1 to M7, and the LEF obstructs M1 to M7 over the whole die. On
 M8 and M9 it obstructs the strap pairs only: each VSS and VDD pair with its gap is 3.6 um wide
 on the 21.6 um pitch, and leaves 18.0 um free between pairs. The M8 pairs run east-west from
-x = 3.888 to 613.76 um at y = 5.36 um plus multiples of 21.6 um, up to y = 289.76 um, on the
-previous build's outline (e6fad8d). Your
+x = 3.888 to 620.672 um at y = 5.36 um plus multiples of 21.6 um, up to the pair at
+y = 307.76 um (LEF of the dfb3f07 build). Your
 signal wires can cross a copy on M8 and M9 in these gaps, but they cannot reach down to M7.
 Coupling between such wires and the macro's M7 wires is in neither the macro's SPEF nor its
 models, and no run checked such a crossing.
@@ -235,40 +235,41 @@ latency below.
      - Run
    * - SS
      - ``clk``
-     - 525.5 / 461.0
-     - 474.3 to 544.7
-     - ``make views``; ``make flat-timing``, e6fad8d
+     - 540.4 / 475.1
+     - 483.3 to 570.2
+     - ``make views``; ``make flat-timing``, dfb3f07
    * - SS
      - ``axi_clk``
-     - 517.2 / 458.1
-     - 485.6 to 490.8
+     - 540.0 / 478.5
+     - 507.0 to 513.8
      - as above
    * - TT
      - ``clk``
-     - 395.6 / 347.2
+     - 404.6 / 357.5
      - not run
-     - ``make views``
+     - ``make views``, dfb3f07
    * - TT
      - ``axi_clk``
-     - 381.6 / 338.7
+     - 398.6 / 353.8
      - not run
-     - ``make views``
+     - ``make views``, dfb3f07
    * - FF
      - ``clk``
-     - 321.3 / 283.2
-     - 288.5 to 345.7
-     - ``make views``; ``make flat-timing``, e6fad8d
+     - 328.7 / 289.9
+     - 292.2 to 361.6
+     - ``make views``; ``make flat-timing``, dfb3f07
    * - FF
      - ``axi_clk``
-     - 301.5 / 268.0
-     - up to 287.0
+     - 314.6 / 279.9
+     - 295.5 to 300.6
      - as above
 
 The reference register is the one nearest the mean arrival, as sign-off picks it, and its late
-and early arrivals are those that the stand-alone SDCs add to the budgets. The mean lies midway,
-about 493 ps for ``clk`` at SS. Set this latency on the pins by hand. The Liberty models also
-give ``clk`` a clock-tree latency, but on the rising edge its minimum is above its maximum
-(448.6 against 299.9 ps at SS), so a tool that balances to those values would be misled.
+and early arrivals are those that the stand-alone SDCs add to the budgets. The mean lies between
+them, about 508 ps for ``clk`` at SS. Set this latency on the pins by hand. The Liberty models
+also give each clock pin a clock-tree latency (``clk`` at SS: 443.0 ps minimum and 543.8 ps
+maximum on the rising edge), taken over every register of the macro rather than at the
+reference register, so they do not give the figures that the budgets count from.
 
 Port budgets
 ------------
@@ -326,10 +327,11 @@ synchronizer stage (``set_max_delay -ignore_clock_latency``), and their hold is 
 
 The models are close to the layout except for the earliest clock-to-output. A model holds one
 arc for each output, taken from its latest path, so hold on a path that your flops capture
-from the macro is optimistic by up to 26.3 ps at SS and 14.5 ps at FF (``res_data[38]``). Input
-setup in the model is up to 10.7 ps optimistic at SS and 3.0 ps at FF (``make views-compare``,
-runs/handoff_views.rst). Leave that margin on those paths, or time them flat on the netlist and
-SPEF.
+from the macro is optimistic by up to 25.3 ps at SS, 18.2 ps at TT and 14.2 ps at FF
+(``res_valid``). The latest clock-to-output is up to 10.0 ps optimistic at SS and 11.1 ps at FF
+(``res_data[39]``), and input setup up to 8.7 ps at SS (``s_axi_awaddr[3]``) and 2.9 ps at FF
+(``make views-compare`` on the dfb3f07 build, runs/closure.rst). Leave that margin on those
+paths, or time them flat on the netlist and SPEF.
 
 Resets
 ------
