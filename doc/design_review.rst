@@ -78,8 +78,8 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
      - medium
      - On every boundary path the launching and capturing clock arrivals differ by at most
        30 ps at SS and FF, and tile inputs close hold for data 60 ps early.
-     - ``make flat-timing``, boundary report at SS and FF. It passes at FF (26.7 ps) and
-       misses at SS (31.6 ps), see B5
+     - ``make flat-timing``, boundary report at SS and FF. On the release build (1191e03) it
+       passes at FF (21.8 ps) and misses at SS (33.6 ps), see B5
    * - R8
      - The locked ceilings of 52,000 tile cells and 34,000 top cells are twice the estimates,
        so a 70,000-cell tile would pass the size check while needing an 88 x 177 um core and a
@@ -165,7 +165,8 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
      - medium
      - Each tile chain starts with a station-0 flop at the top, so that every chain enters a
        tile from a top flop. On the first pass's placed top the head-to-tile path had +624.8 ps
-       of setup; flat timing on the rebuilt top is still to confirm it.
+       of setup. Flat timing of the release build (1191e03) reports no ``scan_in`` path among
+       its worst; its remaining setup miss is ``scan_en``'s, see B4.
      - ``make flat-timing``, setup in ``func`` at SS, and ``make top-scan``
    * - B4
      - Both top SDCs held ``scan_en`` constant (0 in ``func``, 1 in ``shift``), so no stage
@@ -175,7 +176,10 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
      - medium
      - ``scan_en`` is timed as in the tile, hold in ``func`` (setup into the ``axi_clk`` flops
        stays timed), and setup and hold in ``shift`` at 100 MHz. Placement's repair builds its
-       tree: 119 buffers on the first pass's placed top, against the ECO's 253.
+       tree: 119 buffers on the first pass's placed top, against the ECO's 253. Open: on the
+       release build (1191e03) flat timing misses that setup by 2.7 ps at SS, because the ECO
+       round's hold repair put a BUFx2 (``hold10452``) at the trunk of the tree, driving 31 loads
+       with a 309 ps edge, and no repair of slew follows the hold repair (runs/closure.rst).
      - Setup, hold and ``electrical`` in the top's whole sign-off run, in both modes
    * - B5
      - After three ECO rounds on the routed top, review finding R7's boundary window was still
@@ -185,9 +189,10 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
      - medium
      - The top's clock-tree stage clocks the 1,074 top registers on tile paths from small trees
        on their tile's own trunk net, shifted into the boundary windows from the tile's views,
-       before routing (runs/closure.rst). At the rebuild's clock-tree stage 4 registers on tile
-       0's paths stay up to 0.6 ps past the limit on estimated wires; flat timing on the
-       rebuilt top decides.
+       before routing (runs/closure.rst). Open: flat timing of the release build (1191e03)
+       reads 33.6 ps at SS. The windows hold for an ideal edge at the tile's clock pin, and the
+       real 34 to 39 ps edges put the tile's registers about 6 ps later than the windows do; a
+       trial that counted the edge was worse at the final stage and is not in the flow.
      - ``make flat-timing``, boundary report at SS and FF
    * - B6
      - A mutant that inverts ``search_start`` in the tile's read-issue condition

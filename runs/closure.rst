@@ -503,3 +503,116 @@ arcs (a negative late or positive early figure is optimistic for the chip)::
     Model arcs: sts_tile model ss against sts_tile own ss
     Model arcs: input  clk     late   104 arcs,   -7.24 to   -4.12 ps, largest -7.24 at acf_value[13]
     Model arcs: output clk     early  106 arcs,   +9.58 to  +19.06 ps, largest +19.06 at srch_mag[7]
+
+Clean rebuild at 1191e03 (release 1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran from an empty build folder at 1191e03, with the defaults, on a faster
+machine than the runs above. Every stage of both levels gave the same result as at dfb3f07; the
+flow, the constraints and the RTL are the same, and only documents changed in between.
+
+- Tile: build 3,354 s (detailed route 2,550 s, markers by iteration 13,288, 3,157, 2,890, 150,
+  13, 0 as before; boundary windows equal to the last digit). Whole ``signoff`` run, 877 s::
+
+      SIGNOFF PASS sts_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+  with the recorded figures (setup +11.8 ps, hold +7.2 ps, 5.244 mW, 6,739.6 um2; ``record``
+  15 of 15). Its floorplan check, scan flush, four-state simulation and clock-tree report
+  passed. ``signoff run signoff/sts_tile.toml --release -j 3`` on the same build, beside the
+  top's build, 1,126 s: ``SIGNOFF PASS sts_tile: 28 passed`` (DRC on 36 of the die's 72
+  windows; LVS by tracing the metal to the cells' pins, as the tool notes).
+- Top: build 6,009 s (floorplan 15 s, grid 304 s, global placement 279 s, placement 107 s,
+  clock tree 487 s, global route 830 s, detailed route 1,448 s, ECO round 1,695 s, final stage
+  733 s). Every stage printed the figures of dfb3f07: clock tree +9.9 / +10.3 ps, global route
+  -43.6 / +11.9 ps, ECO round -46.9 / -36.5 ps before and +20.2 / +20.0 ps after its repairs,
+  the same edits (tiles 4 to 7 one delay buffer at their clock pins, one tile chain buffer
+  out, 0 of 1,074 boundary registers outside their windows), and the final stage **+5.5 ps
+  setup at SS and +0.7 ps hold at FF**.
+- The top's own checks on this build::
+
+      PASS top channels: 8 tiles in one row, 11.934 to 11.934 um, limit 12.0 um     (floorplan, 97 s)
+      PASS tile metrics                                                             (42 s)
+      PASS scan flush: 7 chains, 26919 flops                                        (467 s)
+      PASS netlist simulation: 9 runs, 696864 cycles, 9288 result words compared with the model  (609 s)
+
+  and ``make flat-timing`` gave the dfb3f07 figures, line for line: at SS in ``func`` setup
+  -2.7 ps (``scan_en`` into ``u_axi_regs`` scan enables), hold +19.1 ps, insertion 570.2 ps,
+  skew 86.9 ps, boundary 33.6 ps (FAIL); at FF every check passes (hold +1.5 ps, boundary
+  21.8 ps); ``shift`` at SS fails the boundary only (33.6 ps).
+
+Causes of the two flat misses, read on the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both read in a flat session at SS in ``func`` on the release build's final netlists and
+extracted wires (``scripts/flat_timing.tcl`` up to its constraints, then the reports below).
+
+``scan_en`` (-2.7 ps). The worst path, to ``u_axi_regs.held_data[26]``'s ``SE`` pin::
+
+    500.0 2061.7 ^ input external delay
+     27.9 2091.1 ^ hold7820/Y (BUFx2_ASAP7_75t_R)
+     31.6 2122.8 ^ input60/Y (BUFx12_ASAP7_75t_R)
+    143.8 2266.8 ^ hold10452/Y (BUFx2_ASAP7_75t_R)    31 loads, 38.9 fF, slew 309.0 ps
+    113.3 2382.8 ^ place7214/Y (BUFx3_ASAP7_75t_L)    34 loads, 40.0 fF
+     17.5 2400.3 ^ u_axi_regs.held_data[26]$_DFFE_PP_/SE          slack -2.7 ps
+
+``hold10452`` is not in the clock-tree stage's database and is in the ECO round's: the round's
+hold repair (20 ps margin) put a BUFx2 at the trunk of the ``scan_en`` tree, where it drives 31
+loads with a 309 ps edge against the 320 ps limit. The round runs ``repair_design`` before its
+timing repairs and not after them, so nothing mended the edge. The fix belongs in the ECO round
+(a slew and capacitance repair after the hold repair, or hold buffers kept off a net with that
+many loads); it is not in the flow yet.
+
+Boundary arrivals (review finding R7, 33.6 ps). The tile's windows hold for an ideal edge at
+its ``clk`` pin. The tile alone, timed with a transition set on ``clk``, shows every register
+later by nearly the same amount (minimum, mean and maximum within 0.1 ps of each other)::
+
+    transition at clk, ps        0    10    20    30    40    50    60    80   100   120
+    registers later at SS, ps  0.0   3.0   6.1   9.1  11.3  13.4  15.5  19.0  21.9  24.7
+    registers later at FF, ps  0.0   2.4   4.2   5.9   7.1   8.2   9.4  11.2  12.5  13.9
+
+In the flat session the tiles' clock roots see 34 to 39 ps edges at SS (tiles 4 to 7, behind
+the ECO round's delay buffers, 38 to 39 ps), and ``srch_mag[20]``'s register comes 197.5 ps
+(tile 0) to 198.6 ps (tile 4) after the tile's root buffer input, where the window says 192.0
+ps. So about 6 ps of the roughly 10 ps by which the windows and flat timing disagree come from
+the edge at the tile's clock pin; the rest was not traced. Tile 0's miss (station 0 launching
+about 32 ps before the tile's registers capture) is on the same side: the tile's registers come
+later than the windows place them.
+
+Trial: the tile pin's edge in the windows (not adopted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a checkout of its own on a copy of the release tile, one top build tried three changes
+together: the tile's boundary stage wrote the table above into its window files; the top's
+clock-tree stage and ECO round added, at each tile clock pin, the delay that the pin's measured
+edge adds inside the tile (to the windows, to the evening of the tile pins and to the tile flops'
+mean); the ECO round put its delay buffers beside the pin they delay instead of at the net's
+driver; and the ``func`` SDC bounded ``scan_en`` into the ``axi_clk`` flops by one ``axi_clk``
+period (``set_max_delay -ignore_clock_latency 2003.2``) instead of timing it against the next
+``clk`` edge.
+
+- Clock tree: the edges at the tile pins were 24 to 32 ps at SS, adding 7.2 to 9.5 ps inside
+  the tiles; after its delays 0 of 1,074 boundary registers were outside their windows (3 at
+  the release build, by up to 4.0 ps).
+- Global route: -59.6 ps setup at SS (-1,832 ps in all), against -43.6 ps, all on ``res_ready``
+  into the result stream.
+- ECO round: with the edges counted it evened the tiles differently (tiles 2 and 3 got a
+  delay buffer), and it moved 20 late registers one level up their trees, among them the
+  ``core_srch_valid`` registers of stations 6 and 7, which sit far from their stations. It
+  reckoned +20.7 ps and +20.0 ps after its repairs and 6 of 1,074 registers outside by up to
+  2.1 ps.
+- Final stage: **-6.9 ps setup at SS** (station 2 into ``u_path_select``) and **-31.5 ps hold
+  at FF** (into those two ``core_srch_valid`` registers): the moved registers' new clock
+  connections have no wires until the final stage, whose extraction left 51.5 ps less hold
+  slack than the round had reckoned (flat: those registers at 591.8 and 602.7 ps, where their
+  windows ended near 560 ps).
+- Flat at SS in ``func``: setup -6.9 ps, and no ``scan_en`` path among the worst (the bound
+  left them +459 ps); insertion 602.7 ps and skew 117.4 ps, both over their limits, at those
+  two registers; boundary 57.0 ps (tile 7 ``srch_valid``), and 32.9 ps between tiles 1 and 2.
+
+The trial made the top worse, so none of it is in the flow. What it shows: counting the edge
+moves the windows by 7 to 10 ps at the clock-tree stage, as expected; the ECO round's late moves
+need their new wires estimated before they are judged; the evening of the tile pins with
+buffers of 24 to 38 ps cannot make the tiles' registers meet within a few ps; and the
+``scan_en`` bound takes that path off the flat setup report. A next attempt would count the
+edge in the clock-tree stage only, build the tile pins' tree so that no ECO delay buffer is
+needed at a tile pin, and keep late moves out of the ECO round.

@@ -490,3 +490,53 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - n/a
      - 36,032 cells of the top's own
      - closure
+   * - tile
+     - make signoff from an empty build folder, 1191e03 (release 1.0)
+     - whole ``signoff`` run, and ``--release``
+     - +11.8
+     - 0
+     - +7.2
+     - n/a
+     - 0 markers
+     - 3,377
+     - closure
+   * - top
+     - make signoff from an empty build folder, 1191e03 (release 1.0), ECO round
+     - ECO round on extracted wires
+     - +20.2
+     - 0
+     - +20.0
+     - n/a
+     - 0 markers
+     - 65,142 without the macros
+     - closure
+   * - top
+     - as above, final stage
+     - final, GDS
+     - +5.5
+     - 0
+     - +0.7
+     - n/a
+     - n/a
+     - 36,032 cells of the top's own
+     - closure
+   * - top
+     - trial on 1191e03: the tile pin's edge in the windows, ECO buffers beside the pin, ``scan_en`` bound (not adopted)
+     - global route
+     - -59.6
+     - -1,832
+     - +11.8
+     - n/a
+     - n/a
+     - 64,905 without the macros
+     - closure
+   * - top
+     - as above, final stage
+     - final, GDS
+     - -6.9
+     - -25.6
+     - -31.5
+     - n/a
+     - n/a
+     - n/a
+     - closure
