@@ -31,13 +31,11 @@ specified in Grasmere-STS interface.
      - Stand-alone constraints of each mode (``func``, ``shift``) at each corner (``ss``,
        ``tt``, ``ff``), for reading with that corner's model or netlist only
 
-The outline, pin positions and power straps come from the LEF of the build at dfb3f07
-(``make views`` on the database of ``make signoff`` at that commit, runs/closure.rst). Unless
-a figure names another run, the other figures come from the previous build, which is the top's
-final database of e6fad8d on the repaired tile of 043017c (runs/clean_rebuild.rst), and from
-``make views`` on that build at e768b91 (runs/handoff_views.rst); they are to be taken again
-from the dfb3f07 build. The macro is not signed off (read
-*Estimates and open items* below).
+The figures come from release 1.0: ``make signoff`` from an empty build folder at 1191e03 and
+its whole sign-off runs (runs/closure.rst, "Clean rebuild at 1191e03"). That build gave, stage
+by stage, the same databases' figures as the build at dfb3f07, so the views' figures that name
+dfb3f07 (``make views`` on the database of ``make signoff`` at that commit) hold for the release
+too. The macro is not signed off (read *Estimates and open items* below).
 
 Placement
 ---------
@@ -173,22 +171,23 @@ on top of the macro's own.
      - Value
      - Run
    * - Power on the workload, TT (0.7 V)
-     - 98.5 mW, about 141 mA
-     - ``signoff run signoff/grasmere_sts.toml``, e6fad8d (runs/signoff.csv)
-   * - IR drop in the top's grid, worst rail (VDD), against 2%
-     - 0.72%
-     - as above (runs/top_signoff.rst)
-   * - IR drop inside a tile, against 1%
-     - 0.47%
-     - ``signoff run signoff/sts_tile.toml`` on the repaired tile, 043017c (runs/clean_rebuild.rst)
+     - 99.13 mW, about 142 mA
+     - ``signoff run signoff/grasmere_sts.toml``, 1191e03
+   * - IR drop in the top's grid, worst rail (VSS; VDD 0.66%), against 2%
+     - 0.67%
+     - as above
+   * - IR drop inside a tile, worst rail (VDD; VSS 0.21%), against 1%
+     - 0.23%
+     - ``signoff run signoff/sts_tile.toml``, 1191e03
    * - Both levels, at most, against 3%
-     - 1.19%
+     - 0.90%
      - sum of the two rows above
 
-The power counts each tile with its own run's 5.38 mW and each SRAM by its typical view and the
+The power counts each tile with its own run's 5.244 mW and each SRAM by its typical view and the
 load that the requirements give (2.0 mW for each ``fakeram_256x64``, 1.0 mW for the
-``fakeram7_256x32``), because the SRAMs have no other views. The drop of 1.19% is the sum of the worst drops of the two
-levels, which need not fall on the same cell. Two copies draw about 197 mW.
+``fakeram7_256x32``), because the SRAMs have no other views. The drop of 0.90% is the sum of the
+worst drops of the two levels, which need not fall on the same cell. Two copies draw about
+198 mW.
 
 Routing over the macro
 ----------------------
@@ -210,8 +209,8 @@ synchronous to ``clk``, with each of its rising edges on a rising edge of ``clk`
 one). The macro has no synchronizer between the two domains. Its register block and core
 exchange data on paths that were timed with both pins switching together, so the two pins of a
 copy must see equal arrivals. Any difference that your tree leaves between them comes off the
-macro's slack, whose worst is +28.4 ps for setup and +10.8 ps for hold over every mode and
-corner (``signoff run signoff/grasmere_sts.toml``, e6fad8d, runs/signoff.csv). The slack of the
+macro's slack, whose worst is +5.5 ps for setup (SS) and +0.7 ps for hold (FF) over every mode
+and corner (``signoff run signoff/grasmere_sts.toml``, 1191e03). The slack of the
 crossing paths alone was not reported. In scan shift both clocks run at 100 MHz, in phase.
 
 Nothing in the macro assumes a relation between the clocks of the two copies. Give each copy its
@@ -455,12 +454,14 @@ figure that rests on these views is an estimate: the macro's setup and hold slac
 paths, its power and its IR drop. No port reaches an SRAM without a register, so no arc of the
 Liberty models rests on them.
 
-The macro is not signed off. The top's whole sign-off run on e6fad8d ended SIGNOFF FAIL, with
-electrical as the one failed check, for the missing port buffers of ``scan_out[5]`` and
-``scan_out[6]`` (runs/top_signoff.rst). The top built at dfb3f07 has no sign-off verdict yet;
-its flat timing missed setup by 2.7 ps at SS on ``scan_en`` into the AXI registers and the
-30 ps boundary limit of review finding R7 by 3.6 ps (runs/closure.rst). ``make signoff`` has
-not yet run from a clean checkout to its end.
+The macro is not signed off. In release 1.0 (``make signoff`` at 1191e03) the tile's whole run
+ended SIGNOFF PASS, and the top's ended ``SIGNOFF FAIL grasmere_sts (not signed off): 27
+passed; failed: clocks, electrical; open: record``: the clock slew at TT reaches 121.4 ps
+against 60 ps at one station register's clock pin (9 of 5,119 pins over); ``electrical`` failed
+only on a pending row under which nothing failed any more; and the recorded figures were an
+earlier build's. Flat timing of the release missed setup by 2.7 ps at SS on ``scan_en`` into the
+AXI registers and the 30 ps boundary limit of review finding R7 by 3.6 ps at SS; at FF it
+passed (runs/closure.rst).
 
 These were not run: a chip with two copies (placement, routing, DRC, LVS, timing or IR drop
 with your grid), any orientation other than R0, a connection to the M9 straps from the Pad

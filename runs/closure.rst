@@ -616,3 +616,17 @@ buffers of 24 to 38 ps cannot make the tiles' registers meet within a few ps; an
 ``scan_en`` bound takes that path off the flat setup report. A next attempt would count the
 edge in the clock-tree stage only, build the tile pins' tree so that no ECO delay buffer is
 needed at a tile pin, and keep late moves out of the ECO round.
+
+Trial: a slew repair after the ECO round's hold repair (no effect)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of the release build up to detailed route, the ECO round ran with ``repair_design
+-slew_margin 10 -cap_margin 10``, a second hold repair and a second ``repair_design`` after its
+hold repair. The round's figures after its repairs were those of the release (+20.2 ps setup,
++20.0 ps hold, 3,184 hold buffers, 36,032 cells): both slew repairs found one violation and
+changed nothing, and each printed ``EST-0027: no estimated parasitics. Using wire load
+models``. The hold buffers' output nets are new in the round and have no wires until the final
+stage, so the round sees ``hold10452``'s 31 loads as pin capacitance only. The run was stopped
+before its routing, since its database would have equalled the release's. A fix has to give
+the round's new nets estimated wires before it judges slew (a global route of the changed nets
+with its estimates), or keep hold buffers off nets with that many loads.

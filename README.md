@@ -9,48 +9,57 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **not signed off**. `make signoff` ran from an empty build folder at dfb3f07
-with the defaults (runs/closure.rst, "Clean rebuild at dfb3f07"). The tile's whole `signoff` run
-ended SIGNOFF PASS with 28 checks, and so did `signoff run signoff/sts_tile.toml --release` on
-the same build. The same run built the top to GDS: detailed route with 0 markers, one ECO round,
-and the final stage at +5.5 ps setup at SS and +0.7 ps hold at FF on its own extraction. The
-top's whole `signoff` run and its own checks had not ended when this README was written, so the
-top has no verdict from this build. The figures of the top in the table below that name e6fad8d
-are still those of the first pass, whose whole run failed electrical only
-(runs/top_signoff.rst). Every miss stands in `signoff/pending`.
+The design is **not signed off**. Release 1.0 is 1191e03, the commit on which `make signoff`
+last ran from an empty build folder with the defaults, to its end, in 4 hours 19 minutes
+(runs/closure.rst, "Clean rebuild at 1191e03"):
+
+- `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`, and `SIGNOFF PASS` with `--release`; its
+  floorplan check, scan flush, four-state simulation and clock-tree report passed.
+- `grasmere_sts`: `SIGNOFF FAIL grasmere_sts (not signed off): 27 passed; failed: clocks,
+  electrical; open: record`. `clocks` failed on the clock slew at TT (121.4 ps against 60 ps at
+  one station register's clock pin, 9 of 5,119 pins over); `electrical` failed only because the
+  pending list still held its `port_buffers` row, under which nothing failed any more. Its
+  floorplan check, tile metrics, scan flush and netlist simulation passed; flat timing failed
+  at SS (setup -2.7 ps on `scan_en`, boundary 33.6 ps against 30).
+
+At 1191e03 the pending list held `grasmere_sts:electrical:port_buffers`, `grasmere_sts:record`,
+`top_boundary_arrivals`, `flat_setup_scan_in` and `make_signoff_clean`. After the run the
+`port_buffers` and `make_signoff_clean` rows came out (nothing fails under the first, and the
+second's run has now been made), `grasmere_sts:clocks:slew/*/TT` went in, and the other rows
+carry the release build's figures and causes. `signoff run signoff/grasmere_sts.toml --release`
+was not run on the release build: its bar is that nothing be open, which the top's listed misses
+already fail.
 
 ## Targets and results
 
-Tile figures come from `make signoff` at 2653145 (the tile's stages and its whole `signoff`
-run, runs/closure.rst); the rebuild at dfb3f07 gave the same tile, whose whole run matched the
-recorded figures. Top figures come from the first pass at e6fad8d, built on the earlier tile
-(runs/clean_rebuild.rst, runs/top_signoff.rst), except where a row names the final stage at
-dfb3f07. Paths and power through the SRAMs use their
-typical-only views and are estimates.
+Figures come from `make signoff` at 1191e03 from an empty build folder, the release run (the
+tile's and the top's whole `signoff` runs and the project's checks, runs/closure.rst), unless a
+row names another run. Paths and power through the SRAMs use their typical-only views and are
+estimates.
 
 | Target (requirements) | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core and AXI clocks | 998.4 MHz, 499.2 MHz synchronous | both levels timed at 1,001.6 ps and 2,003.2 ps | SDCs in `constraints/`, both whole runs |
 | Modes | functional, scan shift at 100 MHz | `func` and `shift` at SS, TT and FF in both whole runs | as above |
 | Uncertainty | 30 ps setup, 8 ps hold | in every SDC | as above |
-| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +28.4 ps, hold +10.8 ps with them | top whole run, e6fad8d |
-| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`), +6,240 ps (`shift`) | tile whole run, 2653145 |
+| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +5.5 ps, hold +0.7 ps with them; port register skew 46.3 ps at SS against 50 | top whole run, 1191e03 |
+| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole run, 1191e03 |
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
-| Top setup at SS | WNS >= 0 | +5.5 ps in the final stage at dfb3f07 (not yet judged by sign-off); first pass +28.4 ps on the top alone; flat over both netlists -12.1 ps from `scan_in[0]` into tile 0 (estimate) | `make top-final`, dfb3f07; top whole run, `make flat-timing`, e6fad8d |
-| Top hold at FF | WNS >= 0 | +0.7 ps in the final stage at dfb3f07 (not yet judged by sign-off); first pass +10.8 ps, flat +8.9 ps | `make top-final`, dfb3f07; top whole run, `make flat-timing`, e6fad8d |
-| Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS; flat over both levels 483.3 to 570.2 ps, 86.9 ps at SS | `make tile-clock`, 2653145; `make flat-timing` (`func` at SS), dfb3f07 |
-| Boundary paths (review finding R7) | launch and capture within 30 ps | 33.6 ps at SS (`func`); first pass 31.6 ps at SS, 26.7 ps at FF | `make flat-timing`, dfb3f07 and e6fad8d |
-| Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-check`, tile whole run, 2653145 |
-| Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 618.84 x 309.42 um (191,481 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, e6fad8d |
-| SLVT share | at most 28% | tile 0.4%, top 1.2% | stage reports, 2653145 and e6fad8d |
-| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS; top 0.72% VDD (SRAM power as specified: estimate) | tile whole run, 2653145; top whole run, e6fad8d |
-| Register file | cell area and worst port slack reported | 1,930 um2 of the tile at synthesis; worst port slack 39.7 ps (service read port) at SS | runs/first_synthesis.rst; `make tile-metrics`, e6fad8d |
+| Top setup at SS | WNS >= 0 | +5.5 ps (`func`), +407.7 ps (`shift`) on the top alone; flat over both netlists -2.7 ps, `scan_en` into the AXI registers' scan enables (estimate) | top whole run, `make flat-timing`, 1191e03 |
+| Top hold at FF | WNS >= 0 | +0.7 ps on the top alone (both modes); flat +1.5 ps | top whole run, `make flat-timing`, 1191e03 |
+| Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS; flat over both levels 483.3 to 570.2 ps, 86.9 ps at SS; clock slew at TT 121.4 ps against 60 at one register (FAIL) | `make tile-clock`, `make flat-timing` (`func` at SS), top whole run, 1191e03 |
+| Boundary paths (review finding R7) | launch and capture within 30 ps | 33.6 ps at SS (both modes, FAIL), 21.8 ps at FF | `make flat-timing`, 1191e03 |
+| Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-check`, tile whole run, 1191e03 |
+| Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,930 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, 1191e03 |
+| SLVT share | at most 28% | tile 0.4%, top 1.2% | stage reports, 1191e03 |
+| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS; top 0.66% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs, 1191e03 |
+| Register file | cell area and worst port slack reported | 1,925.0 um2 of the tile (57.0% of its cells); worst port slack 41.8 ps (service read port) at SS | `make tile-metrics`, 1191e03 |
 | West-to-east hop | exactly two cycles | not checked at the tile's pins on its own; every bench run matches the model, whose tap alignment rests on the two cycles | `make ci` |
 | Cancellation pass | at most 56 cycles | 53 from search start to the last corrected tap; 46 between search starts (MAX_PASS, held exactly) | `make ci` |
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
-| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the dfb3f07 netlists |
-| Sign-off | both levels | tile SIGNOFF PASS, 28 checks, and PASS with `--release`; top: no verdict on the dfb3f07 build yet, first pass SIGNOFF FAIL on electrical `port_buffers` alone | tile whole run and `--release` run, dfb3f07; top e6fad8d |
+| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the 1191e03 netlists |
+| Sign-off | both levels | tile SIGNOFF PASS, 28 checks, and PASS with `--release`; top SIGNOFF FAIL (27 passed; failed: clocks, electrical; open: record) | both whole runs and the tile's `--release` run, 1191e03 |
 
 ## What is closed and what is open
 
@@ -60,37 +69,37 @@ Closed in this pass:
   starts at 52.0% (it started at 55.4%), and its die meets the outline goal.
 - The tile's slew: global route repairs slew and capacitance with a 10% margin, so the tile's
   ECO on its extracted wires found nothing to do.
-- The top's scan ports: each `scan_out` and `scan_in` has a buffer of its own, and each tile
-  chain starts with a top head flop, which takes the port's delay off the path into tile 0's
-  hold buffers. `scan_en` is timed in both top modes and buffered by placement's repair.
+- The top's scan ports: each `scan_out` and `scan_in` has a buffer of its own, which the top's
+  whole run confirms (`electrical` passes `port_buffers`), and each tile chain starts with a
+  top head flop, which took the port's delay off the path into tile 0's hold buffers.
+  `scan_en` is timed in both top modes and buffered by placement's repair.
 - The top's clock tree carries the work of the first pass's three ECO rounds (runs/closure.rst),
   so one ECO round is left.
 - The stage scripts that both levels repeated are shared in `flow/common`.
+- `make signoff` has run from an empty build folder to its end (release 1.0, 1191e03), and it
+  gave, stage by stage, the figures of the build before it at dfb3f07.
 - The hand-off views (`make views`) and the netlist simulation (`make netlist-sim`) exist.
 
 Open (each in `signoff/pending` with its figure):
 
-- The top rebuilt on the resized tile (dfb3f07) has no sign-off verdict yet: its whole
-  `signoff` run had not ended. Flat timing of its `func` mode at SS (`make flat-timing`,
-  runs/closure.rst) passed hold (+19.1 ps), clock insertion (570.2 ps) and skew (86.9 ps), and
-  failed setup by 2.7 ps on `scan_en` into the AXI registers' scan enables and the boundary
-  arrivals of review finding R7 (33.6 ps against 30, in both modes); at FF every flat check
-  passed (hold +1.5 ps, boundary 21.8 ps). Its floorplan check, tile metrics and scan flush
-  passed, and `make views views-compare` built every view of both levels from it.
-- `make signoff` has not run from a clean checkout to its end: the run at dfb3f07 built both
-  levels and signed off the tile; the top's whole run and its checks had not ended.
-- Release 1.0 is not named yet: it is the commit of the first `make signoff` that runs to its
-  end.
-- The recorded figures of the top in `runs/signoff.csv` are the first pass's, so the rebuilt
-  top's first whole run will fail `record` until it is recorded again. The tile's were recorded
-  again on the resized tile.
+- Clock slew at TT (`grasmere_sts:clocks:slew/*/TT`): 121.4 ps against 60 at station 6's
+  `core_srch_valid` register, 9 of 5,119 clock pins over. The clock-tree stage's small tree for
+  tile 6's boundary registers drives it from a leaf buffer 100.5 um away, shared with seven
+  registers beside the buffer.
+- Boundary arrivals, review finding R7 (`top_boundary_arrivals`): 33.6 ps at SS against 30 in
+  flat timing. About 6 ps of the windows' disagreement with flat timing comes from the edge at
+  the tile's clock pin, which the windows leave out; a trial that counted it ended worse and is
+  not in the flow.
+- `scan_en` in flat timing (`flat_setup_scan_in`): -2.7 ps at SS, behind a BUFx2 that the ECO
+  round's hold repair put at the trunk of its tree, driving 31 loads with a 309 ps edge.
+- The recorded figures of the top in `runs/signoff.csv` (`grasmere_sts:record`) are the first
+  pass's, so the release run read `record` open.
 
 Noticed and left as they are:
 
-- In the trial of the new clock-tree stage and in the rebuild, the feeder's registers on tile
-  0's small tree come up to 8.6 ps late against their windows' 8 ps margin at the clock-tree
-  stage, because one tree serves both the feeder column and station 0. A tree for each unit
-  would let each be shifted on its own.
+- The ECO round moves late boundary registers one level up their trees and judges them before
+  their new wires exist; in the trial it left two far registers about 50 ps later than it
+  reckoned. In the release build it reported all 1,074 inside their windows after its repairs.
 - The tile keeps its own copy of the scan output buffering, which the top now takes from
   `flow/common/scan_ports.tcl`, so that the tile's stage inputs stay as they were built.
 - A trial of one small tree for each tile, unit and direction (launching into the tile or
@@ -137,8 +146,9 @@ floorplan checks, the tile metrics, the scan flush of both levels, the testbench
 netlists, the four-state simulation, the tile's clock-tree report and flat timing over both
 levels. The tile's sign-off and checks run beside the top's build, and the top's checks beside
 its sign-off. It prints each step's result and ends with the count of passed and failed steps.
-Detailed routing of the tile takes 90 to 120 minutes on ten threads, and the tile's whole build
-about 2.4 hours.
+At 1191e03 on this machine the tile's build took 56 minutes (detailed route 43), the top's
+100 minutes, the top's whole `signoff` run 99 minutes and all of `make signoff` 4 hours 19
+minutes.
 
 | Command | Result |
 | --- | --- |
