@@ -540,6 +540,52 @@ flow, the constraints and the RTL are the same, and only documents changed in be
   skew 86.9 ps, boundary 33.6 ps (FAIL); at FF every check passes (hold +1.5 ps, boundary
   21.8 ps); ``shift`` at SS fails the boundary only (33.6 ps).
 
+- The top's whole ``signoff`` run (``-j 8``, beside the checks above), 5,928 s, with the figures
+  that it printed::
+
+      FAIL  electrical   13 of 14 items passed, 4499 s
+              fail pending/port_buffers: nothing fails under the pending row grasmere_sts:electrical:port_buffers: remove the row
+      FAIL  clocks       14 of 16 items passed, 5021 s
+              fail slew/func/TT: 121.36 ps (at most 60), g_station[6].u_service_station/core_srch_valid$_SDFF_PN0_/CLK; 9 of 5119 pins over
+              fail slew/shift/TT: 121.36 ps (at most 60), g_station[6].u_service_station/core_srch_valid$_SDFF_PN0_/CLK; 9 of 5119 pins over
+      OPEN  record       10 of 17 items passed, 0 s
+      figures: bench_segment_cycles=65536 bench_pass_cycles=46 synth_cells=28071 die_area_um2=1.9993e+05 core_area_um2=1.9585e+05 cell_area_um2=4871.1 wire_length_um=3.5009e+05 power_mw=99.13 period_ns=1.0016 setup_slack_ns=0.005452 hold_slack_ns=0.000682 timed_endpoints=28790 exceptions=9 excepted_endpoints=4984 max_delays_ns=3.0048
+      SIGNOFF FAIL grasmere_sts (not signed off): 27 passed; failed: clocks, electrical; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+  Every other check passed: lock, size, structure, design (14 of 14), equiv, bench (13 of
+  13), coverage, gatesim, mutants, rtl, placement, grid, power, crossings (6 of 6), lvs, ir
+  (VDD 0.66%, VSS 0.67% worst drop, at the ``g_ram[2]`` buffer SRAM), macros (15 of 15),
+  parasitics, slack (36 of 36: setup +5.5 ps at SS and hold +0.7 ps at FF in ``func``, +407.7
+  ps and +0.7 ps in ``shift``), corners, exceptions, constrained, sdc, drc (410 of 2,048
+  windows), routing, levels and goals (3 of 3, die 199,930 um2 against 204,000). ``port_buffers``
+  itself now passes, so the row came out of the pending list. ``record`` compared with the first
+  pass's figures (e6fad8d) and was open under its row. ``make signoff`` ended ``11 passed, 2
+  failed`` (the top's whole run and flat timing), 4 hours 19 minutes after it started.
+
+The clock slew at TT comes from the clock-tree stage. On the final database station 6's
+``core_srch_valid`` register sits at (341.9, 124.2) um and takes its clock from the leaf buffer
+``clkbuf_edge_6_0_0_0_0`` (BUFx4) at (440.2, 122.0) um, 100.5 um away, which also clocks seven
+``core_rd_data`` registers within 17 um of it; station 7's ``core_srch_valid`` is 83.5 um from
+its leaf in the same way. A small tree halves its registers along the longer side down to a
+fixed depth (groups of about 12), and puts each leaf at its group's centroid, so an outlying
+register shares the leaf of the nearest group however far it lies; no stage checks the clock
+slew at TT. The first pass's whole run (e6fad8d),
+built before the small trees, passed ``clocks``.
+
+Hand-off views of the release build (``make views views-compare THREADS=2 VIEWS_TILE_STAGE=
+VIEWS_TOP_STAGE=``, after the run, 23 minutes, no error): every view of both levels in
+``build/views``, and each model against its own layout at SS, TT and FF with the same lines
+as at dfb3f07, among them::
+
+    Model arcs: grasmere_sts model ss against grasmere_sts own ss
+    Model arcs: input  axi_clk late    56 arcs,   -8.68 to   -3.97 ps, largest -8.68 at s_axi_awaddr[3]
+    Model arcs: output clk     early   51 arcs,   +5.30 to  +25.33 ps, largest +25.33 at res_valid
+    Model arcs: output clk     late    51 arcs,  -10.02 to   -0.28 ps, largest -10.02 at res_data[39]
+
+The routed pictures made from the release databases (``make top-route-picture`` and ``make
+tile-route-picture``) equal ``runs/grasmere_sts_route.png`` and ``runs/sts_tile_route.png``
+byte for byte.
+
 Causes of the two flat misses, read on the release build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
