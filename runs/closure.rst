@@ -676,3 +676,32 @@ stage, so the round sees ``hold10452``'s 31 loads as pin capacitance only. The r
 before its routing, since its database would have equalled the release's. A fix has to give
 the round's new nets estimated wires before it judges slew (a global route of the changed nets
 with its estimates), or keep hold buffers off nets with that many loads.
+
+A leaf of its own for an outlying boundary register (in the flow, judged at global route)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the clock slew at TT, the clock-tree stage now gives every register that lies more than
+30 um from its small tree's leaf a BUFx4 leaf of its own beside it, fed from the net that feeds
+its group's leaf (``flow/grasmere_sts/cts.tcl``). A session of its own on the release build's
+final database and extraction, at TT, read the same clock slews as the whole run: 9 register
+clock pins over 60 ps, 121.4 ps at station 6's ``core_srch_valid``, 70.3 ps at station 7's, and
+67.9 to 68.2 ps at the seven registers that share station 6's leaf, whose branch the outlier
+lengthened. On a copy of the release build up to placement:
+
+- Clock tree, 599 s: 11 registers got a leaf of their own, between 31.4 and 100.4 um from
+  their group's leaf (station 6's ``core_srch_valid`` at 100.4 um, station 7's at 83.3 um, the
+  feeder's ``west_i[0..2]`` and ``west_valid`` at 33.1 to 55.4 um, and five station 0 and 1
+  registers). Tile 6's registers gained room (40.6 ps against 27.5 ps), and after the delays
+  0 of 1,074 boundary registers were outside their windows (3 at the release build). The stage
+  ended at +9.9 ps setup and +10.3 ps hold, as at the release build.
+- Global route, 1,121 s: -43.4 ps setup at SS (-891.1 ps in all) and +11.9 ps hold at FF,
+  against -43.6 ps (-829.4 ps) and +11.9 ps at the release build, on the same ``res_ready``
+  paths that the ECO round mends.
+- Detailed route was killed by the machine's memory limit at 80% of its first iteration, while
+  the top's ``--release`` run shared the machine, so the change has no routed, extracted or
+  signed-off figure yet. Placement estimates cannot show the miss: on the release build's
+  clock-tree database they read at most 34.9 ps at TT.
+
+Judged at global route the change costs nothing, and it takes away the cause of the 121.4 ps
+edge, so it is in the flow for the next ``make signoff``; the pending row stays until a whole
+run on a build with it passes ``clocks``.

@@ -540,3 +540,13 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - n/a
      - n/a
      - closure
+   * - top
+     - a leaf of its own for registers more than 30 um from their small tree's leaf, on the release build's placement
+     - global route (detailed route stopped by the memory limit)
+     - -43.4
+     - -891
+     - +11.9
+     - n/a
+     - n/a
+     - n/a
+     - closure

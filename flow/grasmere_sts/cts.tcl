@@ -423,6 +423,42 @@ foreach tile [lsort -unique [dict values $owners]] {
   dict set edge_roots $tile $root
   puts [format "Clock: %d registers on %s's paths on a tree of %d levels" [llength $iterms] $tile $levels]
 }
+# Give a register that lies far from its small tree's leaf a leaf of its
+# own beside it, on the net that feeds its group's leaf. The halving keeps
+# an outlying register in the nearest group: at 1191e03 station 6's
+# core_srch_valid hung 100.5 um from its BUFx4 leaf, with a 121 ps clock
+# edge at TT against the 60 ps limit.
+set outlier_um 30.0
+set outliers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_edge_* [$inst getName]]
+      || [[$inst getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
+    continue
+  }
+  lassign [$inst getLocation] leaf_x leaf_y
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] placed pin_x pin_y
+    set distance [expr {(abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)) / double($dbu)}]
+    if {$distance > $outlier_um} {
+      lappend outliers [list $inst $iterm $pin_x $pin_y $distance]
+    }
+  }
+}
+set far_index 0
+foreach outlier $outliers {
+  lassign $outlier leaf_inst iterm pin_x pin_y distance
+  set far_leaf [new_clock_buffer BUFx4_ASAP7_75t_L [$leaf_inst getName]_far_$far_index $pin_x $pin_y]
+  $iterm disconnect
+  $iterm connect [[$far_leaf findITerm Y] getNet]
+  [$far_leaf findITerm A] connect [[$leaf_inst findITerm A] getNet]
+  puts [format "Clock: %s given a leaf of its own, %.1f um from %s" \
+          [[$iterm getInst] getName] $distance [$leaf_inst getName]]
+  incr far_index
+}
+puts "Clock: [llength $outliers] registers more than $outlier_um um from their small tree's leaf given a leaf of their own"
 foreach inst [$block getInsts] {
   if {[string match clkbuf_edge_* [$inst getName]]} {
     dict set tile_side [$inst getName] 1

@@ -85,7 +85,8 @@ Open (each in `signoff/pending` with its figure):
 - Clock slew at TT (`grasmere_sts:clocks:slew/*/TT`): 121.4 ps against 60 at station 6's
   `core_srch_valid` register, 9 of 5,119 clock pins over. The clock-tree stage's small tree for
   tile 6's boundary registers drives it from a leaf buffer 100.5 um away, shared with seven
-  registers beside the buffer.
+  registers beside the buffer. After the release the stage gives such a register a leaf of its
+  own; judged at global route it costs nothing, and no routed build has it yet.
 - Boundary arrivals, review finding R7 (`top_boundary_arrivals`): 33.6 ps at SS against 30 in
   flat timing. About 6 ps of the windows' disagreement with flat timing comes from the edge at
   the tile's clock pin, which the windows leave out; a trial that counted it ended worse and is
