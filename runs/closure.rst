@@ -586,6 +586,20 @@ The routed pictures made from the release databases (``make top-route-picture`` 
 tile-route-picture``) equal ``runs/grasmere_sts_route.png`` and ``runs/sts_tile_route.png``
 byte for byte.
 
+``signoff run signoff/grasmere_sts.toml --release -j 8`` on the release build, after the run
+and with the pending list as it stood after it (``port_buffers`` and ``make_signoff_clean``
+out, ``grasmere_sts:clocks:slew/*/TT`` in), 5,839 s::
+
+    PASS  electrical   13 of 13 items passed, 3933 s
+    FAIL  clocks       14 of 16 items passed, 4806 s
+            fail slew/func/TT: 121.36 ps (at most 60), g_station[6].u_service_station/core_srch_valid$_SDFF_PN0_/CLK; 9 of 5119 pins over [open: ...]
+    FAIL  record       10 of 17 items passed, 0 s
+    SIGNOFF FAIL grasmere_sts (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+Under ``--release`` nothing may be open, so the two listed misses fail; every other check
+passed, DRC on 410 of the die's 2,048 windows and LVS by tracing the metal to the cells' pins
+(the tiles traced to their pins only), as the tool notes.
+
 Causes of the two flat misses, read on the release build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -27,8 +27,8 @@ At 1191e03 the pending list held `grasmere_sts:electrical:port_buffers`, `grasme
 `port_buffers` and `make_signoff_clean` rows came out (nothing fails under the first, and the
 second's run has now been made), `grasmere_sts:clocks:slew/*/TT` went in, and the other rows
 carry the release build's figures and causes. `signoff run signoff/grasmere_sts.toml --release`
-was not run on the release build: its bar is that nothing be open, which the top's listed misses
-already fail.
+on the release build, with that list, ended `SIGNOFF FAIL grasmere_sts (not signed off): 28
+passed; failed: clocks, record`: its bar is that nothing be open.
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ estimates.
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
 | Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the 1191e03 netlists |
-| Sign-off | both levels | tile SIGNOFF PASS, 28 checks, and PASS with `--release`; top SIGNOFF FAIL (27 passed; failed: clocks, electrical; open: record) | both whole runs and the tile's `--release` run, 1191e03 |
+| Sign-off | both levels | tile SIGNOFF PASS, 28 checks, and PASS with `--release`; top SIGNOFF FAIL (27 passed; failed: clocks, electrical; open: record), and with `--release` FAIL (28 passed; failed: clocks, record) | both whole runs and both `--release` runs, 1191e03 |
 
 ## What is closed and what is open
 
