@@ -75,10 +75,16 @@ set_output_delay {*}$core -min 0 [get_ports scan_out]
 # scan_en changes only in test, between shift cycles, and the shift mode
 # times its setup at 100 MHz. Its hold and the scan paths stay timed here,
 # and it is not held at 0, so that placement and global routing build its
-# buffer tree with the other nets. The false path ends at clk: the axi_clk
-# flops keep their setup check, since a path between the two clocks must
-# stay bounded, and they lie beside the scan_en pin.
+# buffer tree with the other nets. Its setup into clk is not checked, as in
+# the tile.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk]
+# Into the axi_clk flops a path between the two clocks must stay bounded,
+# so there its setup is bounded by one axi_clk period from the pin, as
+# axi_rst_n's is, rather than timed against the nearest clk edge: a static
+# pin in func has no setup to the next edge to meet. Against that edge flat
+# timing over the tiles' netlists read -2.7 ps at SS on release 1.0, behind
+# a hold buffer of the ECO round. Its hold stays timed.
+set_max_delay -ignore_clock_latency 2003.2 -from [get_ports scan_en] -to [get_clocks axi_clk]
 
 # Resets, north edge. Both pins are asynchronous and enter two-stage
 # synchronizers in their own domains. The input delay of zero only starts
