@@ -323,6 +323,8 @@ model, ``grasmere_sts_func_ff.sdc`` with the FF model, and so on. At its own cor
 gives the same worst port slack as the mode's own SDC, within 0.01 ps (runs/handoff_views.rst).
 The resets are bounded to one period of their domain's clock from the pin to the first
 synchronizer stage (``set_max_delay -ignore_clock_latency``), and their hold is not checked.
+In ``func``, ``scan_en`` has no setup check against ``clk``, and into the ``axi_clk`` flops it is
+bounded in the same way by one ``axi_clk`` period from the pin; its hold is checked.
 
 The models are close to the layout except for the earliest clock-to-output. A model holds one
 arc for each output, taken from its latest path, so hold on a path that your flops capture

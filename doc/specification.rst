@@ -388,9 +388,10 @@ hold the rest of the top's ``clk`` flops and chain 6 its ``axi_clk`` flops, so n
 clocks. ``scan_en`` also drives the test enable of every clock gate. No chain ends on a
 synchronizer's first stage, and every ``scan_out`` port is driven by a buffer of its own.
 
-``scan_en`` is timed in both modes. In ``func`` its hold is checked at every flop and its setup
-only at the ``axi_clk`` flops beside its pin, because it changes only between shift cycles. In
-``shift`` its setup and hold are checked at 100 MHz.
+``scan_en`` is timed in both modes. In ``func`` its hold is checked at every flop, and because it
+changes only between shift cycles its setup is not checked against the next ``clk`` edge; into
+the ``axi_clk`` flops, where a path between the two clocks must stay bounded, it is bounded by one
+``axi_clk`` period from the pin. In ``shift`` its setup and hold are checked at 100 MHz.
 
 Shift runs at 100 MHz on both clocks, so a load of the longest chains takes about 50 us. The
 ``SDFH`` flops have only an inverted output, and the data therefore inverts at every flop along

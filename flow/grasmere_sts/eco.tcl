@@ -245,6 +245,16 @@ proc plan_late_registers {bounds} {
       puts "Boundary: $name comes late, and its clock is driven by no buffer"
       continue
     }
+    # A register on a leaf of its own lies more than 30 um from its small
+    # tree's other registers (the clock-tree stage). A move would hang it
+    # without a buffer on the long net above, whose changed wire the round
+    # reads as having no length: at f9e83ef two such moves read 20 ps of hold
+    # margin here and -8.3 ps once the final stage extracted them
+    if {[string match *_far_* [$buffer getName]]} {
+      puts [format "Boundary: %s late at %.1f ps at SS, stays on its own leaf %s" \
+              $name $ss [$buffer getName]]
+      continue
+    }
     lassign [arrival [sta_pin [$buffer findITerm A]]] up_ss up_ff
     set count 0
     foreach corner {ss ff} up [list $up_ss $up_ff] step {24.0 15.0} {
