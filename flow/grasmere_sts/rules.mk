@@ -140,7 +140,7 @@ TOP_TREE_TCL := $(TOP_TCL) flow/common/open_tree.tcl flow/grasmere_sts/open_tree
 # Detailed routing takes most of the run time, so its thread count is set apart
 TOP_ROUTE_THREADS ?= 10
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-route-picture
+.PHONY: top-cts top-grt top-route top-eco top-repair top-final top-gds top-route-picture
 
 # Clock tree with the SRAMs on the register tree, the top registers on tile
 # paths on small trees off their tile's clock pin, and axi_clk matched to
@@ -189,12 +189,21 @@ top-eco: top-route
 	      env FLOW_BOUNDARY_TABLES="$(TOP_BOUNDARY_TABLES)" \
 	        $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco.tcl'
 
+# Repair round on the ECO round's extracted wires: setup and hold only, so
+# that the ECO round's clock edits are judged on their routed wires
+top-repair: top-eco
+	@$(STAGE) $(TOP_BUILD)/5_4_repair \
+	  --in "$(TOP_BUILD)/5_3_eco.odb flow/grasmere_sts/eco_repair.tcl flow/common/extract.tcl $(TOP_ECO_TCL)" \
+	  --out $(TOP_BUILD)/5_4_repair.odb \
+	  -- '$(call top_extract,5_3_eco.odb,5_4_repair_before.spef) && \
+	      $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco_repair.tcl'
+
 # Fill, final database, DEF and netlist, timed on extracted wires
-top-final: top-eco
+top-final: top-repair
 	@$(STAGE) $(TOP_BUILD)/6_final \
-	  --in "$(TOP_BUILD)/5_3_eco.odb flow/common/final.tcl $(TOP_TREE_TCL)" \
+	  --in "$(TOP_BUILD)/5_4_repair.odb flow/common/final.tcl $(TOP_TREE_TCL)" \
 	  --out "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v" \
-	  -- 'FLOW_FINAL_INPUT=$(TOP_BUILD)/5_3_eco.odb $(call top_openroad,$(TOP_FUNC_SDC)) flow/common/final.tcl'
+	  -- 'FLOW_FINAL_INPUT=$(TOP_BUILD)/5_4_repair.odb $(call top_openroad,$(TOP_FUNC_SDC)) flow/common/final.tcl'
 
 # GDS with the tile and SRAM layouts merged under the routed top cell
 TOP_TILE_GDS ?= $(TILE_BUILD)/6_final.gds
