@@ -174,12 +174,13 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
        net, with 211 ns of slew at the far enables, until the first ECO round lifted the case
        analysis in its own session.
      - medium
-     - ``scan_en`` is timed as in the tile, hold in ``func`` (setup into the ``axi_clk`` flops
-       stays timed), and setup and hold in ``shift`` at 100 MHz. Placement's repair builds its
-       tree: 119 buffers on the first pass's placed top, against the ECO's 253. Open: on the
-       release build (1191e03) flat timing misses that setup by 2.7 ps at SS, because the ECO
-       round's hold repair put a BUFx2 (``hold10452``) at the trunk of the tree, driving 31 loads
-       with a 309 ps edge, and no repair of slew follows the hold repair (runs/closure.rst).
+     - ``scan_en`` is timed as in the tile, hold in ``func`` and setup and hold in ``shift`` at
+       100 MHz. Placement's repair builds its tree: 119 buffers on the first pass's placed top,
+       against the ECO's 253. On the release build (1191e03) flat timing missed its ``func``
+       setup into the ``axi_clk`` flops, timed against the nearest ``clk`` edge, by 2.7 ps at
+       SS, behind a hold buffer of the ECO round with a 309 ps edge. Since f9e83ef that path is
+       bounded by one ``axi_clk`` period from the pin, since the pin is static in ``func``
+       (runs/closure.rst).
      - Setup, hold and ``electrical`` in the top's whole sign-off run, in both modes
    * - B5
      - After three ECO rounds on the routed top, review finding R7's boundary window was still
@@ -192,7 +193,9 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
        before routing (runs/closure.rst). Open: flat timing of the release build (1191e03)
        reads 33.6 ps at SS. The windows hold for an ideal edge at the tile's clock pin, and the
        real 34 to 39 ps edges put the tile's registers about 6 ps later than the windows do; a
-       trial that counted the edge was worse at the final stage and is not in the flow.
+       trial that counted the edge was worse at the final stage and is not in the flow. The
+       d8bd300 build reads 63.3 ps at one far register (station 7's ``core_srch_valid``) and at
+       most 27.5 ps at every other pin (runs/closure.rst).
      - ``make flat-timing``, boundary report at SS and FF
    * - B6
      - A mutant that inverts ``search_start`` in the tile's read-issue condition

@@ -550,3 +550,43 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - n/a
      - n/a
      - closure
+   * - top
+     - make signoff, f9e83ef: far leaves, ``scan_en`` bound
+     - global route
+     - -55.8
+     - -1,583
+     - +11.8
+     - 0
+     - n/a
+     - 64,898 without the macros
+     - closure
+   * - top
+     - as above
+     - final, GDS
+     - +1.4
+     - 0
+     - -8.3
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - top
+     - 8745b87: late registers stay on their own leaves in the ECO round
+     - final, GDS
+     - -0.7
+     - -0.7
+     - -24.8
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - top
+     - d8bd300: repair round on the ECO round's extracted wires
+     - final, GDS
+     - +6.3
+     - 0
+     - +6.1
+     - n/a
+     - 0
+     - n/a
+     - closure

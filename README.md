@@ -30,6 +30,18 @@ carry the release build's figures and causes. `signoff run signoff/grasmere_sts.
 on the release build, with that list, ended `SIGNOFF FAIL grasmere_sts (not signed off): 28
 passed; failed: clocks, record`: its bar is that nothing be open.
 
+After release 1.0 the top's flow changed in three places (runs/closure.rst, "Build at f9e83ef and
+8745b87"): far clock leaves in the clock-tree stage, a one-period bound on `scan_en` into the
+`axi_clk` flops in `func`, and a repair round on the ECO round's extracted wires. `make signoff`
+at f9e83ef rebuilt the top from its floorplan on the same tile (tile whole run `SIGNOFF PASS
+sts_tile: 28 passed`), and the top was rebuilt from its ECO round at 8745b87 and from its repair
+round at d8bd300. The d8bd300 build's final stage reads +6.3 ps setup at SS and +6.1 ps hold at
+FF. Flat timing at SS in `func` passes setup (+7.1 ps, no `scan_en` path) and hold (+23.4 ps) and
+misses clock skew (105.1 ps against 100) and the boundary limit (63.3 ps against 30), both at one
+far register, station 7's `core_srch_valid`; every other tile pin is within 27.5 ps. Its clock
+slew at TT, read in a session of its own, is 64.1 ps against 60 at two registers. Its whole
+`signoff` run had not ended when this was written; the table below keeps the release's figures.
+
 ## Targets and results
 
 Figures come from `make signoff` at 1191e03 from an empty build folder, the release run (the
@@ -82,19 +94,23 @@ Closed in this pass:
 
 Open (each in `signoff/pending` with its figure):
 
-- Clock slew at TT (`grasmere_sts:clocks:slew/*/TT`): 121.4 ps against 60 at station 6's
-  `core_srch_valid` register, 9 of 5,119 clock pins over. The clock-tree stage's small tree for
-  tile 6's boundary registers drives it from a leaf buffer 100.5 um away, shared with seven
-  registers beside the buffer. After the release the stage gives such a register a leaf of its
-  own; judged at global route it costs nothing, and no routed build has it yet.
+- Clock slew at TT (`grasmere_sts:clocks:slew/*/TT`): 121.4 ps against 60 at 9 pins in the
+  release's whole run. The clock-tree stage now gives a far register a leaf of its own, which
+  cleared those pins; on the d8bd300 build two station 7 registers read 64.1 and 60.4 ps at TT,
+  because the ECO round's late moves hang 15 registers, with their new wires unjudged, on the
+  net that feeds a far leaf.
 - Boundary arrivals, review finding R7 (`top_boundary_arrivals`): 33.6 ps at SS against 30 in
-  flat timing. About 6 ps of the windows' disagreement with flat timing comes from the edge at
-  the tile's clock pin, which the windows leave out; a trial that counted it ended worse and is
-  not in the flow.
-- `scan_en` in flat timing (`flat_setup_scan_in`): -2.7 ps at SS, behind a BUFx2 that the ECO
-  round's hold repair put at the trunk of its tree, driving 31 loads with a 309 ps edge.
+  flat timing of the release; 63.3 ps on the d8bd300 build at station 7's `core_srch_valid`,
+  84 um from its station, whose clock comes 72.6 ps after its branch buffer at FF, with every
+  other tile pin within 27.5 ps. The same register sets the flat clock skew (`flat_clock_skew`,
+  105.1 ps against 100). Four attempts at R7 are recorded in runs/closure.rst; the next would
+  keep the late moves out of the ECO round and that register near its station.
 - The recorded figures of the top in `runs/signoff.csv` (`grasmere_sts:record`) are the first
   pass's, so the release run read `record` open.
+
+Closed after the release: `scan_en` in flat timing (-2.7 ps at SS on the release) is bounded by
+one `axi_clk` period in `func`, and flat setup on the d8bd300 build is +7.1 ps with no `scan_en`
+path among the worst.
 
 Noticed and left as they are:
 
@@ -155,7 +171,7 @@ minutes.
 | --- | --- |
 | `python3 model/gen_cases.py` | writes the vectors in `tests/cases/` from `tests/cases/cases.json` |
 | `make tile-place`, `make top-place` | each level through placement, one content-hashed stage at a time |
-| `make tile-views`, `make top-gds` | the tile through routing, its check on the extracted wires (`make tile-eco`), GDS and its hand-off views, and its pins' boundary clock windows (`make tile-boundary`); the top through routing, its ECO round on the extracted wires (`make top-eco`), fill and GDS |
+| `make tile-views`, `make top-gds` | the tile through routing, its check on the extracted wires (`make tile-eco`), GDS and its hand-off views, and its pins' boundary clock windows (`make tile-boundary`); the top through routing, its ECO round on the extracted wires (`make top-eco`), a repair round on the ECO round's own extracted wires (`make top-repair`), fill and GDS |
 | `make tile-check`, `make top-check` | floorplan and scan rules on a level's database |
 | `make tile-scan`, `make top-scan` | scan flush through every chain of a level's final netlist |
 | `make tile-clock` | insertion delay and skew from the tile's clock pin to every flop, at SS and FF |
