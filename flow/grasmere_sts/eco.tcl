@@ -246,10 +246,10 @@ proc plan_late_registers {bounds} {
       continue
     }
     # A register on a leaf of its own lies more than 30 um from its small
-    # tree's other registers (the clock-tree stage). A move would hang it
-    # without a buffer on the long net above, whose changed wire the round
-    # reads as having no length: at f9e83ef two such moves read 20 ps of hold
-    # margin here and -8.3 ps once the final stage extracted them
+    # tree's other registers (the clock-tree stage), so its clock comes over
+    # a long wire that the round reads as having no length once its net is
+    # changed: at f9e83ef two such registers, moved without their leaves,
+    # read 20 ps of hold margin here and -8.3 ps at the final stage
     if {[string match *_far_* [$buffer getName]]} {
       puts [format "Boundary: %s late at %.1f ps at SS, stays on its own leaf %s" \
               $name $ss [$buffer getName]]
@@ -276,12 +276,76 @@ read_boundary_windows $::env(FLOW_BOUNDARY_TABLES)
 set bounds [register_bounds 6.0]
 set late_plan [plan_late_registers $bounds]
 delay_early_registers $bounds 3 {}
+# A late register behind a delay buffer moves onto that buffer's input net,
+# and a buffer left without a load is taken out. A late register on a small
+# tree's leaf keeps a leaf beside it: the leaf, or a copy of it for a part
+# of its registers, moves onto the input net of the buffer above, which
+# takes the same one buffer off the path. Hanging the registers straight on
+# the leaf's input net instead (until 8745b87) loaded that net, whose
+# changed wire the round reads as having no length, with up to 15 spread
+# registers: at 8745b87 the far leaf on such a net came 56 ps later at SS
+# than the round read, and two of the registers' clock edges were over
+# 60 ps at TT.
+proc move_leaf_up {leaf names registers} {
+  set block [ord::get_db_block]
+  set leaf_net [[$leaf findITerm Y] getNet]
+  set above [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
+    puts "Boundary: [$leaf getName] has no buffer above it, so its [llength $names] late registers stay"
+    return 0
+  }
+  set above_net [[[$above getInst] findITerm A] getNet]
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == [llength $names]} {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $above_net
+    puts "Boundary: leaf [$leaf getName] with its $loads late registers moved onto the input of [[$above getInst] getName]"
+    return [llength $names]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [[[sta::sta_to_db_pin [dict get $registers $name]] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $names]
+  set copy_name [$leaf getName]_up
+  set copy [odb::dbInst_create $block [$leaf getMaster] $copy_name]
+  $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $above_net
+  set copy_net [odb::dbNet_create $block ${copy_name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach name $names {
+    set iterm [sta::sta_to_db_pin [dict get $registers $name]]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts "Boundary: $count of the $loads registers of leaf [$leaf getName] moved onto a copy of it on the input of [[$above getInst] getName]"
+  return $count
+}
+
 set registers [top_register_clocks]
+set by_leaf {}
+set moved 0
 dict for {name entry} $late_plan {
   lassign $entry iterm parent_pin count
+  set buffer [$parent_pin getInst]
+  if {[string match clkbuf_edge_* [$buffer getName]]} {
+    dict lappend by_leaf [$buffer getName] $name
+    continue
+  }
   set old_net [$iterm getNet]
   $iterm disconnect
   $iterm connect [$parent_pin getNet]
+  incr moved
 
   # Take out a delay buffer that the move leaves without a load
   if {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
@@ -290,11 +354,25 @@ dict for {name entry} $late_plan {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $old_net
   }
+}
+set stayed {}
+dict for {leaf_name names} $by_leaf {
+  set count [move_leaf_up [$block findInst $leaf_name] $names $registers]
+  incr moved $count
+  if {$count == 0} {
+    lappend stayed {*}$names
+  }
+}
+dict for {name entry} $late_plan {
+  lassign $entry iterm parent_pin count
+  if {$name in $stayed} {
+    continue
+  }
   for {set index 0} {$index < $count} {incr index} {
     delay_register_clock [dict get $registers $name]
   }
 }
-puts "Boundary: [dict size $late_plan] late registers moved one level up their clock trees"
+puts "Boundary: $moved of [dict size $late_plan] late registers moved one level up their clock trees"
 report_top_clocks 5_3_eco_boundary_edits
 
 # Repair setup at SS and hold at FF. The repaired nets carry estimated
