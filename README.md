@@ -39,8 +39,15 @@ round at d8bd300. The d8bd300 build's final stage reads +6.3 ps setup at SS and 
 FF. Flat timing at SS in `func` passes setup (+7.1 ps, no `scan_en` path) and hold (+23.4 ps) and
 misses clock skew (105.1 ps against 100) and the boundary limit (63.3 ps against 30), both at one
 far register, station 7's `core_srch_valid`; every other tile pin is within 27.5 ps. Its clock
-slew at TT, read in a session of its own, is 64.1 ps against 60 at two registers. Its whole
-`signoff` run had not ended when this was written; the table below keeps the release's figures.
+slew at TT, read in a session of its own, is 64.1 ps against 60 at two registers. At b6bfa01 the ECO
+round moves a late leaf's registers up with a leaf beside them; the whole run on that build
+(4,759 s) ended `SIGNOFF FAIL grasmere_sts (not signed off): 24 passed; failed: routing, lvs,
+parasitics, slack, clocks; open: record`. `clocks` failed only on its pending row, under which
+nothing fails any more (the row is removed: the clock slew at TT passes). The other four come
+from one net, `u_path_select.pair_mag[50]`'s output, which the repair round's hold repair changed
+and put back without routing it again: routing and lvs read it open, parasitics partial, and
+hold -21.3 ps at FF behind it. Since 274376a the repair round routes such nets again; that build
+had not been judged when this was written. The table below keeps the release's figures.
 
 ## Targets and results
 
@@ -94,11 +101,9 @@ Closed in this pass:
 
 Open (each in `signoff/pending` with its figure):
 
-- Clock slew at TT (`grasmere_sts:clocks:slew/*/TT`): 121.4 ps against 60 at 9 pins in the
-  release's whole run. The clock-tree stage now gives a far register a leaf of its own, which
-  cleared those pins; on the d8bd300 build two station 7 registers read 64.1 and 60.4 ps at TT,
-  because the ECO round's late moves hang 15 registers, with their new wires unjudged, on the
-  net that feeds a far leaf.
+- Clock slew at TT: 121.4 ps against 60 at 9 pins in the release's whole run; passed in the
+  whole run of the b6bfa01 build (far leaves in the clock-tree stage, late leaves moved up whole
+  in the ECO round), so its pending row is removed.
 - Boundary arrivals, review finding R7 (`top_boundary_arrivals`): 33.6 ps at SS against 30 in
   flat timing of the release; 63.3 ps on the d8bd300 build at station 7's `core_srch_valid`,
   84 um from its station, whose clock comes 72.6 ps after its branch buffer at FF, with every
