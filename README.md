@@ -46,8 +46,11 @@ parasitics, slack, clocks; open: record`. `clocks` failed only on its pending ro
 nothing fails any more (the row is removed: the clock slew at TT passes). The other four come
 from one net, `u_path_select.pair_mag[50]`'s output, which the repair round's hold repair changed
 and put back without routing it again: routing and lvs read it open, parasitics partial, and
-hold -21.3 ps at FF behind it. Since 274376a the repair round routes such nets again; that build
-had not been judged when this was written. The table below keeps the release's figures.
+hold -21.3 ps at FF behind it. A check added at 274376a, which routed again every net whose driver had lost its extracted
+parasitics, found no such net in its run on the same database (the driver keeps an annotation),
+so it is taken out again and the open net stays an open item of the flow: the next step is to
+compare each net's wires before and after the repairs and route again any net whose wires
+changed. The table below keeps the release's figures.
 
 ## Targets and results
 
