@@ -14,10 +14,52 @@ source $::env(FLOW_COMMON)/eco_common.tcl
 
 open_eco $build_dir/5_3_eco.odb $build_dir/5_4_repair_before.spef 5_4_repair
 
+# Wire entries of every routed signal net
+proc wire_entries {} {
+  set entries {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set entries [$net getName] [$wire length]
+    }
+  }
+  return $entries
+}
+set ::wires_before [wire_entries]
+
 # Margins for the round's own new nets, which are short and have no wires
 # until the final stage extracts them
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 report_stage 5_4_repair_repaired
 
+# A repair that the resizer tries and takes back can leave a net with the
+# pins and places that it had and without its wires (net _00034_ at
+# b6bfa01), which close_eco, comparing pins, would not route again. Count
+# such a net as changed, so that it is routed again globally and in detail.
+set block [ord::get_db_block]
+set lost {}
+dict for {net_name entries} $::wires_before {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$wire length] != $entries} {
+    dict set ::eco_nets $net_name "wires changed"
+    lappend lost $net_name
+  }
+}
+puts "Repair: [llength $lost] nets whose wires the repairs changed: [lrange $lost 0 19]"
+
 close_eco 5_4_repair
+
+# Stop on any signal net left without wires, whether or not close_eco ran
+# the detailed router
+if {![design_is_routed -verbose]} {
+  write_db $build_dir/5_4_repair_open.odb
+  error "nets without wires after 5_4_repair"
+}
