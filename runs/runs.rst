@@ -590,3 +590,23 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0
      - n/a
      - closure
+   * - top
+     - b6bfa01: late leaves moved up whole in the ECO round
+     - final, GDS
+     - +6.3
+     - 0
+     - -21.3
+     - n/a
+     - 0
+     - n/a
+     - closure
+   * - top
+     - e577378: the repair round routes again the nets whose wires its repairs changed (``make signoff``)
+     - final, GDS, whole run
+     - +6.5
+     - 0
+     - +3.8
+     - n/a
+     - 0
+     - 4,852.5 (placed cells' own area, as sign-off counts it)
+     - closure

@@ -30,27 +30,26 @@ carry the release build's figures and causes. `signoff run signoff/grasmere_sts.
 on the release build, with that list, ended `SIGNOFF FAIL grasmere_sts (not signed off): 28
 passed; failed: clocks, record`: its bar is that nothing be open.
 
-After release 1.0 the top's flow changed in three places (runs/closure.rst, "Build at f9e83ef and
-8745b87"): far clock leaves in the clock-tree stage, a one-period bound on `scan_en` into the
-`axi_clk` flops in `func`, and a repair round on the ECO round's extracted wires. `make signoff`
-at f9e83ef rebuilt the top from its floorplan on the same tile (tile whole run `SIGNOFF PASS
-sts_tile: 28 passed`), and the top was rebuilt from its ECO round at 8745b87 and from its repair
-round at d8bd300. The d8bd300 build's final stage reads +6.3 ps setup at SS and +6.1 ps hold at
-FF. Flat timing at SS in `func` passes setup (+7.1 ps, no `scan_en` path) and hold (+23.4 ps) and
-misses clock skew (105.1 ps against 100) and the boundary limit (63.3 ps against 30), both at one
-far register, station 7's `core_srch_valid`; every other tile pin is within 27.5 ps. Its clock
-slew at TT, read in a session of its own, is 64.1 ps against 60 at two registers. At b6bfa01 the ECO
-round moves a late leaf's registers up with a leaf beside them; the whole run on that build
-(4,759 s) ended `SIGNOFF FAIL grasmere_sts (not signed off): 24 passed; failed: routing, lvs,
-parasitics, slack, clocks; open: record`. `clocks` failed only on its pending row, under which
-nothing fails any more (the row is removed: the clock slew at TT passes). The other four come
-from one net, `u_path_select.pair_mag[50]`'s output, which the repair round's hold repair changed
-and put back without routing it again: routing and lvs read it open, parasitics partial, and
-hold -21.3 ps at FF behind it. A check added at 274376a, which routed again every net whose driver had lost its extracted
-parasitics, found no such net in its run on the same database (the driver keeps an annotation),
-so it is taken out again and the open net stays an open item of the flow: the next step is to
-compare each net's wires before and after the repairs and route again any net whose wires
-changed. The table below keeps the release's figures.
+After release 1.0 the top's flow changed in four places (runs/closure.rst, "Build at f9e83ef and
+8745b87" and "Build at e577378"): far clock leaves in the clock-tree stage, a one-period bound on
+`scan_en` into the `axi_clk` flops in `func`, late leaves moved up whole in the ECO round, and a
+repair round on the ECO round's extracted wires, which routes again every net whose wires its
+repairs changed and stops on any net left without wires. `make signoff` at e577378 reused every
+stage of both levels and ended `11 passed, 2 failed`:
+
+- `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`; its own checks passed.
+- `grasmere_sts`: `SIGNOFF FAIL grasmere_sts (not signed off): 25 passed; failed: routing, lvs,
+  parasitics, slack; open: record`. The four failures are pending rows of the b6bfa01 build's
+  open net under which nothing fails any more (0 nets open, all parasitics present, setup
+  +6.5 ps at SS and hold +3.8 ps at FF), so those rows are removed. Clock slew at TT passes
+  (43.1 ps at most against 60).
+- Flat timing passes setup (+7.2 ps), hold (+4.7 ps at FF), insertion (577.5 ps) and skew
+  (90.8 ps at SS against 100), and misses the boundary limit at SS (34.0 ps against 30, review
+  finding R7) at one register, station 7's `core_srch_valid`, 84.6 um from its small tree's
+  leaf; every other tile pin reads at most 27.0 ps, and 24.5 ps at FF.
+- The top's floorplan check, tile metrics, scan flush and netlist simulation passed.
+
+The table below keeps the release's figures except where a row names e577378.
 
 ## Targets and results
 
@@ -67,21 +66,21 @@ estimates.
 | Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +5.5 ps, hold +0.7 ps with them; port register skew 46.3 ps at SS against 50 | top whole run, 1191e03 |
 | Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole run, 1191e03 |
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
-| Top setup at SS | WNS >= 0 | +5.5 ps (`func`), +407.7 ps (`shift`) on the top alone; flat over both netlists -2.7 ps, `scan_en` into the AXI registers' scan enables (estimate) | top whole run, `make flat-timing`, 1191e03 |
-| Top hold at FF | WNS >= 0 | +0.7 ps on the top alone (both modes); flat +1.5 ps | top whole run, `make flat-timing`, 1191e03 |
-| Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS; flat over both levels 483.3 to 570.2 ps, 86.9 ps at SS; clock slew at TT 121.4 ps against 60 at one register (FAIL) | `make tile-clock`, `make flat-timing` (`func` at SS), top whole run, 1191e03 |
-| Boundary paths (review finding R7) | launch and capture within 30 ps | 33.6 ps at SS (both modes, FAIL), 21.8 ps at FF | `make flat-timing`, 1191e03 |
+| Top setup at SS | WNS >= 0 | +6.5 ps (`func`), +412.9 ps (`shift`) on the top alone; flat over both netlists +7.2 ps (estimate: SRAM views) | top whole run, `make flat-timing`, e577378 |
+| Top hold at FF | WNS >= 0 | +3.8 ps on the top alone (both modes); flat +4.7 ps | top whole run, `make flat-timing`, e577378 |
+| Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS (1191e03); flat over both levels 486.7 to 577.5 ps, 90.8 ps at SS; clock slew at TT 43.1 ps against 60 | `make tile-clock` at 1191e03; `make flat-timing` (`func` at SS) and top whole run, e577378 |
+| Boundary paths (review finding R7) | launch and capture within 30 ps | 34.0 ps at SS (both modes, FAIL) at station 7's `core_srch_valid`, every other pin at most 27.0 ps; 24.5 ps at FF | `make flat-timing`, e577378 |
 | Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-check`, tile whole run, 1191e03 |
 | Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,930 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, 1191e03 |
 | SLVT share | at most 28% | tile 0.4%, top 1.2% | stage reports, 1191e03 |
-| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS; top 0.66% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs, 1191e03 |
+| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS (1191e03); top 0.66% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs, 1191e03 and e577378 |
 | Register file | cell area and worst port slack reported | 1,925.0 um2 of the tile (57.0% of its cells); worst port slack 41.8 ps (service read port) at SS | `make tile-metrics`, 1191e03 |
 | West-to-east hop | exactly two cycles | not checked at the tile's pins on its own; every bench run matches the model, whose tap alignment rests on the two cycles | `make ci` |
 | Cancellation pass | at most 56 cycles | 53 from search start to the last corrected tap; 46 between search starts (MAX_PASS, held exactly) | `make ci` |
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
 | Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the 1191e03 netlists |
-| Sign-off | both levels | tile SIGNOFF PASS, 28 checks, and PASS with `--release`; top SIGNOFF FAIL (27 passed; failed: clocks, electrical; open: record), and with `--release` FAIL (28 passed; failed: clocks, record) | both whole runs and both `--release` runs, 1191e03 |
+| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03 and e577378), and PASS with `--release` (1191e03); top SIGNOFF FAIL (25 passed; failed: routing, lvs, parasitics, slack, each only on a pending row under which nothing failed; open: record) | both whole runs in `make signoff`, e577378; `--release` runs at 1191e03 |
 
 ## What is closed and what is open
 
@@ -104,21 +103,23 @@ Closed in this pass:
 
 Open (each in `signoff/pending` with its figure):
 
-- Clock slew at TT: 121.4 ps against 60 at 9 pins in the release's whole run; passed in the
-  whole run of the b6bfa01 build (far leaves in the clock-tree stage, late leaves moved up whole
-  in the ECO round), so its pending row is removed.
-- Boundary arrivals, review finding R7 (`top_boundary_arrivals`): 33.6 ps at SS against 30 in
-  flat timing of the release; 63.3 ps on the d8bd300 build at station 7's `core_srch_valid`,
-  84 um from its station, whose clock comes 72.6 ps after its branch buffer at FF, with every
-  other tile pin within 27.5 ps. The same register sets the flat clock skew (`flat_clock_skew`,
-  105.1 ps against 100). Four attempts at R7 are recorded in runs/closure.rst; the next would
-  keep the late moves out of the ECO round and that register near its station.
+- Boundary arrivals, review finding R7 (`top_boundary_arrivals`): 34.0 ps at SS against 30 in
+  flat timing of the e577378 build, at station 7's `core_srch_valid`, which lies 84.6 um from
+  its small tree's leaf because its output runs to the sequencer; every other tile pin reads at
+  most 27.0 ps. The release read 33.6 ps and the d8bd300 build 63.3 ps. The attempts at R7 are
+  recorded in runs/closure.rst.
 - The recorded figures of the top in `runs/signoff.csv` (`grasmere_sts:record`) are the first
-  pass's, so the release run read `record` open.
+  pass's, so the top's whole runs read `record` open.
 
-Closed after the release: `scan_en` in flat timing (-2.7 ps at SS on the release) is bounded by
-one `axi_clk` period in `func`, and flat setup on the d8bd300 build is +7.1 ps with no `scan_en`
-path among the worst.
+Closed after the release:
+
+- `scan_en` in flat timing (-2.7 ps at SS on the release) is bounded by one `axi_clk` period in
+  `func`; flat setup on the e577378 build is +7.2 ps.
+- Clock slew at TT (121.4 ps against 60 at 9 pins in the release's whole run) passes since the
+  b6bfa01 build: 43.1 ps at most in the e577378 whole run.
+- Flat clock skew (105.1 ps on the d8bd300 build) is 90.8 ps at SS on the e577378 build.
+- The open net that the repair round left at b6bfa01 is routed again by the round since
+  e577378, and the round stops on any net left without wires.
 
 Noticed and left as they are:
 
