@@ -106,8 +106,10 @@ Open (each in `signoff/pending` with its figure):
 - Boundary arrivals, review finding R7 (`top_boundary_arrivals`): 34.0 ps at SS against 30 in
   flat timing of the e577378 build, at station 7's `core_srch_valid`, which lies 84.6 um from
   its small tree's leaf because its output runs to the sequencer; every other tile pin reads at
-  most 27.0 ps. The release read 33.6 ps and the d8bd300 build 63.3 ps. The attempts at R7 are
-  recorded in runs/closure.rst.
+  most 27.0 ps. The release read 33.6 ps and the d8bd300 build 63.3 ps. A trial that hung the
+  far leaves one buffer higher in the tree took that register out of the list and left 35.5 ps
+  at three station 7 registers that the ECO round moves up a whole buffer stage, so it is not
+  in the flow. The six attempts at R7 are recorded in runs/closure.rst.
 - The recorded figures of the top in `runs/signoff.csv` (`grasmere_sts:record`) are the first
   pass's, so the top's whole runs read `record` open.
 
