@@ -610,3 +610,23 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0
      - 4,852.5 (placed cells' own area, as sign-off counts it)
      - closure
+   * - tile
+     - make signoff from an empty build folder on a replaced machine, f2e1f5e
+     - whole ``signoff`` run
+     - +11.8
+     - 0
+     - +7.2
+     - n/a
+     - 0 markers
+     - 3,377
+     - closure
+   * - top
+     - as above (flow of e577378)
+     - final, GDS, whole run
+     - +6.5
+     - 0
+     - +3.8
+     - n/a
+     - 0
+     - 4,852.5 (placed cells' own area, as sign-off counts it)
+     - closure

@@ -9,78 +9,61 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **not signed off**. Release 1.0 is 1191e03, the commit on which `make signoff`
-last ran from an empty build folder with the defaults, to its end, in 4 hours 19 minutes
-(runs/closure.rst, "Clean rebuild at 1191e03"):
+The design is **not signed off**. `make signoff` last ran at f2e1f5e, on a replaced machine, from
+an empty build folder with the defaults, to its end, in 4 hours 54 minutes (runs/closure.rst,
+"Clean rebuild at f2e1f5e"). Its flow, constraints and RTL are those of e577378, and it
+repeated every figure of the e577378 build stage by stage:
 
-- `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`, and `SIGNOFF PASS` with `--release`; its
-  floorplan check, scan flush, four-state simulation and clock-tree report passed.
-- `grasmere_sts`: `SIGNOFF FAIL grasmere_sts (not signed off): 27 passed; failed: clocks,
-  electrical; open: record`. `clocks` failed on the clock slew at TT (121.4 ps against 60 ps at
-  one station register's clock pin, 9 of 5,119 pins over); `electrical` failed only because the
-  pending list still held its `port_buffers` row, under which nothing failed any more. Its
-  floorplan check, tile metrics, scan flush and netlist simulation passed; flat timing failed
-  at SS (setup -2.7 ps on `scan_en`, boundary 33.6 ps against 30).
+- `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`; its floorplan check, scan flush, four-state
+  simulation and clock-tree report passed.
+- `grasmere_sts`: `SIGNOFF OPEN grasmere_sts (not signed off): 29 passed; open: record`. Every
+  other check passed: setup +6.5 ps at SS and hold +3.8 ps at FF in both modes, clock slew at
+  TT 43.1 ps against 60, port register skew 47.1 ps against 50.1, 0 DRC violations, 0 nets
+  open. `record` failed only because `runs/signoff.csv` held the first pass's top figures.
+- The top's floorplan check, tile metrics, scan flush and netlist simulation passed. Flat
+  timing failed one limit: the boundary arrivals of review finding R7, 34.0 ps at SS against
+  30 (both modes) at one register, station 7's `core_srch_valid`, 84.6 um from its small
+  tree's leaf; every other tile pin reads at most 27.0 ps, and 24.5 ps at FF.
 
-At 1191e03 the pending list held `grasmere_sts:electrical:port_buffers`, `grasmere_sts:record`,
-`top_boundary_arrivals`, `flat_setup_scan_in` and `make_signoff_clean`. After the run the
-`port_buffers` and `make_signoff_clean` rows came out (nothing fails under the first, and the
-second's run has now been made), `grasmere_sts:clocks:slew/*/TT` went in, and the other rows
-carry the release build's figures and causes. `signoff run signoff/grasmere_sts.toml --release`
-on the release build, with that list, ended `SIGNOFF FAIL grasmere_sts (not signed off): 28
-passed; failed: clocks, record`: its bar is that nothing be open.
-
-After release 1.0 the top's flow changed in four places (runs/closure.rst, "Build at f9e83ef and
-8745b87" and "Build at e577378"): far clock leaves in the clock-tree stage, a one-period bound on
-`scan_en` into the `axi_clk` flops in `func`, late leaves moved up whole in the ECO round, and a
-repair round on the ECO round's extracted wires, which routes again every net whose wires its
-repairs changed and stops on any net left without wires. `make signoff` at e577378 reused every
-stage of both levels and ended `11 passed, 2 failed`:
-
-- `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`; its own checks passed.
-- `grasmere_sts`: `SIGNOFF FAIL grasmere_sts (not signed off): 25 passed; failed: routing, lvs,
-  parasitics, slack; open: record`. The four failures are pending rows of the b6bfa01 build's
-  open net under which nothing fails any more (0 nets open, all parasitics present, setup
-  +6.5 ps at SS and hold +3.8 ps at FF), so those rows are removed. Clock slew at TT passes
-  (43.1 ps at most against 60).
-- Flat timing passes setup (+7.2 ps), hold (+4.7 ps at FF), insertion (577.5 ps) and skew
-  (90.8 ps at SS against 100), and misses the boundary limit at SS (34.0 ps against 30, review
-  finding R7) at one register, station 7's `core_srch_valid`, 84.6 um from its small tree's
-  leaf; every other tile pin reads at most 27.0 ps, and 24.5 ps at FF.
-- The top's floorplan check, tile metrics, scan flush and netlist simulation passed.
-
-The table below keeps the release's figures except where a row names e577378.
+Release 1.0 is 1191e03, whose clean `make signoff` (runs/closure.rst, "Clean rebuild at
+1191e03") ended `SIGNOFF PASS` for the tile, also with `--release`, and `SIGNOFF FAIL` for the
+top on clock slew at TT (121.4 ps against 60) and a pending row under which nothing failed.
+After it the top's flow changed in four places (runs/closure.rst, "Build at f9e83ef and
+8745b87" and "Build at e577378"): far clock leaves in the clock-tree stage, a one-period bound
+on `scan_en` into the `axi_clk` flops in `func`, late leaves moved up whole in the ECO round,
+and a repair round on the ECO round's extracted wires, which routes again every net whose wires
+its repairs changed and stops on any net left without wires.
 
 ## Targets and results
 
-Figures come from `make signoff` at 1191e03 from an empty build folder, the release run (the
-tile's and the top's whole `signoff` runs and the project's checks, runs/closure.rst), unless a
-row names another run. Paths and power through the SRAMs use their typical-only views and are
-estimates.
+Each row names the run that gave its figures: `make signoff` at f2e1f5e from an empty build
+folder (both whole runs and the project's checks, runs/closure.rst), the e577378 build, whose
+figures the f2e1f5e run repeated, or the release run at 1191e03. Paths and power through the
+SRAMs use their typical-only views and are estimates.
 
 | Target (requirements) | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core and AXI clocks | 998.4 MHz, 499.2 MHz synchronous | both levels timed at 1,001.6 ps and 2,003.2 ps | SDCs in `constraints/`, both whole runs |
 | Modes | functional, scan shift at 100 MHz | `func` and `shift` at SS, TT and FF in both whole runs | as above |
 | Uncertainty | 30 ps setup, 8 ps hold | in every SDC | as above |
-| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +5.5 ps, hold +0.7 ps with them; port register skew 46.3 ps at SS against 50 | top whole run, 1191e03 |
-| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole run, 1191e03 |
+| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +6.5 ps, hold +3.8 ps with them; port register skew 47.1 ps at SS against 50.1 | top whole run, f2e1f5e |
+| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole runs, 1191e03 and f2e1f5e |
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
 | Top setup at SS | WNS >= 0 | +6.5 ps (`func`), +412.9 ps (`shift`) on the top alone; flat over both netlists +7.2 ps (estimate: SRAM views) | top whole run, `make flat-timing`, e577378 |
 | Top hold at FF | WNS >= 0 | +3.8 ps on the top alone (both modes); flat +4.7 ps | top whole run, `make flat-timing`, e577378 |
 | Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS (1191e03); flat over both levels 486.7 to 577.5 ps, 90.8 ps at SS; clock slew at TT 43.1 ps against 60 | `make tile-clock` at 1191e03; `make flat-timing` (`func` at SS) and top whole run, e577378 |
 | Boundary paths (review finding R7) | launch and capture within 30 ps | 34.0 ps at SS (both modes, FAIL) at station 7's `core_srch_valid`, every other pin at most 27.0 ps; 24.5 ps at FF | `make flat-timing`, e577378 |
 | Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-check`, tile whole run, 1191e03 |
-| Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,930 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, 1191e03 |
-| SLVT share | at most 28% | tile 0.4%, top 1.2% | stage reports, 1191e03 |
+| Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,927 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, f2e1f5e |
+| SLVT share | at most 28% | tile 0.4%, top 1.3% | stage reports, f2e1f5e |
 | Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS (1191e03); top 0.66% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs, 1191e03 and e577378 |
 | Register file | cell area and worst port slack reported | 1,925.0 um2 of the tile (57.0% of its cells); worst port slack 41.8 ps (service read port) at SS | `make tile-metrics`, 1191e03 |
 | West-to-east hop | exactly two cycles | not checked at the tile's pins on its own; every bench run matches the model, whose tap alignment rests on the two cycles | `make ci` |
 | Cancellation pass | at most 56 cycles | 53 from search start to the last corrected tap; 46 between search starts (MAX_PASS, held exactly) | `make ci` |
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
-| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the 1191e03 netlists |
-| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03 and e577378), and PASS with `--release` (1191e03); top SIGNOFF FAIL (25 passed; failed: routing, lvs, parasitics, slack, each only on a pending row under which nothing failed; open: record) | both whole runs in `make signoff`, e577378; `--release` runs at 1191e03 |
+| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the 1191e03 and f2e1f5e netlists |
+| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03, e577378 and f2e1f5e), and PASS with `--release` (1191e03); top SIGNOFF OPEN (29 passed; open: record, on the pending list) | both whole runs in `make signoff`, f2e1f5e; `--release` runs at 1191e03 |
 
 ## What is closed and what is open
 
@@ -97,14 +80,15 @@ Closed in this pass:
 - The top's clock tree carries the work of the first pass's three ECO rounds (runs/closure.rst),
   so one ECO round is left.
 - The stage scripts that both levels repeated are shared in `flow/common`.
-- `make signoff` has run from an empty build folder to its end (release 1.0, 1191e03), and it
-  gave, stage by stage, the figures of the build before it at dfb3f07.
+- `make signoff` has run from an empty build folder to its end twice: at 1191e03 (release 1.0),
+  with the figures of the dfb3f07 build stage by stage, and at f2e1f5e on a replaced machine,
+  with the figures of the e577378 build.
 - The hand-off views (`make views`) and the netlist simulation (`make netlist-sim`) exist.
 
 Open (each in `signoff/pending` with its figure):
 
 - Boundary arrivals, review finding R7 (`top_boundary_arrivals`): 34.0 ps at SS against 30 in
-  flat timing of the e577378 build, at station 7's `core_srch_valid`, which lies 84.6 um from
+  flat timing of the e577378 and f2e1f5e builds, at station 7's `core_srch_valid`, which lies 84.6 um from
   its small tree's leaf because its output runs to the sequencer; every other tile pin reads at
   most 27.0 ps. The release read 33.6 ps and the d8bd300 build 63.3 ps. A trial that hung the
   far leaves one buffer higher in the tree took that register out of the list and left 35.5 ps
