@@ -1,19 +1,19 @@
 name,figure,value
 grasmere_sts,bench_pass_cycles,46
 grasmere_sts,bench_segment_cycles,65536
-grasmere_sts,cell_area_um2,4591.33
-grasmere_sts,core_area_um2,187490
-grasmere_sts,die_area_um2,191481
-grasmere_sts,excepted_endpoints,8
+grasmere_sts,cell_area_um2,4852.54
+grasmere_sts,core_area_um2,195848
+grasmere_sts,die_area_um2,199927
+grasmere_sts,excepted_endpoints,5135
 grasmere_sts,exceptions,10
-grasmere_sts,hold_slack_ns,0.01075
+grasmere_sts,hold_slack_ns,0.003783
 grasmere_sts,max_delays_ns,3.0048
 grasmere_sts,period_ns,1.0016
-grasmere_sts,power_mw,98.5216
-grasmere_sts,setup_slack_ns,0.028446
+grasmere_sts,power_mw,98.9583
+grasmere_sts,setup_slack_ns,0.006454
 grasmere_sts,synth_cells,28071
-grasmere_sts,timed_endpoints,23512
-grasmere_sts,wire_length_um,344554
+grasmere_sts,timed_endpoints,28790
+grasmere_sts,wire_length_um,351025
 sts_tile,bench_segment_cycles,65536
 sts_tile,cell_area_um2,3376.82
 sts_tile,core_area_um2,6247.38

@@ -19,7 +19,9 @@ repeated every figure of the e577378 build stage by stage:
 - `grasmere_sts`: `SIGNOFF OPEN grasmere_sts (not signed off): 29 passed; open: record`. Every
   other check passed: setup +6.5 ps at SS and hold +3.8 ps at FF in both modes, clock slew at
   TT 43.1 ps against 60, port register skew 47.1 ps against 50.1, 0 DRC violations, 0 nets
-  open. `record` failed only because `runs/signoff.csv` held the first pass's top figures.
+  open. `record` failed only because `runs/signoff.csv` held the first pass's top figures;
+  `signoff run signoff/grasmere_sts.toml --only design,bench,size,placement,routing,power,timing
+  --record` on the same build wrote its 15 figures there, so the row is off the pending list.
 - The top's floorplan check, tile metrics, scan flush and netlist simulation passed. Flat
   timing failed one limit: the boundary arrivals of review finding R7, 34.0 ps at SS against
   30 (both modes) at one register, station 7's `core_srch_valid`, 84.6 um from its small
@@ -63,7 +65,7 @@ SRAMs use their typical-only views and are estimates.
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
 | Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the 1191e03 and f2e1f5e netlists |
-| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03, e577378 and f2e1f5e), and PASS with `--release` (1191e03); top SIGNOFF OPEN (29 passed; open: record, on the pending list) | both whole runs in `make signoff`, f2e1f5e; `--release` runs at 1191e03 |
+| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03, e577378 and f2e1f5e), and PASS with `--release` (1191e03); top SIGNOFF OPEN (29 passed; open: record, on the pending list, whose figures a `--record` run has since written) | both whole runs in `make signoff`, f2e1f5e; `--release` runs at 1191e03 |
 
 ## What is closed and what is open
 
@@ -94,8 +96,8 @@ Open (each in `signoff/pending` with its figure):
   far leaves one buffer higher in the tree took that register out of the list and left 35.5 ps
   at three station 7 registers that the ECO round moves up a whole buffer stage, so it is not
   in the flow. The six attempts at R7 are recorded in runs/closure.rst.
-- The recorded figures of the top in `runs/signoff.csv` (`grasmere_sts:record`) are the first
-  pass's, so the top's whole runs read `record` open.
+- None other: the top's recorded figures (`grasmere_sts:record`) were written by a `--record`
+  run on the f2e1f5e build (runs/closure.rst).
 
 Closed after the release:
 
