@@ -630,3 +630,13 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0
      - 4,852.5 (placed cells' own area, as sign-off counts it)
      - closure
+   * - top
+     - trial on the f2e1f5e route: far leaves moved up whole, early registers delayed on routed wires (in the flow since)
+     - final (flat timing only)
+     - +15.4
+     - 0
+     - +7.0
+     - n/a
+     - 0 markers
+     - n/a
+     - closure

@@ -246,14 +246,16 @@ proc plan_late_registers {bounds} {
       continue
     }
     # A register on a leaf of its own lies more than 30 um from its small
-    # tree's other registers (the clock-tree stage), so its clock comes over
-    # a long wire that the round reads as having no length once its net is
-    # changed: at f9e83ef two such registers, moved without their leaves,
-    # read 20 ps of hold margin here and -8.3 ps at the final stage
+    # tree's other registers (the clock-tree stage). Moved without its leaf
+    # onto the long net above (until 8745b87), two such registers read 20 ps
+    # of hold margin here and -8.3 ps at the final stage (f9e83ef); kept on
+    # its leaf (until e577378), station 7's core_srch_valid read 5.4 ps past
+    # its window here and 34.0 ps across tile 7's srch_valid in flat timing.
+    # Its leaf now moves up whole like any other (move_leaf_up below), so
+    # the leaf stays beside it and only the leaf's input wire changes.
     if {[string match *_far_* [$buffer getName]]} {
-      puts [format "Boundary: %s late at %.1f ps at SS, stays on its own leaf %s" \
+      puts [format "Boundary: %s late at %.1f ps at SS, on its own leaf %s, which moves up" \
               $name $ss [$buffer getName]]
-      continue
     }
     lassign [arrival [sta_pin [$buffer findITerm A]]] up_ss up_ff
     set count 0

@@ -30,11 +30,24 @@ proc wire_entries {} {
 }
 set ::wires_before [wire_entries]
 
+# The ECO round judges its clock edits before the changed clock nets have
+# wires. Here they have their routed wires, so a top register on a tile
+# path that now comes before its window gets delay buffers at its clock pin
+# (placed beside it, so that the leaf net keeps its wire), with 3 ps of the
+# limit kept for the stubs that have no wires until the final stage. A late
+# register is only listed: the clock tree is not moved here.
+source $::env(FLOW_TOP)/boundary.tcl
+read_boundary_windows $::env(FLOW_BOUNDARY_TABLES)
+set bounds [register_bounds 3.0]
+delay_early_registers $bounds 2 {}
+report_top_clocks 5_4_repair_boundary_edits
+
 # Margins for the round's own new nets, which are short and have no wires
 # until the final stage extracts them
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 report_stage 5_4_repair_repaired
+boundary_misses $bounds "after the repairs"
 
 # A repair that the resizer tries and takes back can leave a net with the
 # pins and places that it had and without its wires (net _00034_ at

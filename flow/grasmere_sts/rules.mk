@@ -193,10 +193,12 @@ top-eco: top-route
 # that the ECO round's clock edits are judged on their routed wires
 top-repair: top-eco
 	@$(STAGE) $(TOP_BUILD)/5_4_repair \
-	  --in "$(TOP_BUILD)/5_3_eco.odb flow/grasmere_sts/eco_repair.tcl flow/common/extract.tcl $(TOP_ECO_TCL)" \
+	  --in "$(TOP_BUILD)/5_3_eco.odb flow/grasmere_sts/eco_repair.tcl flow/common/extract.tcl $(TOP_ECO_TCL) \
+	        $(TOP_BOUNDARY_TABLES)" \
 	  --out $(TOP_BUILD)/5_4_repair.odb \
 	  -- '$(call top_extract,5_3_eco.odb,5_4_repair_before.spef) && \
-	      $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco_repair.tcl'
+	      env FLOW_BOUNDARY_TABLES="$(TOP_BOUNDARY_TABLES)" \
+	        $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco_repair.tcl'
 
 # Fill, final database, DEF and netlist, timed on extracted wires
 top-final: top-repair

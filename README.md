@@ -90,12 +90,13 @@ Closed in this pass:
 Open (each in `signoff/pending` with its figure):
 
 - Boundary arrivals, review finding R7 (`top_boundary_arrivals`): 34.0 ps at SS against 30 in
-  flat timing of the e577378 and f2e1f5e builds, at station 7's `core_srch_valid`, which lies 84.6 um from
-  its small tree's leaf because its output runs to the sequencer; every other tile pin reads at
-  most 27.0 ps. The release read 33.6 ps and the d8bd300 build 63.3 ps. A trial that hung the
-  far leaves one buffer higher in the tree took that register out of the list and left 35.5 ps
-  at three station 7 registers that the ECO round moves up a whole buffer stage, so it is not
-  in the flow. The six attempts at R7 are recorded in runs/closure.rst.
+  flat timing of the e577378 and f2e1f5e builds, at station 7's `core_srch_valid`, a register
+  on a far leaf of its own that the ECO round left in place. The flow now moves far leaves up
+  whole in the ECO round and delays early tile-path registers on the repair round's routed
+  wires; a copy of the f2e1f5e build rebuilt from its routed database with both changes read
+  24.4 ps at SS and 19.8 ps at FF in flat timing (setup +15.4 ps, hold +7.9 ps at FF), but no
+  `make signoff` has run at the commit that holds them, so the row stays until one does. The
+  seven attempts at R7 are recorded in runs/closure.rst.
 - None other: the top's recorded figures (`grasmere_sts:record`) were written by a `--record`
   run on the f2e1f5e build (runs/closure.rst).
 
