@@ -42,6 +42,16 @@ set bounds [register_bounds 3.0]
 delay_early_registers $bounds 2 {}
 report_top_clocks 5_4_repair_boundary_edits
 
+# The ECO round repairs slew on the changed nets before they have wires. At
+# 833b99f the routed wires of one scan_en branch in the feeder read 321.1 ps
+# at SS against the library's 320 ps (six SE pins): the stage reports list
+# such pins, but no stage stops on them, and the whole run failed on them.
+# Here every net but this round's own has its routed wires, so slew and
+# capacitance are repaired with the 10% margin that global route keeps for
+# wires not yet drawn; 70 pins read over 288 ps on that build, so the
+# margin touches a few nets only.
+repair_design -slew_margin 10 -cap_margin 10
+
 # Margins for the round's own new nets, which are short and have no wires
 # until the final stage extracts them
 repair_timing -setup -setup_margin 5 -repair_tns 100
