@@ -640,3 +640,23 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0 markers
      - n/a
      - closure
+   * - tile
+     - make signoff at 833b99f (stages up to date)
+     - whole ``signoff`` run
+     - +11.8
+     - 0
+     - +7.2
+     - n/a
+     - 0 markers
+     - 3,377
+     - closure
+   * - top
+     - as above: ECO round moves far leaves up whole, repair round delays early registers
+     - final, GDS, whole run (electrical FAIL: 321.1 ps slew at six feeder ``scan_en`` pins)
+     - +15.4
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 4,853.1 (placed cells' own area, as sign-off counts it)
+     - closure
