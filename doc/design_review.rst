@@ -4,11 +4,10 @@ Grasmere-STS design review
 The specification was reviewed before design work by working concrete cases through it. Rows
 R1 to R8 are the findings of the first review, and S1 to S6 those of a second review of the
 corrected specification. Each of their fixes is in the specification or in Grasmere-STS
-interface. Rows B1 to B6 are faults that the sign-off runs and the project's checks found in the
-built design, with fixes in the flow, the constraints or the testbench. A fix that the rebuilt
-top has still to confirm says so, and the misses that it is to mend stand in
-``signoff/pending``. A bench run is named
-by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
+interface. Rows B1 to B7 are faults that the sign-off runs and the project's checks found in the
+built design, with fixes in the flow, the constraints or the testbench. A fix that a rebuilt
+level has still to confirm says so; ``signoff/pending`` lists any miss still open. A bench run
+is named by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +78,8 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
      - On every boundary path the launching and capturing clock arrivals differ by at most
        30 ps at SS and FF, and tile inputs close hold for data 60 ps early.
      - ``make flat-timing``, boundary report at SS and FF. On the release build (1191e03) it
-       passes at FF (21.8 ps) and misses at SS (33.6 ps), see B5
+       passes at FF (21.8 ps) and misses at SS (33.6 ps), see B5; at 40fcdaa it passes at SS
+       (24.4 ps) and FF (19.9 ps)
    * - R8
      - The locked ceilings of 52,000 tile cells and 34,000 top cells are twice the estimates,
        so a 70,000-cell tile would pass the size check while needing an 88 x 177 um core and a
@@ -195,7 +195,9 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
        real 34 to 39 ps edges put the tile's registers about 6 ps later than the windows do; a
        trial that counted the edge was worse at the final stage and is not in the flow. The
        d8bd300 build reads 63.3 ps at one far register (station 7's ``core_srch_valid``) and at
-       most 27.5 ps at every other pin (runs/closure.rst).
+       most 27.5 ps at every other pin (runs/closure.rst). Closed at 40fcdaa: the ECO round
+       moves far leaves up whole and the repair round delays early registers on its routed
+       wires; ``make signoff`` there reads 24.4 ps at SS and 19.9 ps at FF.
      - ``make flat-timing``, boundary report at SS and FF
    * - B6
      - A mutant that inverts ``search_start`` in the tile's read-issue condition
@@ -207,3 +209,11 @@ by its plusarg, and ``runs/`` holds the records of layout and synthesis runs.
        and the bench holds MAX_PASS and the latency of 16 passes to it.
      - ``+test=pass_pair`` and the MAX_PASS check at the end of every run. The tile's mutant
        run catches it in ``+test=ties``
+   * - B7
+     - The top's whole sign-off run at 833b99f read 321.1 ps of slew at SS against the
+       library's 320 ps at six scan enables of feeder flops, on a ``scan_en`` branch that the
+       ECO round had repaired before its changed nets had wires.
+     - low
+     - The repair round, on the ECO round's routed wires, repairs slew and capacitance with a
+       10% margin (4 buffers on the 40fcdaa build, worst slew then 318.1 ps).
+     - ``electrical`` in the top's whole sign-off run, both modes

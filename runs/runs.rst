@@ -660,3 +660,23 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0
      - 4,853.1 (placed cells' own area, as sign-off counts it)
      - closure
+   * - tile
+     - make signoff at 40fcdaa (stages up to date)
+     - whole ``signoff`` run, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +7.2
+     - n/a
+     - 0 markers
+     - 3,377
+     - closure
+   * - top
+     - as above: repair round repairs slew with a 10% margin on routed wires
+     - final, GDS, whole run, SIGNOFF PASS
+     - +15.2
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 4,853.9 (placed cells' own area, as sign-off counts it)
+     - closure

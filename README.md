@@ -9,38 +9,42 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **not signed off**. `make signoff` last ran at f2e1f5e, on a replaced machine, from
-an empty build folder with the defaults, to its end, in 4 hours 54 minutes (runs/closure.rst,
-"Clean rebuild at f2e1f5e"). Its flow, constraints and RTL are those of e577378, and it
-repeated every figure of the e577378 build stage by stage:
+The design is **signed off** at both levels. `make signoff` ran at 40fcdaa with the defaults,
+resuming on the content stamps of the build folder that the f2e1f5e run had built from empty,
+so it rebuilt the top from its repair round and ran every check again (runs/closure.rst,
+"`make signoff` at 40fcdaa"). It ended `13 passed, 0 failed`:
 
 - `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`; its floorplan check, scan flush, four-state
   simulation and clock-tree report passed.
-- `grasmere_sts`: `SIGNOFF OPEN grasmere_sts (not signed off): 29 passed; open: record`. Every
-  other check passed: setup +6.5 ps at SS and hold +3.8 ps at FF in both modes, clock slew at
-  TT 43.1 ps against 60, port register skew 47.1 ps against 50.1, 0 DRC violations, 0 nets
-  open. `record` failed only because `runs/signoff.csv` held the first pass's top figures;
-  `signoff run signoff/grasmere_sts.toml --only design,bench,size,placement,routing,power,timing
-  --record` on the same build wrote its 15 figures there, so the row is off the pending list.
-- The top's floorplan check, tile metrics, scan flush and netlist simulation passed. Flat
-  timing failed one limit: the boundary arrivals of review finding R7, 34.0 ps at SS against
-  30 (both modes) at one register, station 7's `core_srch_valid`, 84.6 um from its small
-  tree's leaf; every other tile pin reads at most 27.0 ps, and 24.5 ps at FF.
+- `grasmere_sts`: `SIGNOFF PASS grasmere_sts: 30 passed`. Setup +15.2 ps at SS and hold
+  +7.2 ps at FF in both modes, 0 DRC violations, 0 nets open, every slew under the library's
+  320 ps, and `record` within 2% of `runs/signoff.csv`.
+- The top's floorplan check, tile metrics, scan flush, netlist simulation and flat timing
+  passed. Flat timing meets the boundary limit of review finding R7 on every tile pin:
+  24.4 ps at SS and 19.9 ps at FF against 30, in both modes.
+
+The pending list has no rows and is removed. The run before it, at 833b99f, met R7 and every project check but
+failed the top's electrical check on six feeder `scan_en` pins at 321.1 ps; the repair round
+now repairs slew on the routed wires (runs/closure.rst, "`make signoff` at 833b99f").
 
 Release 1.0 is 1191e03, whose clean `make signoff` (runs/closure.rst, "Clean rebuild at
 1191e03") ended `SIGNOFF PASS` for the tile, also with `--release`, and `SIGNOFF FAIL` for the
 top on clock slew at TT (121.4 ps against 60) and a pending row under which nothing failed.
-After it the top's flow changed in four places (runs/closure.rst, "Build at f9e83ef and
-8745b87" and "Build at e577378"): far clock leaves in the clock-tree stage, a one-period bound
-on `scan_en` into the `axi_clk` flops in `func`, late leaves moved up whole in the ECO round,
-and a repair round on the ECO round's extracted wires, which routes again every net whose wires
-its repairs changed and stops on any net left without wires.
+After it the top's flow changed in six places (runs/closure.rst, "Build at f9e83ef and
+8745b87", "Build at e577378", "Far leaves moved up whole, and early registers delayed on
+routed wires" and "`make signoff` at 833b99f"): far clock leaves in the clock-tree stage, a
+one-period bound on `scan_en` into the `axi_clk` flops in `func`, late leaves, far ones
+included, moved up whole in the ECO round, and a repair round on the ECO round's extracted
+wires, which delays early tile-path registers, repairs slew and capacitance with a 10% margin,
+routes again every net whose wires its repairs changed and stops on any net left without
+wires.
 
 ## Targets and results
 
-Each row names the run that gave its figures: `make signoff` at f2e1f5e from an empty build
-folder (both whole runs and the project's checks, runs/closure.rst), the e577378 build, whose
-figures the f2e1f5e run repeated, or the release run at 1191e03. Paths and power through the
+Each row names the run that gave its figures: `make signoff` at 40fcdaa (both whole runs and
+the project's checks, runs/closure.rst), the f2e1f5e run from an empty build folder, whose
+tile and top stages through the ECO round's inputs the 40fcdaa run reused, or the release run
+at 1191e03. Paths and power through the
 SRAMs use their typical-only views and are estimates.
 
 | Target (requirements) | Specification | Measured | Run |
@@ -48,24 +52,24 @@ SRAMs use their typical-only views and are estimates.
 | Core and AXI clocks | 998.4 MHz, 499.2 MHz synchronous | both levels timed at 1,001.6 ps and 2,003.2 ps | SDCs in `constraints/`, both whole runs |
 | Modes | functional, scan shift at 100 MHz | `func` and `shift` at SS, TT and FF in both whole runs | as above |
 | Uncertainty | 30 ps setup, 8 ps hold | in every SDC | as above |
-| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +6.5 ps, hold +3.8 ps with them; port register skew 47.1 ps at SS against 50.1 | top whole run, f2e1f5e |
-| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole runs, 1191e03 and f2e1f5e |
+| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +15.2 ps, hold +7.2 ps with them; port register skew 46.3 ps at SS against 50.1 | top whole run, 40fcdaa |
+| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole runs, 1191e03, f2e1f5e and 40fcdaa |
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
-| Top setup at SS | WNS >= 0 | +6.5 ps (`func`), +412.9 ps (`shift`) on the top alone; flat over both netlists +7.2 ps (estimate: SRAM views) | top whole run, `make flat-timing`, e577378 |
-| Top hold at FF | WNS >= 0 | +3.8 ps on the top alone (both modes); flat +4.7 ps | top whole run, `make flat-timing`, e577378 |
-| Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS (1191e03); flat over both levels 486.7 to 577.5 ps, 90.8 ps at SS; clock slew at TT 43.1 ps against 60 | `make tile-clock` at 1191e03; `make flat-timing` (`func` at SS) and top whole run, e577378 |
-| Boundary paths (review finding R7) | launch and capture within 30 ps | 34.0 ps at SS (both modes, FAIL) at station 7's `core_srch_valid`, every other pin at most 27.0 ps; 24.5 ps at FF | `make flat-timing`, e577378 |
+| Top setup at SS | WNS >= 0 | +15.2 ps (`func`), +415.0 ps (`shift`) on the top alone; flat over both netlists +15.2 ps (estimate: SRAM views) | top whole run, `make flat-timing`, 40fcdaa |
+| Top hold at FF | WNS >= 0 | +7.2 ps on the top alone (both modes); flat +7.9 ps | top whole run, `make flat-timing`, 40fcdaa |
+| Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS (1191e03); flat over both levels at most 577.0 ps, 91.1 ps skew at SS; clock slew at TT 43.1 ps against 60 | `make tile-clock` at 1191e03; `make flat-timing` (`func` at SS) and top whole run, 40fcdaa |
+| Boundary paths (review finding R7) | launch and capture within 30 ps | 24.4 ps at SS and 19.9 ps at FF, both modes, on every tile pin with register paths (34.0 ps at SS on the f2e1f5e build) | `make flat-timing`, 40fcdaa |
 | Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-check`, tile whole run, 1191e03 |
-| Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,927 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, f2e1f5e |
-| SLVT share | at most 28% | tile 0.4%, top 1.3% | stage reports, f2e1f5e |
-| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS (1191e03); top 0.66% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs, 1191e03 and e577378 |
+| Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,927 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, 40fcdaa |
+| SLVT share | at most 28% | tile 0.4%, top 1.3% | stage reports, f2e1f5e and 40fcdaa |
+| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS (1191e03); top 0.66% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs, 1191e03 and 40fcdaa |
 | Register file | cell area and worst port slack reported | 1,925.0 um2 of the tile (57.0% of its cells); worst port slack 41.8 ps (service read port) at SS | `make tile-metrics`, 1191e03 |
 | West-to-east hop | exactly two cycles | not checked at the tile's pins on its own; every bench run matches the model, whose tap alignment rests on the two cycles | `make ci` |
 | Cancellation pass | at most 56 cycles | 53 from search start to the last corrected tap; 46 between search starts (MAX_PASS, held exactly) | `make ci` |
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
-| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the 1191e03 and f2e1f5e netlists |
-| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03, e577378 and f2e1f5e), and PASS with `--release` (1191e03); top SIGNOFF OPEN (29 passed; open: record, on the pending list, whose figures a `--record` run has since written) | both whole runs in `make signoff`, f2e1f5e; `--release` runs at 1191e03 |
+| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the 1191e03, f2e1f5e and 40fcdaa netlists |
+| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03, f2e1f5e and 40fcdaa), and PASS with `--release` (1191e03); top SIGNOFF PASS, 30 checks, pending list empty | both whole runs in `make signoff`, 40fcdaa; `--release` runs at 1191e03 |
 
 ## What is closed and what is open
 
@@ -84,21 +88,17 @@ Closed in this pass:
 - The stage scripts that both levels repeated are shared in `flow/common`.
 - `make signoff` has run from an empty build folder to its end twice: at 1191e03 (release 1.0),
   with the figures of the dfb3f07 build stage by stage, and at f2e1f5e on a replaced machine,
-  with the figures of the e577378 build.
+  with the figures of the e577378 build; at 40fcdaa it resumed on that folder's content stamps
+  and ended with both levels signed off.
 - The hand-off views (`make views`) and the netlist simulation (`make netlist-sim`) exist.
+- Boundary arrivals, review finding R7: far leaves move up whole in the ECO round, and the
+  repair round delays early tile-path registers on its routed wires; flat timing reads 24.4 ps
+  at SS and 19.9 ps at FF against 30 (34.0 ps at SS before). The attempts at R7 are recorded in
+  runs/closure.rst.
+- Slew on routed wires: the repair round repairs slew and capacitance with a 10% margin, after
+  the top's run at 833b99f failed `electrical` on six feeder `scan_en` pins at 321.1 ps.
 
-Open (each in `signoff/pending` with its figure):
-
-- Boundary arrivals, review finding R7 (`top_boundary_arrivals`): 34.0 ps at SS against 30 in
-  flat timing of the e577378 and f2e1f5e builds, at station 7's `core_srch_valid`, a register
-  on a far leaf of its own that the ECO round left in place. The flow now moves far leaves up
-  whole in the ECO round and delays early tile-path registers on the repair round's routed
-  wires; a copy of the f2e1f5e build rebuilt from its routed database with both changes read
-  24.4 ps at SS and 19.8 ps at FF in flat timing (setup +15.4 ps, hold +7.9 ps at FF), but no
-  `make signoff` has run at the commit that holds them, so the row stays until one does. The
-  seven attempts at R7 are recorded in runs/closure.rst.
-- None other: the top's recorded figures (`grasmere_sts:record`) were written by a `--record`
-  run on the f2e1f5e build (runs/closure.rst).
+Open: nothing. `signoff/pending` has no rows and is removed.
 
 Closed after the release:
 
@@ -112,6 +112,12 @@ Closed after the release:
 
 Noticed and left as they are:
 
+- The ECO round's estimate on changed clock nets without wires read station 6's
+  `core_srch_valid` 29.3 ps early; on the routed wires the repair round found it inside its
+  window. Its late moves are whole buffer stages, about 45 ps at SS, coarser than the 48 ps
+  windows.
+- The flow's stage reports list slew violators (`*_electrical.rpt`), but no stage stops on
+  them; the whole run's `electrical` check is the first to fail on them.
 - The ECO round moves late boundary registers one level up their trees and judges them before
   their new wires exist; in the trial it left two far registers about 50 ps later than it
   reckoned. In the release build it reported all 1,074 inside their windows after its repairs.
