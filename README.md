@@ -23,9 +23,10 @@ so it rebuilt the top from its repair round and ran every check again (runs/clos
   passed. Flat timing meets the boundary limit of review finding R7 on every tile pin:
   24.4 ps at SS and 19.9 ps at FF against 30, in both modes.
 
-The pending list has no rows and is removed. The run before it, at 833b99f, met R7 and every project check but
-failed the top's electrical check on six feeder `scan_en` pins at 321.1 ps; the repair round
-now repairs slew on the routed wires (runs/closure.rst, "`make signoff` at 833b99f").
+The pending list has no rows and is removed. The run before it, at 833b99f, met R7 and every
+project check but failed the top's electrical check on six feeder `scan_en` pins at 321.1 ps;
+the repair round now repairs slew on the routed wires (runs/closure.rst, "`make signoff` at
+833b99f").
 
 Release 1.0 is 1191e03, whose clean `make signoff` (runs/closure.rst, "Clean rebuild at
 1191e03") ended `SIGNOFF PASS` for the tile, also with `--release`, and `SIGNOFF FAIL` for the
