@@ -680,3 +680,23 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0
      - 4,853.9 (placed cells' own area, as sign-off counts it)
      - closure
+   * - tile
+     - make signoff at 67cf613, from an empty build folder on a replaced machine
+     - whole ``signoff`` run, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +7.2
+     - n/a
+     - 0 markers
+     - 3,377
+     - closure
+   * - top
+     - as above (flow of 40fcdaa)
+     - final, GDS, whole run, SIGNOFF PASS
+     - +15.2
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 4,853.9 (placed cells' own area, as sign-off counts it)
+     - closure

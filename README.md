@@ -9,10 +9,11 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **signed off** at both levels. `make signoff` ran at 40fcdaa with the defaults,
-resuming on the content stamps of the build folder that the f2e1f5e run had built from empty,
-so it rebuilt the top from its repair round and ran every check again (runs/closure.rst,
-"`make signoff` at 40fcdaa"). It ended `13 passed, 0 failed`:
+The design is **signed off** at both levels. `make signoff` ran at 67cf613 with the defaults
+on a replaced machine, from an empty build folder, so every stage of both levels was built
+from committed files (runs/closure.rst, "Clean rebuild at 67cf613"). It ended
+`13 passed, 0 failed` and repeated every figure of the run at 40fcdaa, the flow's last change,
+which had resumed on content stamps (runs/closure.rst, "`make signoff` at 40fcdaa"):
 
 - `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`; its floorplan check, scan flush, four-state
   simulation and clock-tree report passed.
@@ -43,9 +44,10 @@ wires.
 ## Targets and results
 
 Each row names the run that gave its figures: `make signoff` at 40fcdaa (both whole runs and
-the project's checks, runs/closure.rst), the f2e1f5e run from an empty build folder, whose
-tile and top stages through the ECO round's inputs the 40fcdaa run reused, or the release run
-at 1191e03. Paths and power through the
+the project's checks, runs/closure.rst), whose figures the clean rebuild at 67cf613 repeated
+line for line, the f2e1f5e run from an empty build folder, whose tile and top stages through
+the ECO round's inputs the 40fcdaa run reused, or the release run at 1191e03. Paths and power
+through the
 SRAMs use their typical-only views and are estimates.
 
 | Target (requirements) | Specification | Measured | Run |
@@ -70,7 +72,7 @@ SRAMs use their typical-only views and are estimates.
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
 | Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the 1191e03, f2e1f5e and 40fcdaa netlists |
-| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03, f2e1f5e and 40fcdaa), and PASS with `--release` (1191e03); top SIGNOFF PASS, 30 checks, pending list empty | both whole runs in `make signoff`, 40fcdaa; `--release` runs at 1191e03 |
+| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03, f2e1f5e, 40fcdaa and 67cf613), and PASS with `--release` (1191e03); top SIGNOFF PASS, 30 checks, pending list empty (40fcdaa and 67cf613) | both whole runs in `make signoff`, 40fcdaa and, from an empty build folder, 67cf613; `--release` runs at 1191e03 |
 
 ## What is closed and what is open
 
@@ -87,10 +89,11 @@ Closed in this pass:
 - The top's clock tree carries the work of the first pass's three ECO rounds (runs/closure.rst),
   so one ECO round is left.
 - The stage scripts that both levels repeated are shared in `flow/common`.
-- `make signoff` has run from an empty build folder to its end twice: at 1191e03 (release 1.0),
-  with the figures of the dfb3f07 build stage by stage, and at f2e1f5e on a replaced machine,
-  with the figures of the e577378 build; at 40fcdaa it resumed on that folder's content stamps
-  and ended with both levels signed off.
+- `make signoff` has run from an empty build folder to its end three times: at 1191e03
+  (release 1.0), with the figures of the dfb3f07 build stage by stage, at f2e1f5e on a
+  replaced machine, with the figures of the e577378 build, and at 67cf613 on another replaced
+  machine, with the figures of the 40fcdaa run, which had resumed on the f2e1f5e folder's
+  content stamps; the last ended with both levels signed off.
 - The hand-off views (`make views`) and the netlist simulation (`make netlist-sim`) exist.
 - Boundary arrivals, review finding R7: far leaves move up whole in the ECO round, and the
   repair round delays early tile-path registers on its routed wires; flat timing reads 24.4 ps
@@ -168,9 +171,9 @@ floorplan checks, the tile metrics, the scan flush of both levels, the testbench
 netlists, the four-state simulation, the tile's clock-tree report and flat timing over both
 levels. The tile's sign-off and checks run beside the top's build, and the top's checks beside
 its sign-off. It prints each step's result and ends with the count of passed and failed steps.
-At 1191e03 on this machine the tile's build took 56 minutes (detailed route 43), the top's
-100 minutes, the top's whole `signoff` run 99 minutes and all of `make signoff` 4 hours 19
-minutes.
+From an empty build folder at 67cf613 the tile's build took 54 minutes (detailed route 41),
+the top's 110 minutes, the top's whole `signoff` run 94 minutes and all of `make signoff`
+4 hours 18 minutes.
 
 | Command | Result |
 | --- | --- |
