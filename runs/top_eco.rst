@@ -44,7 +44,7 @@ What the routed top showed
   of wire. The flow reports SS and FF only, so sign-off's TT corner found it.
 
 Round 1: clock groups, scan_en, repair (``make top-eco``)
--------------------------------------------------------
+---------------------------------------------------------
 
 - The extracted gaps set the edits: one BUFx4 in front of the clock pins of tiles 4 to 7, both
   delay buffers out of the tile trunk's chain (the choice with the least skew over both levels
@@ -81,7 +81,7 @@ Round 2: registers on branch nets, repair (``make top-eco-fix``)
   time per iteration.
 
 Final extracted top (``make top-final``, b10d604)
-------------------------------------------------
+-------------------------------------------------
 
 .. list-table:: Clock arrivals on the final extracted top (``reports/6_final_clocks.txt``)
    :header-rows: 1
