@@ -66,7 +66,7 @@ module input_stage (
   logic [1:0]      side_polarities_done;
   logic [1:0]      side_last;
   logic [1:0][1:0] side_owner;
-  logic [1:0][1:0] side_seg;
+  logic [1:0][7:0] side_tag;
   logic [1:0][2:0] side_block;
   logic            fill_pointer;
   logic            replay_pointer;
@@ -77,7 +77,7 @@ module input_stage (
   logic            fill_side;
   logic [1:0]      fill_slot;
   logic [2:0]      fill_blocks_m1;
-  logic [1:0]      fill_seg;
+  logic [7:0]      fill_tag;
   logic [14:0]     sample_count;
   logic [2:0][15:0] packed_samples;
 
@@ -100,6 +100,14 @@ module input_stage (
   logic             polarity_side;
   logic             polarity_block_done;
 
+  // Polarity groups, one for each started segment in start order
+  logic [7:0]       start_tag;
+  logic [7:0]       group_tag;
+  logic [7:0]       next_tag;
+  logic             synced;
+  logic [1:0]       sync_seg;
+  logic [1:0]       expected_seg;
+
   logic            sample_take;
   logic            start_take;
   logic            data_take;
@@ -112,8 +120,6 @@ module input_stage (
   logic            polarity_waiting;
   logic            replay_restart;
   logic            polarity_restart;
-  logic            restart_take;
-  logic            restart_match;
   logic            start_ok;
   logic            allocate;
   logic            immediate_drop;
@@ -127,14 +133,25 @@ module input_stage (
   logic            segment_end;
   logic [2:0]      claim_block;
   logic [1:0]      claim_slot;
-  logic [1:0]      claim_seg;
+  logic [7:0]      claim_tag;
   logic            claim_last;
 
-  logic            match_mode;
-  logic            polarity_match;
+  logic            group_live;
+  logic            next_live;
+  logic            group_pending;
+  logic            group_stays;
+  logic            first_ok;
+  logic            new_group;
+  logic            advance;
+  logic            advance_live;
+  logic            advance_side;
+  logic            group_store;
   logic            polarity_store_now;
+  logic            polarity_store_side;
   logic            polarity_complete;
   logic            room;
+  logic            store_mode;
+  logic            discard_mode;
 
   // Register the sample port
   always_ff @(posedge clk) begin
@@ -188,7 +205,7 @@ module input_stage (
 
   assign claim_block = allocate ? 3'd0 : sample_count[14:12];
   assign claim_slot = allocate ? start_slot : fill_slot;
-  assign claim_seg = allocate ? port_seg : fill_seg;
+  assign claim_tag = allocate ? start_tag : fill_tag;
   assign claim_last = allocate ? (config_blocks_m1 == 3'd0) : (sample_count[14:12] == fill_blocks_m1);
 
   // Store the sample
@@ -222,7 +239,7 @@ module input_stage (
     if (allocate) begin
       fill_slot <= start_slot;
       fill_blocks_m1 <= config_blocks_m1;
-      fill_seg <= port_seg;
+      fill_tag <= start_tag;
       sample_count <= 15'd1;
     end else if (store_sample) begin
       sample_count <= sample_count + 15'd1;
@@ -287,7 +304,7 @@ module input_stage (
     for (int side = 0; side < 2; side++) begin
       if (claim && new_side == 1'(side)) begin
         side_owner[side] <= claim_slot;
-        side_seg[side] <= claim_seg;
+        side_tag[side] <= claim_tag;
         side_block[side] <= claim_block;
         side_last[side] <= claim_last;
       end
@@ -312,13 +329,16 @@ module input_stage (
       else if (replay_done)
         replay_pointer <= !replay_pointer;
 
-      if (polarity_restart) begin
+      if (advance_live) begin
+        polarity_pointer <= advance_side;
+        polarity_count <= 9'd1;
+      end else if (polarity_restart) begin
         polarity_pointer <= pointer_after_drop;
-        polarity_count <= 9'(restart_match);
+        polarity_count <= 9'd0;
       end else if (polarity_complete) begin
         polarity_pointer <= !polarity_pointer;
         polarity_count <= 9'd0;
-      end else if (polarity_store_now) begin
+      end else if (group_store) begin
         polarity_count <= polarity_count + 9'd1;
       end
     end
@@ -372,16 +392,12 @@ module input_stage (
   assign replay_owner = side_owner[replay_pointer];
   assign replay_stop = freed[replay_pointer];
 
-  // Register the polarity port. A take on the edge of an overflow drop that restarts the
-  // target belongs to the dropped segment, so it is discarded. At an early start the source
-  // may already have moved on to the new segment, so that take goes to the new segment's match.
-  assign restart_take = polarity_restart & !early_drop;
-
+  // Register the polarity port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_take <= 1'b0;
     end else begin
-      port_take <= pol_valid & pol_ready & !restart_take;
+      port_take <= pol_valid & pol_ready;
     end
   end
 
@@ -391,15 +407,50 @@ module input_stage (
     port_pol_seg <= pol_seg;
   end
 
-  // Match a segment's first polarity and discard the polarities before it
-  assign match_mode = (side_block[polarity_pointer] == 3'd0) & (polarity_count == 9'd0);
-  assign polarity_match = port_first & (port_pol_seg == side_seg[polarity_pointer]);
-  assign polarity_store_now = port_take & (!match_mode | polarity_match);
-  assign polarity_complete = polarity_store_now & (polarity_count == 9'(POLARITIES - 1));
+  // Number the segments in start order, dropped ones too. Each has one polarity group that begins
+  // with pol_first, so the group after the current one belongs to the oldest segment whose group
+  // has not begun. After a core reset the first group is found by its number instead.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_tag <= 8'd0;
+      group_tag <= 8'hff;
+      synced <= 1'b0;
+    end else begin
+      if (start_take)
+        start_tag <= start_tag + 8'd1;
+      if (advance) begin
+        group_tag <= next_tag;
+        synced <= 1'b1;
+      end
+    end
+  end
 
-  // Match a take that is in flight at an early start against the new segment, which starts on
-  // the side that the restart points at. It came on the edge of the smp_start sample.
-  assign restart_match = polarity_restart & early_drop & port_take & port_first & (port_pol_seg == port_seg);
+  always_ff @(posedge clk) begin
+    if (start_take && start_tag == 8'd0)
+      sync_seg <= port_seg;
+  end
+
+  assign next_tag = group_tag + 8'd1;
+  assign expected_seg = (start_tag == 8'd0) ? port_seg : sync_seg;
+  assign group_pending = start_tag != next_tag;
+
+  // Classify the current and the next group by the side that waits for polarities
+  assign group_live = synced & polarity_waiting & (side_tag[polarity_pointer] == group_tag);
+  assign next_live = polarity_waiting & (side_tag[polarity_pointer] == next_tag);
+
+  // Decide on a take after this edge's sample, so that a drop on the same edge discards it and a
+  // segment started on the same edge can take its first polarity
+  assign group_stays = group_live & !freed[polarity_pointer];
+  assign group_store = port_take & group_stays;
+  assign first_ok = port_first & (synced | (port_pol_seg == expected_seg));
+  assign new_group = !group_pending;
+  assign advance = port_take & !group_stays & first_ok & (group_pending | start_take);
+  assign advance_live = advance & (new_group ? allocate : (next_live & !freed[polarity_pointer]));
+  assign advance_side = new_group ? new_side : polarity_pointer;
+
+  assign polarity_store_now = group_store | advance_live;
+  assign polarity_store_side = group_store ? polarity_pointer : advance_side;
+  assign polarity_complete = group_store & (polarity_count == 9'(POLARITIES - 1));
 
   // Count a take in flight and one on the coming edge as stored, so that pol_ready falls
   // before the block is complete. Keep it low after a drop and while a finished table waits.
@@ -407,30 +458,38 @@ module input_stage (
               | ((polarity_count == 9'(POLARITIES - 2)) & !(port_take & pol_ready))
               | ((polarity_count == 9'(POLARITIES - 1)) & !port_take & !pol_ready);
 
+  // Polarities of a dropped segment are taken whatever the sides and the table do, once a later
+  // segment has started. Those takes are spaced three cycles apart, so that each is decided before
+  // the next one, which may begin a group that must not be taken yet.
+  assign store_mode = group_live | next_live;
+  assign discard_mode = !group_live & !next_live & group_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pol_ready <= 1'b0;
     end else begin
-      pol_ready <= core_ready & polarity_waiting & room & !polarity_complete & !drop_fill & !acf_waiting;
+      pol_ready <= core_ready
+                 & ((store_mode & room & !polarity_complete & !drop_fill & !acf_waiting)
+                    | (discard_mode & !port_take & !(pol_valid & pol_ready)));
     end
   end
 
-  // Pass each stored polarity on a cycle later, unless a drop on the same edge discards it
+  // Pass each stored polarity on a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       polarity_valid <= 1'b0;
     end else begin
-      polarity_valid <= (polarity_store_now & !polarity_restart) | restart_match;
+      polarity_valid <= polarity_store_now;
     end
   end
 
   always_ff @(posedge clk) begin
     polarity_sign <= port_sign;
-    polarity_side <= restart_match ? pointer_after_drop : polarity_pointer;
-    polarity_first <= match_mode | restart_match;
-    polarity_last <= polarity_complete & !polarity_restart & side_last[polarity_pointer];
-    polarity_block_done <= polarity_complete & !polarity_restart;
-    polarity_owner <= restart_match ? fill_slot : side_owner[polarity_pointer];
+    polarity_side <= polarity_store_side;
+    polarity_first <= advance_live;
+    polarity_last <= polarity_complete & side_last[polarity_pointer];
+    polarity_block_done <= polarity_complete;
+    polarity_owner <= (advance_live & new_group) ? start_slot : side_owner[polarity_pointer];
   end
 
   // Shift polarities into a side as they are stored, and out of it as they are replayed

@@ -30,6 +30,8 @@ module template_store (
   logic        take;
   logic        loading_next;
   logic        complete_next;
+  logic        load_full;
+  logic        load_full_next;
   logic [7:0]  load_address;
   logic        write_enable;
   logic [7:0]  write_address;
@@ -41,16 +43,19 @@ module template_store (
   logic [11:0] ram_i;
   logic [11:0] ram_q;
 
-  // Finish a load that has begun before a cancellation holds the port
+  // Finish a load that has begun before a cancellation holds the port. Only a load of 256 taps or
+  // more makes the template complete, since a shorter one after a reset leaves taps unwritten.
   assign take = tpl_valid & tpl_ready;
   assign loading_next = take ? !tpl_last : template_loading;
-  assign complete_next = template_valid | (take & tpl_last);
+  assign load_full_next = load_full | (load_address == 8'd255);
+  assign complete_next = template_valid | (take & tpl_last & load_full_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tpl_ready <= 1'b0;
       template_loading <= 1'b0;
       template_valid <= 1'b0;
+      load_full <= 1'b0;
       load_address <= 8'd0;
       write_enable <= 1'b0;
     end else begin
@@ -58,8 +63,10 @@ module template_store (
       template_loading <= loading_next;
       template_valid <= complete_next;
       write_enable <= take;
-      if (take)
+      if (take) begin
         load_address <= tpl_last ? 8'd0 : load_address + 8'd1;
+        load_full <= !tpl_last & load_full_next;
+      end
     end
   end
 
