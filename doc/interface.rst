@@ -115,18 +115,40 @@ Polarities
 
 A segment has ``512 * BLOCKS`` polarities, pulse 0 first. The block takes the polarities of a
 block from the edge that takes that block's first sample, so polarities run at most one block
-ahead of the samples, and ``pol_ready`` is low while no block is waiting for polarities.
+ahead of the samples.
 
-The first polarity taken for a segment must have ``pol_first = 1`` and ``pol_seg`` equal to
-the segment's ``smp_seg``. Until such a polarity arrives, every polarity offered is taken and
-discarded (``pol_ready`` high). This realigns the two streams after a core reset or a dropped
-segment, because the source's remaining polarities of the old segment are consumed and the
-new segment starts from its own first polarity. ``pol_first`` and ``pol_seg`` are ignored on
-every later polarity of the segment.
+For every segment whose ``smp_start`` the block takes, the source sends one group of
+polarities, and the groups follow the order of the starts. A group begins with the segment's
+first polarity, which has ``pol_first = 1`` and ``pol_seg`` equal to the segment's ``smp_seg``.
+``pol_first`` and ``pol_seg`` are ignored on every other polarity. The rules for the source are
+these:
 
-``pol_ready`` is also low while a finished autocorrelation table waits for the held table to
-be free (see *Data flow*), and for up to three cycles at each block boundary and after a drop,
-because the port decides from registered state.
+- The group of a segment that is not dropped holds all its polarities.
+- The group of a dropped segment holds its first polarity and then all, some or none of the
+  rest, in order. You can cut a group short only after its segment has been dropped, by your
+  own early ``smp_start`` or by an overflow that DROP and COUNTS report.
+- A group's first polarity must not be offered before the ``clk`` edge that takes its segment's
+  ``smp_start`` sample. It may be offered on that edge.
+- Polarities may lag their samples by any time, as long as fewer than 256 segments have started
+  whose first polarity the block has not taken. A block whose polarities are late can be
+  dropped (see *Overflow* under *Data flow*).
+
+The block numbers the segments as they start, so the next group always belongs to the oldest
+segment whose group has not begun. A dropped segment's polarities are taken and discarded once
+a later segment has started, whether or not a buffer side is free or a finished table waits, and
+``pol_ready`` is then high in one cycle of three.
+
+After a core reset the block does not know which groups the source still holds. It takes and
+discards polarities until one with ``pol_first = 1`` and ``pol_seg`` equal to the ``smp_seg`` of
+the first segment started after the reset. At that point the source may still hold the
+polarities of at most three older segments, so that none of them carries the same number.
+
+``pol_ready`` is low in these cases:
+
+- no block waits for polarities and no segment has started whose group is still to come,
+- a finished autocorrelation table waits for the held table to be free (see *Data flow*),
+- for up to four cycles at each block boundary and after a drop, because the port decides from
+  registered state.
 
 Template
 --------
@@ -155,8 +177,10 @@ A load writes taps 0, 1, 2 and so on into the template SRAM and ends with the ta
 a longer one wraps to tap 0. ``tpl_ready`` is low during a core reset and while a segment's
 cancellation runs (from the autocorrelation load to the last pass's last write), so every pass
 of a segment uses one and the same template. A load that has begun when a cancellation is due
-runs to ``tpl_last`` first, and the cancellation waits for it. After a core reset, a
-cancellation waits for a complete load.
+runs to ``tpl_last`` first, and the cancellation waits for it. After a core reset and at
+power-up the template counts as missing until a load of at least 256 taps has ended with
+``tpl_last``, and a cancellation waits for it. A shorter load then writes its taps but does not
+make the template complete.
 
 Results
 -------

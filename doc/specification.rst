@@ -89,16 +89,22 @@ dropped and ignores its remaining samples. A replay of it that has begun is stop
 autocorrelation sums are discarded, and every tile clears its entries before the next replay
 starts, so no partial sum of the dropped segment reaches a later result.
 
-The sample and polarity streams are realigned by segment numbers. The source sends a 2-bit
-number with each segment's first sample (``smp_seg``) and with its first polarity
-(``pol_first`` and ``pol_seg``). After a core reset or a drop, polarities are taken and
-discarded until the first polarity whose number matches the new segment. The remaining
-polarities of the old segment are consumed in this way and never enter a new one.
+The sample and polarity streams are kept aligned by start order. Every segment that the block
+starts, dropped ones too, has one group of polarities at the source, and the groups come in the
+order of the starts. A group begins with the segment's first polarity (``pol_first``). The input
+stage numbers the segments as they start, so the next group always belongs to the oldest segment
+whose group has not begun. A dropped segment's group is taken and discarded once a later segment
+has started, whether or not a buffer side is free, so its polarities never enter another
+segment's sums. After a core reset the input stage cannot know which groups the source still
+holds. It then takes and discards polarities until the first one whose 2-bit number
+(``pol_seg``) matches the ``smp_seg`` of the first segment started after the reset, and counts
+from there.
 
 The template is fixed for the whole of a segment's cancellation. ``tpl_ready`` is low from the
 autocorrelation load to the last write of the last pass. A template load that has begun when a
 cancellation is due runs to ``tpl_last`` first, and the cancellation waits for it. After a core
-reset the template counts as missing until a complete load has arrived.
+reset and at power-up the template counts as missing until a load of at least 256 taps has ended
+with ``tpl_last``, because a shorter load would leave taps from before the reset.
 
 The outcome of each case at the pins is given in Grasmere-STS interface, sections *Samples*,
 *Polarities*, *Template* and *Data flow*.
