@@ -46,19 +46,23 @@ during its reset. You can reset one domain while the other keeps running.
 Core reset
    The segment being filled, replayed or cancelled is dropped without a result and without an
    error. ``pol_ready``, ``tpl_ready`` and ``res_valid`` are low during the reset and until
-   every tile has cleared its entries (about 10 cycles after the reset ends). Samples that
-   arrive during this time are lost, and an ``smp_start`` among them starts no segment and
-   takes no sequence number. After the reset, the block discards samples until the next
-   ``smp_start`` and polarities until the first polarity of that segment (see *Polarities*).
-   The AXI side still answers. STATUS, COUNTS and MAX_PASS read as zero. The configuration
-   registers keep their values. The template SRAM keeps its contents, but the block treats
-   the template as missing until the next complete load.
+   every tile has cleared its entries, and ``tpl_ready`` rises again by the ninth ``clk`` edge
+   after ``rst_n`` rises. Samples are taken again from the eighth edge, and earlier ones may be
+   lost. A lost ``smp_start`` starts no segment and takes no sequence number. After the reset,
+   the block discards samples until the next ``smp_start`` and polarities until the first
+   polarity of that segment (see *Polarities*). The AXI side still answers. STATUS, COUNTS and
+   MAX_PASS read as zero. The configuration registers keep their values. The template SRAM
+   keeps its contents, but the block treats the template as missing until the next complete
+   load.
 
 AXI reset
    The configuration registers return to their reset values, STATUS is unaffected (it belongs
-   to the core), and ``irq`` is low. No AXI handshake completes during the reset: every ready
-   and valid output of the AXI port is low. A segment already started keeps the configuration
-   that it latched.
+   to the core), and ``irq`` is low. Every ready and valid output of the AXI port is low from
+   the edge at which the reset acts until the port leaves the reset, two to three ``axi_clk``
+   cycles after ``axi_rst_n`` rises. Offer no access until then. An access offered earlier can
+   be taken and lost after a pulse shorter than the synchronizer's delay, because the ready
+   outputs are then still high on the edge at which the reset acts. A segment already started
+   keeps the configuration that it latched.
 
 Samples
 -------
@@ -334,7 +338,8 @@ bits 1:0 are ignored.
      - 7:0
      - RO
      - 0
-     - Longest cancellation pass since the core reset, in ``clk`` cycles
+     - Longest cancellation pass since the core reset, in ``clk`` cycles. Only passes that
+       apply a correction count
 
 Unlisted bits read as zero. CONFIG, THRESHOLD and GAIN are latched for a segment on its
 ``smp_start``, so you can write the next segment's settings at any time during the current one.
@@ -342,9 +347,14 @@ A write that takes effect on the edge that takes the ``smp_start`` sample, or ea
 that segment, and a later one to the next. Write GAIN in one access, because both halves are
 latched together.
 
-STATUS, COUNTS and MAX_PASS belong to the core domain. A STATUS bit that is set on the same
-edge as a write of 1 clears it stays set. ``irq`` is high while ``STATUS & IRQ_ENABLE`` is not
-zero, one ``axi_clk`` cycle after the change.
+STATUS, COUNTS and MAX_PASS belong to the core domain. A read whose address is taken at least
+two ``clk`` edges after the transfer of a segment's last result word sees its DONE and count.
+A read whose address is taken at least three ``clk`` edges after the edge that takes the
+sample that drops a segment (an early ``smp_start``, or the first sample of a block that
+overflows) sees DROP and the count. A write of 1 to a STATUS bit clears it on the ``clk`` edge
+after the one on which the write takes effect, and a bit that is set on either of these two
+edges stays set. ``irq`` follows ``STATUS & IRQ_ENABLE`` on the first ``axi_clk`` edge after
+either changes.
 
 Scan
 ----
@@ -445,11 +455,13 @@ Stream
    ``west_first`` marks sample 0 of a segment. Samples are counted from it, and each group of
    eight samples starts at a sample whose count is a multiple of 8. On a group's first sample,
    bit ``t`` of ``west_pol_sign`` and ``west_pol_live`` give the polarity and presence of pulse
-   ``G - LANES * t`` for tile ``t`` in group ``G``. On the segment's first sample the tile
-   clears every lane's live bit before the entering pulse takes its lane. A live lane of age
-   ``g`` (groups since its pulse entered) adds or subtracts each sample into entry
-   ``8g + (n mod 8)``. A lane's writes finish within 6 cycles after its sample entered the
-   west edge.
+   ``G - LANES * t`` for tile ``t`` in group ``G``. On other samples these bits are ignored.
+   On the segment's first sample the tile clears every lane's live bit before the entering
+   pulse takes its lane. A live lane of age ``g`` (groups since its pulse entered) adds or
+   subtracts each sample into entry ``8g + (n mod 8)``. A lane's writes finish within 6 cycles
+   after its sample entered the west edge. A new ``west_first`` must come at least 3 cycles
+   after the previous stream's last sample. One that comes one or two cycles after that
+   sample reads entries that the previous stream is still writing, and those updates are lost.
 
 Service operations
    .. list-table::
@@ -472,10 +484,17 @@ Service operations
         - READ: ``svc_tap[4:0]`` is a local entry. Return it on ``rd_*`` and write zero into it
 
    A SEARCH may follow a CORRECT on the next cycle; it reads each entry after that entry's
-   correction. Any other command must come at least 6 cycles after a CORRECT. READs may come on every cycle and return in order, at a fixed latency. No other
-   command may start while a CLEAR or SEARCH runs, and no command may be given while samples
-   are in the tile or within 8 cycles before the first sample of a replay. After every reset
-   the tile runs a CLEAR by itself and reports it on ``srch_valid``.
+   correction. Any other command must come at least 6 cycles after a CORRECT. READs may come
+   on every cycle and return in order, at a fixed latency. No other command may start while a
+   CLEAR or SEARCH runs, and the next command may come in the cycle after its ``srch_valid``.
+   No command may be given while samples are in the tile or within 8 cycles before the first
+   sample of a replay, and a CLEAR or SEARCH must have reported on ``srch_valid`` before the
+   first sample of a replay enters.
+
+   After every reset the tile runs a CLEAR by itself and reports it on ``srch_valid``. A reset
+   stops every command in flight, but the tile still takes a command on the last edge of a
+   reset and runs it afterwards. A READ given then returns its data after the reset (zero,
+   because the reset clears every entry).
 
 ``acf_valid`` writes ``R[acf_lag]``. The top loads all lags before the first pass of a
 segment.
