@@ -339,12 +339,12 @@ Resets
 
 ``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low and asynchronous at the pins. Each
 passes through a two-stage synchronizer of plain flops in its own domain, which samples the pin
-on every rising edge, so it acts two to three cycles of that clock after the pin changes, in both
-directions. The clock must run during the reset. A pulse that contains no rising edge of its
-clock is missed. The shortest resets that the testbench applies are those at power-up, 16
-``clk`` cycles (8 ``axi_clk`` cycles), and shorter ones were not tested. You can reset either domain alone while
-the other keeps running, and you can release the two in either order. Hold ``scan_en`` at 0 in
-functional mode.
+on every rising edge, so it acts two to three cycles of that clock after the pin changes, in
+both directions. The clock must run during the reset. A pulse that contains no rising edge of
+its clock is missed, and one that contains at least one is a full reset. The shortest resets
+that the testbench applies are those at power-up, 16 ``clk`` cycles (8 ``axi_clk`` cycles), and
+shorter ones were not tested. You can reset either domain alone while the other keeps running,
+and you can release the two in either order. Hold ``scan_en`` at 0 in functional mode.
 
 To reset the core alone:
 
@@ -352,9 +352,9 @@ To reset the core alone:
    filled, replayed or cancelled is dropped without a result or an error, and ``pol_ready``,
    ``tpl_ready`` and ``res_valid`` go low. STATUS, COUNTS and MAX_PASS read as zero. The AXI
    port keeps answering, and the configuration registers keep their values.
-2. Drive ``rst_n`` high. Every tile clears its entries, and ``pol_ready``, ``tpl_ready`` and
-   ``res_valid`` stay low until about 10 cycles after the reset ends. Samples sent in that time
-   are lost.
+2. Drive ``rst_n`` high. Every tile clears its entries, while ``pol_ready``, ``tpl_ready`` and
+   ``res_valid`` stay low. Samples are taken again from the eighth ``clk`` edge after ``rst_n``
+   rises, and earlier ones may be lost. ``tpl_ready`` rises by the ninth.
 3. Start the next segment with ``smp_start``. The macro discards polarities until one with
    ``pol_first`` and the segment's ``pol_seg``, and the sequence numbers start again from 0.
 4. Send a complete template (256 taps, ending with ``tpl_last``) before the segment's
@@ -369,7 +369,8 @@ To reset the AXI domain alone:
    reset your AXI master or interconnect with it. STATUS belongs to the core and is kept, and a
    segment already started finishes with the configuration that it latched.
 2. Drive ``axi_rst_n`` high. Two to three ``axi_clk`` cycles later the port leaves the reset,
-   and an access in its first cycle is served.
+   and an access in its first cycle is served. Offer no access until then. An access offered
+   earlier can be taken and lost.
 3. Where the reset values do not suit you, write CONFIG, THRESHOLD, GAIN and IRQ_ENABLE again
    before the next ``smp_start``, because a segment takes the configuration that stands at its
    start.
