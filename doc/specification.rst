@@ -571,15 +571,27 @@ Pass
    A pass takes 53 of the 56 cycles, which leaves 3 cycles for stages that timing may add.
 
 Segment rate
-   After a full segment's last block has filled, its replay takes 4,096 cycles. The drain
-   through the row takes about 20, the table load 32, 16 passes of 53 cycles 848, and the
-   readout of 258 words about 270, so the segment is finished about 5,270 cycles after its last
-   sample. The next segment's block 0 takes 8,192 cycles to fill, so the macro keeps the rate of
-   one segment every 65,536 cycles with about 2,900 cycles to spare. The replay of the next
-   segment's block 0 must end before its block 2 needs the same side, 16,384 cycles after that
-   segment starts, so the macro absorbs an output stall of about 7,000 cycles before a segment
-   is dropped. One-block segments last 8,192 cycles and
-   finish in about 5,270, so they keep their rate as well.
+   At full rate with 16 passes and ``res_ready`` high, the replay of a segment's last block ends
+   4,101 cycles after the segment's last sample. The drain through the row, the table load, the
+   16 passes of 46 cycles and the settling of the last correction take 27 + 33 + 736 + 14 = 810
+   cycles more, and the readout of 258 words takes at most 300, so the segment is finished at
+   most 5,211 cycles after its last sample. The next segment's block 0 takes 8,192 cycles to
+   fill, so the macro keeps the rate of one segment every 65,536 cycles with more than 2,900
+   cycles to spare. One-block segments last 8,192 cycles and are finished within the same
+   5,211, so they keep their rate as well.
+
+Output stall
+   The next segment's block 0 holds one buffer side until it has been replayed, and that side
+   is needed again by the first sample of the next segment's block 2 (with one-block segments,
+   by the start of the third segment after the one read out), 16,386 cycles after the last
+   sample of the segment read out. The replay takes 4,099 cycles and can begin once the readout
+   has read every tile entry, which is 5,207 cycles after that last sample when ``res_ready``
+   stays high. A stall of ``res_ready`` from the first result word delays that point cycle for
+   cycle, so the macro absorbs an output stall of up to 16,386 - 4,099 - 5,207 = 7,080 cycles.
+   With back-to-back full-rate segments of one or eight blocks and 16 passes, a segment whose
+   first result word is taken 7,080 cycles after it is presented drops nothing, and one whose
+   first word is taken 7,081 cycles after drops the next segment at its block 2 (with one-block
+   segments, the third segment after at its start).
 
 Clock
    The insertion delay is budgeted as 230 + 300 = 530 ps against the limit of 595 ps, which
