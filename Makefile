@@ -27,7 +27,7 @@ help:
 	@echo "Top:  make top-views | top-synth | top-floorplan | top-pdn | top-global-place | top-place | top-picture | top-check"
 	@echo "      make top-cts | top-grt | top-route | top-eco | top-repair | top-final | top-gds"
 	@echo "      make top-route-picture"
-	@echo "Both: make signoff | ci | four-state | flat-timing | tile-metrics | top-scan | netlist-sim"
+	@echo "Both: make signoff | ci | four-state | pass-timing | flat-timing | tile-metrics | top-scan | netlist-sim"
 	@echo "      make views | views-tile | views-top | views-compare"
 
 # Continuous integration: function checks, the tile through placement, early constraint runs

@@ -6,6 +6,13 @@
 four-state:
 	bash scripts/four_state.sh
 
+# Every run of the testbench on the RTL, with each pass timed from its SEARCH to its last
+# corrected tap written
+PASS_TIMING_JOBS ?= 4
+.PHONY: pass-timing
+pass-timing:
+	PASS_TIMING_JOBS=$(PASS_TIMING_JOBS) bash scripts/pass_timing.sh
+
 # Scan flush through the seven chains of the top's final netlist, the eight tiles
 # read from the tile's final netlist
 SCAN_JOBS ?= 4

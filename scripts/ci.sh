@@ -52,6 +52,9 @@ step vectors bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat 
 # Four-state simulation of the top after reset
 step four_state make four-state
 
+# Pass length on the RTL, from SEARCH to the last corrected tap written
+step pass_timing make pass-timing PASS_TIMING_JOBS="$FUNCTION_JOBS"
+
 # Function checks of both levels
 signoff_step top_function signoff/grasmere_sts.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j "$FUNCTION_JOBS"
 signoff_step tile_function signoff/sts_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function -j "$FUNCTION_JOBS"

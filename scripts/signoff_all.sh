@@ -28,6 +28,7 @@ tile_checks() {
   step tile_floorplan make tile-check TILE_CHECK_DB=build/sts_tile/6_final.odb
   step tile_scan make tile-scan
   step four_state make four-state
+  step pass_timing make pass-timing
   step tile_clock make tile-clock
 }
 

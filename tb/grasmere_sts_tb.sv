@@ -945,10 +945,12 @@ module grasmere_sts_tb;
       fail($sformatf("segment interval %0d cycles, more than 65536", longest));
   endtask
 
+  // The pins show only the spacing of the SEARCH commands. A pass lasts until its last corrected tap
+  // is written, inside the tiles, so its length is measured on the RTL by the pass timing bench.
   task automatic pass_pair_figures();
     longint latency [0:1];
     longint difference;
-    longint pass_cycles;
+    longint spacing;
     logic [31:0] data;
     for (int d = 0; d < 2; d++) begin
       latency[d] = first_result_cycle[d] - last_sample_cycle[delivered_segment[d]];
@@ -956,13 +958,13 @@ module grasmere_sts_tb;
                results[d * words_per_segment + words_per_segment - 2][33:29], latency[d]);
     end
     difference = latency[1] - latency[0];
-    pass_cycles = (difference + 15) / 16;
-    $display("FIGURE pass_cycles %0d", pass_cycles);
+    spacing = (difference + 15) / 16;
+    $display("bench: 16 passes added %0d cycles, %0d from one SEARCH to the next", difference, spacing);
     if (difference != 16 * pass_length())
       fail($sformatf("16 passes took %0d cycles, not 16 x %0d", difference, pass_length()));
     axi_read(REG_MAX_PASS, data);
-    if (data != pass_cycles)
-      fail($sformatf("MAX_PASS reads %0d, but 16 passes took %0d cycles (%0d each)", data, difference, pass_cycles));
+    if (data != spacing)
+      fail($sformatf("MAX_PASS reads %0d, but 16 passes took %0d cycles (%0d each)", data, difference, spacing));
   endtask
 
   // Overflow run: output stall, late polarities, early start, a drop at a second block
