@@ -1,5 +1,4 @@
 name,figure,value
-grasmere_sts,bench_pass_cycles,46
 grasmere_sts,bench_segment_cycles,65536
 grasmere_sts,cell_area_um2,4852.54
 grasmere_sts,core_area_um2,195848
