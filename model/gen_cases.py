@@ -142,12 +142,14 @@ def write_hex(path, words, digits):
             target.write(f"{word:0{digits}x}\n")
 
 
-def segment_words(segment, sample_index, pol_index, tag):
+def segment_words(segment, sample_index, pol_index, tag, played):
     if not 0 <= tag <= 255:
         fail(f"tag {tag} out of range")
+    if not 0 <= played < len(segment.samples_i):
+        fail(f"{played} samples played of a segment of {len(segment.samples_i)}")
     config = segment.passes | ((segment.blocks - 1) << 8)
     gain = ((segment.gain[1] & 0xFFFF) << 16) | (segment.gain[0] & 0xFFFF)
-    flags = int(segment.delivered) | (int(segment.reset_before) << 1) | (tag << 8)
+    flags = int(segment.delivered) | (int(segment.reset_before) << 1) | (tag << 8) | (played << 16)
     return [config, segment.threshold, gain, segment.seg, segment.template, flags, sample_index, pol_index]
 
 
@@ -164,7 +166,7 @@ def write_case(name, case, tile_taps, root):
     # Lay out the segment table and the data streams
     table, samples, pols = [], [], []
     for segment, spec in zip(segments, case["segments"]):
-        table += segment_words(segment, len(samples), len(pols), spec.get("tag", 0))
+        table += segment_words(segment, len(samples), len(pols), spec.get("tag", 0), spec.get("played", 0))
         samples += [((q & 0xFF) << 8) | (i & 0xFF) for i, q in zip(segment.samples_i, segment.samples_q)]
         pols += segment.pols
     taps = [((q & 0xFFF) << 12) | (i & 0xFFF) for template in templates for i, q in template]

@@ -4,10 +4,15 @@ import json
 import os
 
 def seg(blocks, passes, seg, samples, pols, threshold=0, gain=(16384, 0), template=0,
-        delivered=True, reset_before=False, tag=0):
-    return {"blocks": blocks, "passes": passes, "threshold": threshold, "gain_i": gain[0], "gain_q": gain[1],
+        delivered=True, reset_before=False, tag=0, played=0):
+    spec = {"blocks": blocks, "passes": passes, "threshold": threshold, "gain_i": gain[0], "gain_q": gain[1],
             "seg": seg, "template": template, "delivered": delivered, "reset_before": reset_before, "tag": tag,
             "samples": samples, "pols": pols}
+
+    # Play only the first samples, so that the next start drops the segment
+    if played:
+        spec["played"] = played
+    return spec
 
 def paths(p, noise, seed):
     return {"kind": "paths", "paths": p, "noise": noise, "seed": seed}
@@ -147,6 +152,49 @@ cases["template"] = {
             template=2, tag=NEXT_TEMPLATE),
         seg(1, 16, 0, paths([[12, -80, -60], [45, 50, -70], [150, 60, 40]], 20, 491), rnd(492), gain=(1024, 0),
             template=3),
+    ]}
+
+# Segments 1 and 2 hold both buffer sides while segment 0's result is held, so segments 3 to 7 are
+# dropped at their first sample. Their polarities are still offered in full, and segment 8 starts once
+# the first three results are out.
+cases["realign_stall"] = {
+    "templates": [channel],
+    "segments": [
+        seg(1, 16, 0, paths([[12, 100, -50], [45, -40, 60], [99, 30, 30]], 20, 701), rnd(702), gain=(1024, 0)),
+        seg(1, 5, 1, paths([[27, 50, 40], [150, 50, -50]], 20, 711), rnd(712), gain=(990, 60)),
+        seg(1, 16, 2, paths([[20, 55, 20], [201, -70, 20]], 20, 721), rnd(722), gain=(1024, 0)),
+    ] + [seg(1, 16, (3 + index) % 4, rnd(731 + 2 * index), rnd(732 + 2 * index), gain=(1024, 0), delivered=False)
+         for index in range(5)] + [
+        seg(1, 16, 0, paths([[12, 90, -40], [45, -40, 60], [206, -15, -5]], 20, 781), rnd(782), gain=(1024, 0),
+            tag=IDLE),
+    ]}
+
+# Four segments cut short at their start by the next one, then a full one. The first segment's polarities,
+# and so all after them, are held back until just after the full segment's start.
+cases["realign_late"] = {
+    "templates": [channel],
+    "segments": [
+        seg(1, 16, 0, rnd(801), rnd(802), gain=(1024, 0), delivered=False, tag=LATE_POLS, played=2),
+        seg(1, 16, 1, rnd(803), rnd(804), gain=(1024, 0), delivered=False, tag=NO_CONFIG, played=40),
+        seg(1, 16, 2, rnd(805), rnd(806), gain=(1024, 0), delivered=False, tag=NO_CONFIG, played=17),
+        seg(1, 16, 3, rnd(807), rnd(808), gain=(1024, 0), delivered=False, tag=NO_CONFIG, played=5),
+        seg(1, 16, 0, paths([[12, 100, -50], [45, -40, 60], [150, 50, -50], [201, -70, 20]], 20, 811), rnd(812),
+            gain=(1024, 0), tag=NO_CONFIG),
+    ]}
+
+# Template 1 is sent as a load of 255 taps at power-up and template 2 as a load of 10 taps after the core
+# reset. Neither completes the template, so each segment's cancellation waits for the full load that
+# the bench sends later, of templates 0 and 3.
+cases["template_reset"] = {
+    "templates": [{"kind": "paths", "paths": [[3, 900, -700], [12, 1600, -800], [45, -640, 960], [150, 800, 800]]},
+                  {"kind": "paths", "paths": [[3, -1200, 300], [12, -500, -900], [45, 700, 200], [150, -300, 600]]},
+                  {"kind": "paths", "paths": [[5, 1500, 500], [7, -800, 900]]},
+                  {"kind": "paths", "paths": [[5, -700, -1100], [12, 1000, 700], [99, -900, 400], [201, 600, -1300]]}],
+    "segments": [
+        seg(1, 16, 0, paths([[3, 90, -60], [12, 100, -50], [45, -40, 60], [150, 50, 50]], 20, 901), rnd(902),
+            gain=(1024, 0)),
+        seg(1, 16, 1, paths([[5, -80, 70], [12, 60, 90], [99, 40, -40], [201, -70, 20]], 20, 911), rnd(912),
+            gain=(1024, 0), template=3, reset_before=True, tag=TRIAL),
     ]}
 
 lines = ["{", '  "_generator": "written by tests/make_cases.py; edit that script, not this file",']
