@@ -71,7 +71,10 @@
       "+test=overflow",
       "+test=core_reset",
       "+test=axi",
-      "+test=template"
+      "+test=template",
+      "+test=realign_stall",
+      "+test=realign_late",
+      "+test=template_reset"
     ]
   },
   "spec": "doc/specification.rst",

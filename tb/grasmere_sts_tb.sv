@@ -310,8 +310,11 @@ module grasmere_sts_tb;
     return seg_words[8*k + 3][1:0];
   endfunction
 
-  // Give the number of samples that the source plays for a segment
+  // Give the number of samples that the source plays for a segment: the count in bits 31:16 of its flags
+  // where it is not zero
   function automatic int played_samples(input int k);
+    if (seg_field(k, 5) >> 16 != 0)
+      return seg_field(k, 5) >> 16;
     if (start_mode(k + 1) == START_CUT)
       return CUT_SAMPLES;
     return 4096 * blocks_of(k);
@@ -485,6 +488,7 @@ module grasmere_sts_tb;
   int template_length = FULL_LOAD;
   bit template_busy = 0;
   longint template_first_transfer = 0;
+  longint template_last_transfer = 0;
 
   task automatic load_template(input int index, input int spacing, input int length);
     logic [23:0] tap;
@@ -501,6 +505,8 @@ module grasmere_sts_tb;
       while (!tpl_ready);
       if (t == 0)
         template_first_transfer = cycle;
+      if (t == length - 1)
+        template_last_transfer = cycle;
       tpl_valid = 0;
       tpl_last = 0;
       if (spacing > 1)
@@ -547,6 +553,7 @@ module grasmere_sts_tb;
   bit result_waiting = 0;
   logic [41:0] result_held = 0;
   bit core_reset_active = 0;
+  longint first_valid_cycle = -1;
 
   always @(posedge clk) begin
     int position;
@@ -559,6 +566,8 @@ module grasmere_sts_tb;
       fail("res_valid or the result word changed before the sink took it");
     result_waiting = res_valid && !res_ready;
     result_held = {res_data, res_report, res_last};
+    if (judging && res_valid && first_valid_cycle < 0)
+      first_valid_cycle = cycle;
 
     if (res_valid && res_ready) begin
       if (result_index >= result_count) begin
@@ -1681,6 +1690,170 @@ module grasmere_sts_tb;
       fail("irq is high after the AXI reset");
   endtask
 
+  // Realignment runs: polarities of dropped segments at the source
+
+  // Check that every polarity of the chosen dropped segments has been taken
+  task automatic expect_polarities_taken(input int first, input int last, input string when);
+    for (int k = first; k <= last; k++)
+      if (pols_taken[k] != pol_limit[k])
+        fail($sformatf("%s: segment %0d had %0d of its %0d polarities taken", when, k, pols_taken[k],
+                       pol_limit[k]));
+  endtask
+
+  // Hold every result from the start, so that the three segments taken fill the macro and the next ones
+  // are dropped at their first sample. Each drop must show in STATUS and COUNTS within 200 cycles, and the
+  // polarities of a dropped segment must be taken while the stall lasts, once the next segment has started.
+  task automatic realign_stall_run();
+    int first_drop;
+    int last_drop;
+
+    // Find the run of dropped segments after three delivered ones
+    first_drop = 3;
+    last_drop = first_drop;
+    while (last_drop + 1 < segment_count && !is_delivered(last_drop + 1))
+      last_drop++;
+    if (segment_count < last_drop + 2 || last_drop - first_drop < 3 || !is_delivered(0) || !is_delivered(1)
+        || !is_delivered(2) || is_delivered(first_drop) || start_mode(last_drop + 1) != START_IDLE) begin
+      fail("the realign_stall case needs three delivered segments, four or more dropped ones and one more after them");
+      return;
+    end
+
+    // Stall the results until the last drop
+    hold_results = 1;
+    for (int k = first_drop; k <= last_drop; k++) begin
+      while (!started[k])
+        @(posedge clk);
+      while (cycle < start_cycle[k] + 200)
+        @(posedge clk);
+      $display("bench: cycle %0d: segment %0d dropped at its start", cycle, k);
+      if (result_index != 0)
+        fail($sformatf("%0d result words taken while res_ready was low", result_index));
+      expect_register(REG_STATUS, 32'h2, $sformatf("STATUS after segment %0d was dropped at its start", k));
+      expect_register(REG_COUNTS, {16'(k - first_drop + 1), 16'h0},
+                      $sformatf("COUNTS after segment %0d was dropped at its start", k));
+      if (k >= first_drop + 2)
+        expect_polarities_taken(k - 2, k - 2, $sformatf("start of segment %0d, during the stall", k));
+    end
+
+    // Discards take one cycle in three, so a group of 512 needs 1,536 cycles
+    while (cycle < start_cycle[last_drop] + 2000)
+      @(posedge clk);
+    expect_polarities_taken(first_drop, last_drop - 1, "2,000 cycles after the last drop");
+    $display("bench: cycle %0d: results released, %0d cycles after the first word was presented", cycle,
+             cycle - first_valid_cycle);
+    hold_results = 0;
+
+    // The last dropped segment's polarities go once the next segment starts
+    while (!finished[last_drop + 1])
+      @(posedge clk);
+    expect_polarities_taken(last_drop, last_drop, "last sample of the segment after the drops");
+  endtask
+
+  // Cut four segments short, each by the next one's start, and hold every polarity back until just after
+  // the start of the full segment that follows. The four groups must all be taken and discarded before
+  // the full segment's own.
+  task automatic realign_late_run();
+    int full;
+    full = 0;
+    while (full < segment_count && !is_delivered(full))
+      full++;
+    if (full < 4 || full >= segment_count || !(tag_of(0) & LATE_POLS)) begin
+      fail("the realign_late case needs four dropped segments, the first with late polarities, and a delivered one");
+      return;
+    end
+    while (!started[full])
+      @(posedge clk);
+    pol_release[0] = start_cycle[full] + 40;
+    $display("bench: cycle %0d: polarities released from cycle %0d", cycle, pol_release[0]);
+    while (cycle < start_cycle[full] + 200)
+      @(posedge clk);
+    expect_register(REG_STATUS, 32'h2, "STATUS after the early starts");
+    expect_register(REG_COUNTS, {16'(full), 16'h0}, "COUNTS after the early starts");
+    while (!finished[full])
+      @(posedge clk);
+    expect_polarities_taken(0, full - 1, "last sample of the full segment");
+  endtask
+
+  // Template reset run: short loads at power-up and after a core reset
+
+  // Wait well past the time a cancellation would begin with a complete template, check that no result
+  // word and no cancellation has come, then send the full load and check that the cancellation began
+  // only after its last tap
+  localparam int TEMPLATE_WAIT = 6000;
+
+  task automatic expect_wait_for_template(input int k, input int delivery);
+    int stretches;
+    longint fall;
+    while (!finished[k])
+      @(posedge clk);
+    stretches = stretch_count;
+    while (cycle < last_sample_cycle[k] + TEMPLATE_WAIT)
+      @(posedge clk);
+    if (result_index != delivery * words_per_segment)
+      fail($sformatf("segment %0d: %0d result words before its full template load, not %0d", k, result_index,
+                     delivery * words_per_segment));
+    if (stretch_count != stretches || !tpl_ready)
+      fail($sformatf("segment %0d: tpl_ready fell before its full template load", k));
+    request_template(seg_field(k, 4), 1);
+    while (template_busy)
+      @(posedge clk);
+    while (result_index < (delivery + 1) * words_per_segment)
+      @(posedge clk);
+    fall = 0;
+    for (int i = stretch_count - 1; i >= 0; i--)
+      if (ready_fall[i] > last_sample_cycle[k])
+        fall = ready_fall[i];
+    $display("bench: segment %0d: full template taken by cycle %0d, cancellation from %0d, first result word at %0d",
+             k, template_last_transfer, fall, first_result_cycle[delivery]);
+    if (fall <= template_last_transfer || first_result_cycle[delivery] <= template_last_transfer)
+      fail($sformatf("segment %0d: cancellation at cycle %0d, before the full load ended at %0d", k, fall,
+                     template_last_transfer));
+  endtask
+
+  task automatic template_reset_run();
+    longint reset_edge;
+    longint release_edge;
+    int after;
+    after = segment_count - 1;
+    if (segment_count != 2 || !has_reset_before(after) || start_mode(after) != START_TRIAL || template_count < 4) begin
+      fail("the template_reset case needs a segment, then one after a core reset, and four templates");
+      return;
+    end
+
+    // A load of 255 taps at power-up leaves the template missing
+    request_template(1, 1, 255);
+    while (template_busy)
+      @(posedge clk);
+    expect_wait_for_template(0, 0);
+
+    // Core reset between segments, then a load of 10 taps
+    repeat (100) @(posedge clk);
+    reset_edge = cycle;
+    rst_n = 0;
+    core_reset_active = 1;
+    core_check_from = reset_edge + 5;
+    core_check_to = 64'h7fff_ffff_ffff_ffff;
+    $display("bench: cycle %0d: core reset", reset_edge);
+    repeat (16) @(posedge clk);
+    release_edge = cycle;
+    rst_n = 1;
+    core_check_to = release_edge + 3;
+    $display("bench: cycle %0d: core reset ends", release_edge);
+    while (cycle < release_edge + 4)
+      @(posedge clk);
+    core_reset_active = 0;
+    while (!tpl_ready)
+      @(posedge clk);
+    request_template(2, 1, 10);
+    while (template_busy)
+      @(posedge clk);
+
+    // The next segment waits for the full load
+    write_config(after);
+    released[after] = 1;
+    expect_wait_for_template(after, 1);
+  endtask
+
   // Run the test's own steps beside the segment player
   task automatic scenario();
     case (test_name)
@@ -1688,6 +1861,9 @@ module grasmere_sts_tb;
       "core_reset": core_reset_run();
       "template": template_run();
       "axi": axi_run();
+      "realign_stall": realign_stall_run();
+      "realign_late": realign_late_run();
+      "template_reset": template_reset_run();
       default: ;
     endcase
   endtask
@@ -1741,7 +1917,8 @@ module grasmere_sts_tb;
 
     random_stalls = !(test_name == "workload" || test_name == "pass_pair" || test_name == "template");
     late_sample = test_name == "back_to_back";
-    request_template(0, 1);
+    if (test_name != "template_reset")
+      request_template(0, 1);
     go = 1;
     wait (config_done && player_done && scenario_done);
 
