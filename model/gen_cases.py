@@ -147,6 +147,8 @@ def segment_words(segment, sample_index, pol_index, tag, played):
         fail(f"tag {tag} out of range")
     if not 0 <= played < len(segment.samples_i):
         fail(f"{played} samples played of a segment of {len(segment.samples_i)}")
+    if played and segment.delivered:
+        fail("a segment cut short after its played samples cannot give a result")
     config = segment.passes | ((segment.blocks - 1) << 8)
     gain = ((segment.gain[1] & 0xFFFF) << 16) | (segment.gain[0] & 0xFFFF)
     flags = int(segment.delivered) | (int(segment.reset_before) << 1) | (tag << 8) | (played << 16)
@@ -163,11 +165,13 @@ def write_case(name, case, tile_taps, root):
     except ValueError as error:
         fail(f"case {name}: {error}")
 
-    # Lay out the segment table and the data streams
+    # Lay out the segment table and the data streams, leaving out the samples that are never played
     table, samples, pols = [], [], []
     for segment, spec in zip(segments, case["segments"]):
-        table += segment_words(segment, len(samples), len(pols), spec.get("tag", 0), spec.get("played", 0))
-        samples += [((q & 0xFF) << 8) | (i & 0xFF) for i, q in zip(segment.samples_i, segment.samples_q)]
+        played = spec.get("played", 0)
+        table += segment_words(segment, len(samples), len(pols), spec.get("tag", 0), played)
+        words = [((q & 0xFF) << 8) | (i & 0xFF) for i, q in zip(segment.samples_i, segment.samples_q)]
+        samples += words[:played] if played else words
         pols += segment.pols
     taps = [((q & 0xFFF) << 12) | (i & 0xFFF) for template in templates for i, q in template]
 

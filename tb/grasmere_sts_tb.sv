@@ -34,9 +34,9 @@ module grasmere_sts_tb;
   localparam int BLOCK_CYCLES = 8192;
 
   // Case storage
-  localparam int MAX_SEGMENTS = 64;
+  localparam int MAX_SEGMENTS = 256;
   localparam int MAX_SAMPLES = 1 << 18;
-  localparam int MAX_POLS = 1 << 15;
+  localparam int MAX_POLS = 1 << 17;
   localparam int MAX_TEMPLATES = 4;
   localparam int MAX_RESULTS = 1 << 13;
 
@@ -310,11 +310,15 @@ module grasmere_sts_tb;
     return seg_words[8*k + 3][1:0];
   endfunction
 
-  // Give the number of samples that the source plays for a segment: the count in bits 31:16 of its flags
-  // where it is not zero
+  // Bits 31:16 of the flags cut a segment short after that many samples, and samples.hex holds only those
+  function automatic int played_count(input int k);
+    return seg_field(k, 5) >> 16;
+  endfunction
+
+  // Give the number of samples that the source plays for a segment
   function automatic int played_samples(input int k);
-    if (seg_field(k, 5) >> 16 != 0)
-      return seg_field(k, 5) >> 16;
+    if (played_count(k) != 0)
+      return played_count(k);
     if (start_mode(k + 1) == START_CUT)
       return CUT_SAMPLES;
     return 4096 * blocks_of(k);
@@ -353,7 +357,7 @@ module grasmere_sts_tb;
         delivered_segment[delivered_count] = k;
         delivered_count++;
       end
-      if (!(start_mode(k) == START_TRIAL && (tag_of(k) & NO_CONFIG)))
+      if (!(start_mode(k) == START_TRIAL && (tag_of(k) & NO_CONFIG)) && played_count(k) == 0)
         total_blocks += blocks_of(k);
     end
     if (delivered_count * words_per_segment != result_count) begin
@@ -429,8 +433,8 @@ module grasmere_sts_tb;
   task automatic mark_start(input int k, input longint edge_cycle);
     start_cycle[k] = edge_cycle;
     started[k] = 1;
-    pol_limit[k] = ((tag_of(k) & SLOW_POLS) && start_mode(k + 1) == START_CUT) ? (CUT_SAMPLES + 7) / 8
-                                                                                : 512 * blocks_of(k);
+    pol_limit[k] = ((tag_of(k) & SLOW_POLS) && played_samples(k) < 4096 * blocks_of(k)) ? (played_samples(k) + 7) / 8
+                                                                                         : 512 * blocks_of(k);
     pol_release[k] = (tag_of(k) & LATE_POLS) ? edge_cycle + LATE_POL_CYCLES : edge_cycle;
   endtask
 
@@ -438,7 +442,7 @@ module grasmere_sts_tb;
 
   // Offer polarities in segment order as soon as each segment has started. A slow segment offers pulse i no
   // earlier than 16 cycles per pulse after its start, as the security subsystem would, and stops at the pulses
-  // of its samples when the next segment cuts it short.
+  // of its samples when it is cut short.
   int pol_segment = 0;
   int pol_index = 0;
 
@@ -1749,16 +1753,16 @@ module grasmere_sts_tb;
     expect_polarities_taken(last_drop, last_drop, "last sample of the segment after the drops");
   endtask
 
-  // Cut four segments short, each by the next one's start, and hold every polarity back until just after
-  // the start of the full segment that follows. The four groups must all be taken and discarded before
-  // the full segment's own.
+  // Cut every segment but the last short by the next one's start, and hold every polarity back until just
+  // after the start of the last one. All the groups of the cut segments must be taken and discarded before
+  // the last sample of the last one.
   task automatic realign_late_run();
     int full;
     full = 0;
     while (full < segment_count && !is_delivered(full))
       full++;
     if (full < 4 || full >= segment_count || !(tag_of(0) & LATE_POLS)) begin
-      fail("the realign_late case needs four dropped segments, the first with late polarities, and a delivered one");
+      fail("the realign_late case needs four or more cut segments, the first with late polarities, then a full one");
       return;
     end
     while (!started[full])

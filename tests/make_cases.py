@@ -169,12 +169,16 @@ cases["realign_stall"] = {
             tag=IDLE),
     ]}
 
-# Four segments cut short at their start by the next one, then a full one. The first segment's polarities,
-# and so all after them, are held back until just after the full segment's start.
+# Four segments cut short at their start by the next one, then a full one. Every polarity is held back
+# until just after the full segment's start. Ahead of them, 132 segments of 1 to 9 samples, each with
+# the polarities of its samples alone, take the start count past 128.
+early_cuts = [seg(1, 16, index % 4, rnd(1000 + index), rnd(1200 + index), gain=(1024, 0), delivered=False,
+                  tag=SLOW_POLS | (LATE_POLS if index == 0 else NO_CONFIG), played=1 + index % 9)
+              for index in range(132)]
 cases["realign_late"] = {
     "templates": [channel],
-    "segments": [
-        seg(1, 16, 0, rnd(801), rnd(802), gain=(1024, 0), delivered=False, tag=LATE_POLS, played=2),
+    "segments": early_cuts + [
+        seg(1, 16, 0, rnd(801), rnd(802), gain=(1024, 0), delivered=False, tag=NO_CONFIG, played=2),
         seg(1, 16, 1, rnd(803), rnd(804), gain=(1024, 0), delivered=False, tag=NO_CONFIG, played=40),
         seg(1, 16, 2, rnd(805), rnd(806), gain=(1024, 0), delivered=False, tag=NO_CONFIG, played=17),
         seg(1, 16, 3, rnd(807), rnd(808), gain=(1024, 0), delivered=False, tag=NO_CONFIG, played=5),
