@@ -23,7 +23,8 @@ NETSIM_TOP_NETLIST ?= build/grasmere_sts/6_final.v
 NETSIM_TILE_NETLIST ?= build/sts_tile/6_final.v
 NETSIM_WORK ?= build/grasmere_sts/netlist_sim
 NETSIM_VECTORS ?= $(NETSIM_WORK)/vectors
-NETSIM_CASES ?= workload pass_pair back_to_back saturation ties overflow core_reset axi template
+NETSIM_CASES ?= workload pass_pair back_to_back saturation ties overflow core_reset axi template realign_stall \
+  realign_late template_reset
 NETSIM_SEED ?= 1
 NETSIM_JOBS ?= 3
 .PHONY: netlist-sim
