@@ -61,7 +61,7 @@ is named by its plusarg, and ``runs/`` holds the records of layout and synthesis
        synthesis sets the value. A count off its estimate corrects the specification's size,
        and the tile is neither padded nor cut.
      - First tile synthesis in ``runs/`` (24,811 cells at 32 taps), ``+test=pass_pair``
-       (exactly 46 cycles between searches)
+       (exactly 46 cycles between searches), ``make pass-timing`` (54 cycles a pass)
    * - R6
      - A gain of ``-2 - 2j`` (0x8000, 0x8000) on the template tap ``-2048 - 2048j`` gives an
        amplitude of 8,192, which wrapped to -8,192 on a 14-bit bus, so the pass added the path
@@ -97,10 +97,13 @@ is named by its plusarg, and ``runs/`` holds the records of layout and synthesis
        polarities of the old segment were taken as the next segment's, and every later segment
        was misaligned.
      - high
-     - ``pol_first`` and 2-bit segment numbers on both streams (``smp_seg``, ``pol_seg``).
-       After a reset or a drop, polarities are discarded until the first polarity of the
-       matching segment.
-     - ``+test=core_reset``, ``+test=overflow``
+     - ``pol_first`` and 2-bit segment numbers on both streams (``smp_seg``, ``pol_seg``). Each
+       segment started, dropped ones too, owns one polarity group, and the groups are matched
+       to the segments in start order. A dropped segment's group is discarded once a later
+       segment has started, whether or not a buffer side is free. After a core reset the first
+       group is found by its number.
+     - ``+test=core_reset``, ``+test=overflow``, ``+test=realign_stall``,
+       ``+test=realign_late``
    * - S2
      - A segment dropped during its first replay left its partial sums in the tiles, and the
        next segment accumulated onto them.

@@ -202,8 +202,9 @@ stages are budgeted as follows.
    * - Total, against the limit of 56
      - 53
 
-At ``TILE_TAPS = 32`` these are the exact stage lengths. A pass takes 53 cycles from the start of
-its search to the last corrected tap written. The next pass's SEARCH is sent 46 cycles after the
+At ``TILE_TAPS = 32`` these are the planned stage lengths. Measured on the RTL, every pass
+takes 54 cycles from the edge on which the pass control issues its SEARCH to the edge on which
+the last tile register file takes the pass's last correction. The next pass's SEARCH is sent 46 cycles after the
 one before it, which is 36 + 4 + 5 cycles to the amplitude and one for the CORRECT, and MAX_PASS
 reads 46. A segment with 16 passes therefore delivers its first result word exactly
 16 x 46 = 736 cycles later than the same segment with none. At 24 taps the search is eight
@@ -574,7 +575,7 @@ Why not 40 taps
    and ``acf_lag`` would need 6 bits, and the 256-tap template could not cover a 320-tap window.
 
 Pass
-   A pass takes 53 of the 56 cycles, which leaves 3 cycles for stages that timing may add.
+   A pass takes 54 of the 56 cycles, which leaves 2 cycles for stages that timing may add.
 
 Segment rate
    At full rate with 16 passes and ``res_ready`` high, the replay of a segment's last block ends
@@ -629,8 +630,8 @@ together take under 40 s in Verilator.
      - Three back-to-back full segments with 16 passes. Prints ``FIGURE segment_cycles``, the
        longest interval between segment results, which must be at most 65,536
    * - ``pass_pair``
-     - One segment with 0 and then 16 passes. Prints ``FIGURE pass_cycles`` from the difference
-       in latency, which must be exactly 16 passes of 46 cycles and equal MAX_PASS
+     - One segment with 0 and then 16 passes. The difference in latency must be exactly 16
+       passes of 46 cycles, and MAX_PASS must read 46
    * - ``back_to_back``
      - Back-to-back one-block and two-block segments with polarities at the earliest
        ``pol_ready`` and configuration written during every segment for the next one
@@ -650,9 +651,31 @@ together take under 40 s in Verilator.
        access in the first cycle after it
    * - ``template``
      - A template offered during a segment's passes
+   * - ``realign_stall``
+     - A long output stall with one-block segments at full rate. Three segments are taken and
+       the next five are dropped at their first sample while their polarities are offered in
+       full. DROP and COUNTS are checked after each drop, every polarity of a dropped segment
+       must be taken during the stall once a later segment has started, and the segment after
+       the stall must give the result of its own polarities
+   * - ``realign_late``
+     - A late polarity source. 136 segments are cut short after 1 to 40 samples, then a full
+       one follows, and every polarity is held back until just after its start. Every group of
+       the cut segments must be taken and discarded, and the full segment must give the result
+       of its own polarities with sequence number 136
+   * - ``template_reset``
+     - A load of 255 taps at power-up and one of 10 taps after a core reset. Neither completes
+       the template, so each segment's cancellation and first result word must wait for the
+       full load that comes later
 
-At the end of every run the bench reads MAX_PASS, which must give the exact pass length of
-*Cancellation pass* wherever a segment has run more than one pass.
+At the end of every run the bench reads MAX_PASS, which must give the exact spacing of the
+passes (*Cancellation pass*) wherever a segment has run more than one pass.
+
+The pins do not show when a pass ends, because its last corrected tap is written inside the
+tiles, and the bench may not probe inside the design. A second bench
+(``tests/pass_timing``) wraps the testbench, probes the RTL, and times every pass of every run
+from the edge on which the pass control issues its SEARCH to the last register-file write of its
+corrections in any tile. ``make pass-timing`` runs it and fails when a pass is longer than
+56 cycles.
 
 Each level is judged by the sign-off command. The project's own scripts cover the rest: a scan
 flush through every chain, the testbench's runs on the final netlists of the top and its eight
