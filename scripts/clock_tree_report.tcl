@@ -22,6 +22,11 @@ foreach name {CLOCK_DB CLOCK_SPEF CLOCK_SDC} {
 }
 set corner $::env(CLOCK_CORNER)
 lassign $::env(CLOCK_LIMITS) max_insertion max_skew
+
+# Least excess of a late clock arrival over its midpoint, in percent, that
+# shows the SDC's 5% late derate at work. With the derates it is 5% or
+# more, and the kit's pin capacitance ranges alone give about 3%.
+set min_derate_pct 4.5
 suppress_message STA 1212
 
 # Load one corner, the extracted wires and the built tree
@@ -45,9 +50,10 @@ if {$flop_count == 0} {
   fail "the database has no flops"
 }
 
-# Take each flop's latency midway between its early and late arrival
+# Take each flop's latency at its late arrival with the SDC's derate, as
+# the specification's limits hold with 5% OCV
 set table [open $::env(CLOCK_TABLE) w]
-puts $table "pin early_ps late_ps latency_ps"
+puts $table "pin early_ps late_ps"
 set latencies {}
 set unclocked {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -62,9 +68,8 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend unclocked $name
     continue
   }
-  set latency [expr {($early + $late) / 2.0}]
-  lappend latencies [list $latency $name]
-  puts $table [format "%s %.1f %.1f %.1f" $name $early $late $latency]
+  lappend latencies [list $late $name $early]
+  puts $table [format "%s %.1f %.1f" $name $early $late]
 }
 close $table
 
@@ -79,23 +84,33 @@ if {[llength $latencies] != $flop_count} {
 # Report and hold the figures to the limits
 set sorted [lsort -real -index 0 $latencies]
 lassign [lindex $sorted 0] low low_pin
-lassign [lindex $sorted end] high high_pin
+lassign [lindex $sorted end] high high_pin high_early
 set total 0.0
 foreach entry $latencies {
   set total [expr {$total + [lindex $entry 0]}]
 }
 set mean [expr {$total / [llength $latencies]}]
 set skew [expr {$high - $low}]
-puts [format "Clock tree: %s, %d flops, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+set derate_pct [expr {100.0 * (2.0 * $high / ($high + $high_early) - 1.0)}]
+puts [format "Clock tree: %s, %d flops, late insertion %.1f to %.1f ps (average %.1f), skew %.1f ps" \
         $corner [llength $latencies] $low $high $mean $skew]
 puts "Clock tree: earliest $low_pin, latest $high_pin"
+puts [format "Clock tree: latest flop early %.1f ps, late %.1f%% over the midpoint" $high_early $derate_pct]
+
+# Check that the late derate reached the tree. Without it the late arrival
+# differs from the early one only by the pin capacitance ranges, and the
+# limits would be judged without variation.
+if {$derate_pct < $min_derate_pct} {
+  fail [format "late arrival at %s is %.1f%% over its midpoint, under %.1f%%: the SDC's late derate is not applied" \
+          $high_pin $derate_pct $min_derate_pct]
+}
 set failed 0
 if {$high > $max_insertion} {
-  puts [format "FAIL clock tree: insertion %.1f ps over %s ps" $high $max_insertion]
+  puts [format "FAIL clock tree: late insertion %.1f ps over %s ps at %s" $high $max_insertion $high_pin]
   set failed 1
 }
 if {$skew > $max_skew} {
-  puts [format "FAIL clock tree: skew %.1f ps over %s ps" $skew $max_skew]
+  puts [format "FAIL clock tree: late skew %.1f ps over %s ps, %s to %s" $skew $max_skew $low_pin $high_pin]
   set failed 1
 }
 if {$failed} {

@@ -9,6 +9,11 @@ set sram_masters {fakeram_256x64 fakeram7_256x32}
 set clocks {clk axi_clk}
 set failed 0
 
+# Least excess of a late clock arrival over its midpoint, in percent, that
+# shows the SDC's 5% late derate at work. With the derates it is 5% or
+# more, and the kit's pin capacitance ranges alone give about 3%.
+set min_derate_pct 4.5
+
 # Stop when the check cannot run, with a nonzero exit
 proc fail {message} {
   puts "FAIL flat timing: $message"
@@ -169,9 +174,14 @@ foreach {side check} {max setup min hold} {
   close $paths
 }
 
-# Collect the clock arrival at every register, midway between early and
-# late, which with symmetric derates is the arrival without variation
+# Collect the clock arrival at every register, early and late. Insertion
+# and skew are judged at the late arrival with the SDC's derate, as the
+# specification's limits hold with 5% OCV. The boundary pairs take the
+# arrival midway between early and late, which with symmetric derates is
+# the arrival without variation, as the tile's boundary windows do.
 set arrival {}
+set late_arrival {}
+set early_arrival {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set early [get_property $pin arrival_min_rise]
@@ -182,7 +192,10 @@ foreach pin [all_registers -clock_pins] {
     lappend unclocked [get_full_name $pin]
     continue
   }
-  dict set arrival [get_full_name [$pin instance]] [expr {($early + $late) / 2.0}]
+  set inst [get_full_name [$pin instance]]
+  dict set arrival $inst [expr {($early + $late) / 2.0}]
+  dict set late_arrival $inst $late
+  dict set early_arrival $inst $early
 }
 # In shift mode OpenSTA stops the clock at every clock gate whose test
 # enable is held at 1, so the gated flops have no arrival there. The tree is
@@ -196,22 +209,23 @@ if {$mode eq "shift"} {
     ", first [lindex $unclocked 0]" : ""}]"
 }
 
-# Hold every flop of both levels to the insertion and skew limits, each
-# clock alone and both together, because the two are timed as one
+# Hold every flop of both levels to the insertion and skew limits at its
+# late arrival, each clock alone and both together, because the two are
+# timed as one
 set all_flops {}
 foreach clock [expr {$mode eq "func" ? $clocks : {}}] {
   set latencies {}
   set sram_latencies {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set inst [get_full_name [$pin instance]]
-    if {![dict exists $arrival $inst]} {
+    if {![dict exists $late_arrival $inst]} {
       continue
     }
     set master [get_property [$pin instance] ref_name]
     if {$master in $sram_masters} {
-      lappend sram_latencies [dict get $arrival $inst]
+      lappend sram_latencies [dict get $late_arrival $inst]
     } elseif {![string match ICG* $master]} {
-      lappend latencies [list [dict get $arrival $inst] $inst]
+      lappend latencies [list [dict get $late_arrival $inst] $inst]
     }
   }
   if {![llength $latencies]} {
@@ -222,23 +236,33 @@ foreach clock [expr {$mode eq "func" ? $clocks : {}}] {
   lassign [lindex $sorted end] high high_inst
   lappend all_flops [lindex $sorted 0] [lindex $sorted end]
   set skew [expr {$high - $low}]
-  puts [format "Flat clocks: %s, %d flops, insertion %.1f to %.1f ps, earliest %s, latest %s" \
-    $clock [llength $latencies] $low $high $low_inst $high_inst]
+
+  # Check that the late derate reached the tree. Without it the late
+  # arrival differs from the early one only by the pin capacitance ranges,
+  # and the limits would be judged without variation.
+  set high_early [dict get $early_arrival $high_inst]
+  set derate_pct [expr {100.0 * (2.0 * $high / ($high + $high_early) - 1.0)}]
+  puts [format "Flat clocks: %s, %d flops, late insertion %.1f to %.1f ps, earliest %s, latest %s (early %.1f ps, late %.1f%% over the midpoint)" \
+    $clock [llength $latencies] $low $high $low_inst $high_inst $high_early $derate_pct]
+  if {$derate_pct < $min_derate_pct} {
+    fail [format "the late clock arrival at %s is %.1f%% over its midpoint, under %.1f%%: the SDC's late derate is not applied" \
+      $high_inst $derate_pct $min_derate_pct]
+  }
   if {[llength $sram_latencies]} {
     puts [format "Flat clocks: %s, %d SRAMs, %.1f to %.1f ps (not judged)" $clock \
       [llength $sram_latencies] [tcl::mathfunc::min {*}$sram_latencies] \
       [tcl::mathfunc::max {*}$sram_latencies]]
   }
-  judge [expr {$high <= $max_insertion}] [format "flat insertion %s at %s %s: %.1f ps, limit %s ps" \
-    $clock $mode $corner $high $max_insertion]
-  judge [expr {$skew <= $max_skew}] [format "flat skew %s at %s %s: %.1f ps, limit %s ps" \
-    $clock $mode $corner $skew $max_skew]
+  judge [expr {$high <= $max_insertion}] [format "flat insertion %s at %s %s: %.1f ps late, limit %s ps, at %s" \
+    $clock $mode $corner $high $max_insertion $high_inst]
+  judge [expr {$skew <= $max_skew}] [format "flat skew %s at %s %s: %.1f ps late, limit %s ps, %s to %s" \
+    $clock $mode $corner $skew $max_skew $low_inst $high_inst]
 }
 if {$mode eq "func"} {
   set sorted [lsort -real -index 0 $all_flops]
   set skew [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]
-  judge [expr {$skew <= $max_skew}] [format "flat skew %s together at %s %s: %.1f ps, limit %s ps" \
-    [join $clocks " and "] $mode $corner $skew $max_skew]
+  judge [expr {$skew <= $max_skew}] [format "flat skew %s together at %s %s: %.1f ps late, limit %s ps, %s to %s" \
+    [join $clocks " and "] $mode $corner $skew $max_skew [lindex $sorted 0 1] [lindex $sorted end 1]]
 }
 
 # Compare the launching and capturing clock arrivals on every path through
