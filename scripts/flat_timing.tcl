@@ -333,6 +333,59 @@ judge [expr {[lindex $boundary 0 0] <= $max_boundary}] [format \
   "flat boundary at %s %s: worst arrival difference %.1f ps, limit %s ps" \
   $mode $corner [lindex $boundary 0 0] $max_boundary]
 
+# Report the worst setup and hold slack of the register paths between clk
+# and axi_clk, each way. The macro has no synchronizer between the two, so
+# any difference that the chip leaves between their pins comes off these
+# slacks: axi_clk later gains clk to axi_clk setup and axi_clk to clk hold,
+# and loses the other two. Shift mode times the same paths with both clocks
+# in phase at 100 MHz, so its hold checks are func's and its setup is
+# looser; the crossing is reported in func mode only.
+proc crossing_slack {launch capture side} {
+  set ends [find_timing_paths -from [all_registers -clock $launch -clock_pins] \
+    -to [all_registers -clock $capture -data_pins] -path_delay $side -sort_by_slack -group_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  set worst [lindex $ends 0]
+  set slack [get_property $worst slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    return {}
+  }
+
+  # Write the path out now, because the next search frees its path ends
+  sta::with_output_to_variable text [list sta::report_path_end $worst]
+  list $slack [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]] $text
+}
+
+if {$mode eq "func"} {
+  set crossing {}
+  set paths [open ${report_base}_crossing.txt w]
+  foreach {launch capture} {clk axi_clk axi_clk clk} {
+    foreach {side check} {max setup min hold} {
+      set found [crossing_slack $launch $capture $side]
+      if {![llength $found]} {
+        puts "FAIL flat crossing $launch to $capture at $mode $corner: no $check slack found"
+        set failed 1
+        continue
+      }
+      lassign $found slack launch_pin capture_pin text
+      dict set crossing $launch,$check $slack
+      puts $paths $text
+      puts [format "Flat crossing: %s to %s %s at %s %s: %.1f ps from %s to %s" \
+        $launch $capture $check $mode $corner $slack $launch_pin $capture_pin]
+    }
+  }
+  if {[dict size $crossing] == 4} {
+    set later [expr {min([dict get $crossing clk,hold], [dict get $crossing axi_clk,setup])}]
+    set earlier [expr {min([dict get $crossing clk,setup], [dict get $crossing axi_clk,hold])}]
+    puts [format "Flat crossing: at %s %s, axi_clk may reach its pin up to %.1f ps after clk and %.1f ps before it" \
+      $mode $corner $later $earlier]
+  }
+  close $paths
+} else {
+  puts "note: $mode mode, the clk and axi_clk crossing is reported in func mode"
+}
+
 puts "Flat timing: done in [expr {[clock seconds] - $start}] s, reports in ${report_base}_*.txt"
 if {$failed} {
   puts "FAIL flat timing at $mode $corner"
