@@ -1,0 +1,71 @@
+Polarity realignment and template completeness
+==============================================
+
+Two faults in the frozen RTL let one segment be correlated with another segment's polarities
+and let a short template load count as complete. Both were fixed in one change (bf70a80), and
+the testbench gained three runs that fail without it.
+
+Polarities of dropped segments
+------------------------------
+
+The input stage took polarities only while a buffer side that a segment had claimed still
+waited for them and no finished table waited. A segment dropped at its first sample because no
+side was free never claimed a side, so its polarities stayed at the source. The match then
+compared only ``pol_first`` and the 2-bit ``pol_seg``, so with four or more segments' polarities
+queued the oldest group with the new segment's number was taken as its own. After a long output
+stall that dropped segments 3 to 7 (numbers 3, 0, 1, 2, 3), segment 8 (number 0) was correlated
+with segment 4's polarities, and a source four segments late gave the same result.
+
+The repaired input stage gives every segment that it starts an 8-bit tag in start order, and
+each polarity group that begins with ``pol_first`` belongs to the oldest segment whose group has
+not begun. A dropped segment's group is taken and discarded once a later segment has started,
+whatever the sides and the table do, one take every third cycle, so that each take is decided
+before the next one, which may begin a group whose segment has not started. After a core reset
+the first group is still found by its number.
+
+Template after a reset
+----------------------
+
+Any load that reached ``tpl_last`` made the template complete, so after a core reset a 10-tap
+load let the next cancellation run on taps 0 to 9 of the new load and taps 10 to 255 from before
+the reset. The template store now counts a load as complete only when its 256th tap was taken
+before or with ``tpl_last``.
+
+Bench runs
+----------
+
+``realign_stall``, ``realign_late`` and ``template_reset`` were added to the testbench. On the
+RTL before the change (aae0f40's input stage and template store, the rest as at bf70a80) the nine
+earlier runs passed and the new ones failed (``signoff run --only design,bench``)::
+
+    FAIL  bench        13 of 16 items passed, 51 s
+      fail run/test=realign_stall: ... ERROR: cycle 41280: start of segment 5, during the stall:
+           segment 3 had 0 of its 512 polarities taken
+      fail run/test=realign_late: ... ERROR: cycle 9729: last sample of the full segment:
+           segment 132 had 366 of its 512 polarities taken
+      fail run/test=template_reset: ... ERROR: cycle 13223: segment 0 tap 3: got I 524287
+           Q -176412 (report 0 last 0), expected I -326758 Q 262372
+
+Later in the same stall run the first wrong result word shows the fault itself:
+``cycle 83063: segment 8 tap 0: got I 147 Q -145, expected I 171 Q -91``. On bf70a80 all twelve
+runs pass, and ``signoff run --only lock,design,bench,coverage,mutants`` gave::
+
+    PASS  bench        16 of 16 items passed, 82 s
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+
+Line coverage is 98.9% (1,039 of 1,051) and branch coverage 98.1% (459 of 468), as before the
+change. A first mutant draw left ``start_tag[5]`` stuck at 0 alive, because no run started more
+than 25 segments after a reset. ``realign_late`` now starts 132 short segments ahead of its four
+cut ones, so the tag passes 128, and catches it. The survivors are the four listed in the
+README.
+
+A ``pol_ready`` monitor over the nine earlier runs found ``pol_ready`` low for at most one cycle
+at a time while a block waited and no finished table waited, and for four cycles when a
+segment's last polarity was followed at once by the next one's first while the finished table
+moved into the held table. The interface's *Polarities* section gives four.
+
+Not reached by any run: a segment's first polarity taken on the edge of its own ``smp_start``
+while the group of the segment that this start drops is still live (``input_stage.sv``, the
+``start_slot`` branch of ``polarity_owner``). The bench's polarity source offers a first
+polarity one edge after the start.

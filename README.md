@@ -155,7 +155,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys, Verilator, 
 KLayout and Python 3. `build/` holds every output and starts empty.
 
 The test command is `make ci`. It runs the lock comparison, the model's unit tests, a check that
-the committed vectors equal the generator's output, the four-state simulation, `signoff run
+the committed vectors equal the generator's output, the four-state simulation, the pass timing
+on the RTL (`make pass-timing`), `signoff run
 --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the tile,
 the top's synthesis with an early constraint run on its netlist, the tile's flow through
 placement with its gate checks and the floorplan check, an early constraint run on the placed
@@ -168,8 +169,8 @@ reads views of the placed tile (runs/ci.rst gives the step times).
 `make signoff` rebuilds both levels to GDS and the hand-off views, runs `signoff` whole on the
 tile and then on the top, and runs the project's own checks on the final databases: the
 floorplan checks, the tile metrics, the scan flush of both levels, the testbench on the final
-netlists, the four-state simulation, the tile's clock-tree report and flat timing over both
-levels. The tile's sign-off and checks run beside the top's build, and the top's checks beside
+netlists, the four-state simulation, the pass timing on the RTL, the tile's clock-tree report and
+flat timing over both levels. The tile's sign-off and checks run beside the top's build, and the top's checks beside
 its sign-off. It prints each step's result and ends with the count of passed and failed steps.
 From an empty build folder at 67cf613 the tile's build took 54 minutes (detailed route 41),
 the top's 110 minutes, the top's whole `signoff` run 94 minutes and all of `make signoff`
@@ -186,7 +187,8 @@ the top's 110 minutes, the top's whole `signoff` run 94 minutes and all of `make
 | `make tile-metrics` | starting utilization, SLVT share, register file area and port slack, channels and shapes |
 | `make flat-timing` | flat timing of both levels in `sta`, both modes at SS and FF, with the R7 boundary report |
 | `make four-state` | Icarus run of the top in which no control output may be unknown after reset |
-| `make netlist-sim` | the testbench's nine runs on the final netlists of the top and its eight tiles in Verilator, every result word compared with the model's vectors |
+| `make pass-timing` | every testbench run on the RTL in a wrapper that probes the tiles, each cancellation pass timed from its SEARCH to its last corrected tap written, against 56 cycles |
+| `make netlist-sim` | the testbench's twelve runs on the final netlists of the top and its eight tiles in Verilator, every result word compared with the model's vectors |
 | `make views`, `make views-compare` | the hand-off views of both levels in `build/views/`, with a stand-alone SDC of each mode at SS, TT and FF (runs/handoff_views.rst); each Liberty model timed against its own layout, port by port |
 
 A stage is rebuilt when the content of its inputs changes, not their dates. The top is built on
@@ -208,7 +210,7 @@ equivalent by `signoff`; the arguments below were made by reading the RTL.
 | `feeder.sv:158`, `group_start` stuck at 1 in the polarity field | A tile reads the polarity only when its lane latches a group start with `take`, two cycles a hop after the feeder's own group start. Blocks are 4,096 samples long and every replay starts with `west_first`, so the phases cannot drift, and tile 7's east polarity drives nothing. |
 | `tile_correct.sv:99`, `load_valid` stuck at 1 for tile 4's entry 27 (lag 8) | The entry then loads whenever the registered lag is 8, which the autocorrelator drives only inside a table load, where the valid is high anyway. A core reset that cuts a load at lag 8 leaves a stray value, but every segment loads all 32 lags before its first pass. |
 | `sts_tile.sv:87`, tile 4's `tile_position[2]` stuck at 1 | The strap of tile 4 is 4, so bit 2 is 1 from the first clock edge. Before that edge the position feeds only logic whose valid flops start at 0. |
-| `input_stage.sv:178`, `replay_pointer` inverted in `replay_restart` (control) | The result differs only when, at a drop, exactly one side is busy and it is not the one the replay pointer names. The replay pointer always names the oldest busy side, or the fill side when none is busy, so that state cannot be reached. The proof needs that invariant, which the sign-off's one-minute proof did not find. |
+| `input_stage.sv:195`, `replay_pointer` inverted in `replay_restart` (control) | The result differs only when, at a drop, exactly one side is busy and it is not the one the replay pointer names. The replay pointer always names the oldest busy side, or the fill side when none is busy, so that state cannot be reached. The proof needs that invariant, which the sign-off's one-minute proof did not find. |
 
 The tile's own draw (its bench is the top's workload and ties runs seen through `u_tile_0`)
 leaves two survivors, both in the service sequencer's search start:
