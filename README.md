@@ -9,46 +9,52 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **signed off** at both levels. `make signoff` ran at 67cf613 with the defaults
-on a replaced machine, from an empty build folder, so every stage of both levels was built
-from committed files (runs/closure.rst, "Clean rebuild at 67cf613"). It ended
-`13 passed, 0 failed` and repeated every figure of the run at 40fcdaa, the flow's last change,
-which had resumed on content stamps (runs/closure.rst, "`make signoff` at 40fcdaa"):
+The design is **not signed off** at its current RTL. Commit bf70a80 repaired two faults in
+the top's RTL, which three new testbench runs show (runs/rtl_repair.rst): the polarity port could
+correlate a segment with an earlier dropped segment's polarities, and a template load shorter
+than 256 taps counted as complete after a core reset. The tile's RTL did not change. The last
+layout signed off at both levels is that of 67cf613, built from the RTL before the repair, so
+its figures in this file do not stand for the current RTL. Where they are quoted below, the row
+names that run.
 
-- `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`; its floorplan check, scan flush, four-state
-  simulation and clock-tree report passed.
-- `grasmere_sts`: `SIGNOFF PASS grasmere_sts: 30 passed`. Setup +15.2 ps at SS and hold
-  +7.2 ps at FF in both modes, 0 DRC violations, 0 nets open, every slew under the library's
-  320 ps, and `record` within 2% of `runs/signoff.csv`.
-- The top's floorplan check, tile metrics, scan flush, netlist simulation and flat timing
-  passed. Flat timing meets the boundary limit of review finding R7 on every tile pin:
-  24.4 ps at SS and 19.9 ps at FF against 30, in both modes.
+`make signoff` on the repaired RTL began at 270f3ec on a replaced machine whose build folder
+had been empty two hours before, when the tile was built from the same tile inputs. The
+clock-report scripts of 5f2c918 were in place before its clock-tree step ran. Its tile part
+ended in that run:
 
-The pending list has no rows and is removed. The run before it, at 833b99f, met R7 and every
-project check but failed the top's electrical check on six feeder `scan_en` pins at 321.1 ps;
-the repair round now repairs slew on the routed wires (runs/closure.rst, "`make signoff` at
-833b99f").
+- `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`, with setup +11.8 ps at SS, hold +7.2 ps at FF,
+  5.244 mW, 6,739.6 um2 of die and 0.23% IR drop, the figures of every earlier tile build. Its
+  floorplan check, scan flush, four-state simulation, pass timing and clock-tree report passed.
+- `grasmere_sts`: the layout was still being built when this file was last changed, so the top's
+  whole run, its flat timing, scan flush and netlist simulation on the repaired RTL have not run.
 
-Release 1.0 is 1191e03, whose clean `make signoff` (runs/closure.rst, "Clean rebuild at
-1191e03") ended `SIGNOFF PASS` for the tile, also with `--release`, and `SIGNOFF FAIL` for the
-top on clock slew at TT (121.4 ps against 60) and a pending row under which nothing failed.
-After it the top's flow changed in six places (runs/closure.rst, "Build at f9e83ef and
-8745b87", "Build at e577378", "Far leaves moved up whole, and early registers delayed on
-routed wires" and "`make signoff` at 833b99f"): far clock leaves in the clock-tree stage, a
-one-period bound on `scan_en` into the `axi_clk` flops in `func`, late leaves, far ones
-included, moved up whole in the ECO round, and a repair round on the ECO round's extracted
-wires, which delays early tile-path registers, repairs slew and capacitance with a 10% margin,
-routes again every net whose wires its repairs changed and stops on any net left without
-wires.
+Two items are open in `signoff/pending`:
+
+- `grasmere_sts:goals:bench_max_pass_cycles` (`tool:`). The locked goal takes a testbench
+  figure, but a pass ends on a register-file write inside the tiles that no pin shows, and the
+  sign-off bench may not reach inside the design. `make pass-timing` stands in: it runs every
+  testbench run on the RTL in a wrapper that probes the tiles and times each pass from its
+  SEARCH to its last corrected tap written. The longest of the 469 passes of the twelve runs
+  takes 54 cycles against 56. With this row the top's whole run can end `SIGNOFF OPEN` at best.
+- `flat_insertion`. Insertion delay and skew are now judged at each register's late clock
+  arrival with the SDC's 5% derate, as the requirements state the targets (`make tile-clock`,
+  `make flat-timing`). The latest register of the 67cf613 layout arrived at 577.0 ps midway
+  between its early and late arrivals. On the tile the late, derated arrival lies 7.9% over
+  that midpoint, so the top's latest register is expected near 620 ps against 595 ps
+  (an estimate; the flat run on the repaired layout gives the figure). The cause is the depth of
+  the top's clock tree: the tiles are clocked late enough that their boundary registers meet the
+  top's own registers, whose tree already takes most of the budget, and the tile's own tree
+  (up to 251.8 ps late at SS) comes on top of it.
 
 ## Targets and results
 
-Each row names the run that gave its figures: `make signoff` at 40fcdaa (both whole runs and
-the project's checks, runs/closure.rst), whose figures the clean rebuild at 67cf613 repeated
-line for line, the f2e1f5e run from an empty build folder, whose tile and top stages through
-the ECO round's inputs the 40fcdaa run reused, or the release run at 1191e03. Paths and power
-through the
-SRAMs use their typical-only views and are estimates.
+Each row names the run that gave its figures: `make signoff` at 270f3ec on the repaired RTL
+(the tile and the RTL checks), `make signoff` at 40fcdaa (both whole runs and the project's
+checks, runs/closure.rst), whose figures the clean rebuild at 67cf613 repeated line for line,
+the f2e1f5e run from an empty build folder, or the release run at 1191e03. The top's layout
+figures all come from the RTL before the repair at bf70a80. Paths and power through the SRAMs
+use their typical-only views and are estimates. Release 1.0 is 1191e03 (runs/closure.rst,
+"Clean rebuild at 1191e03"), whose top was not signed off.
 
 | Target (requirements) | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -56,11 +62,11 @@ SRAMs use their typical-only views and are estimates.
 | Modes | functional, scan shift at 100 MHz | `func` and `shift` at SS, TT and FF in both whole runs | as above |
 | Uncertainty | 30 ps setup, 8 ps hold | in every SDC | as above |
 | Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +15.2 ps, hold +7.2 ps with them; port register skew 46.3 ps at SS against 50.1 | top whole run, 40fcdaa |
-| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole runs, 1191e03, f2e1f5e and 40fcdaa |
+| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole runs, 1191e03, f2e1f5e, 40fcdaa and 270f3ec |
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
 | Top setup at SS | WNS >= 0 | +15.2 ps (`func`), +415.0 ps (`shift`) on the top alone; flat over both netlists +15.2 ps (estimate: SRAM views) | top whole run, `make flat-timing`, 40fcdaa |
 | Top hold at FF | WNS >= 0 | +7.2 ps on the top alone (both modes); flat +7.9 ps | top whole run, `make flat-timing`, 40fcdaa |
-| Insertion and skew, pin to flop | at most 595 ps and 100 ps | tile 192.3 to 233.3 ps, 41.1 ps skew at SS (1191e03); flat over both levels at most 577.0 ps, 91.1 ps skew at SS; clock slew at TT 43.1 ps against 60 | `make tile-clock` at 1191e03; `make flat-timing` (`func` at SS) and top whole run, 40fcdaa |
+| Insertion and skew, pin to flop, at the late arrival with 5% OCV | at most 595 ps and 100 ps | tile 207.0 to 251.8 ps late at SS, 44.8 ps skew (the tile's share of the 595 ps is 295); flat over both levels not yet run at the late arrival: 577.0 ps and 91.1 ps skew midway between early and late arrival on the 40fcdaa layout, about 620 ps late (estimate, listed in `signoff/pending`); clock slew at TT 43.1 ps against 60 | `make tile-clock`, 270f3ec; `make flat-timing` (`func` at SS) and top whole run, 40fcdaa |
 | Boundary paths (review finding R7) | launch and capture within 30 ps | 24.4 ps at SS and 19.9 ps at FF, both modes, on every tile pin with register paths (34.0 ps at SS on the f2e1f5e build) | `make flat-timing`, 40fcdaa |
 | Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-check`, tile whole run, 1191e03 |
 | Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,927 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, 40fcdaa |
@@ -68,16 +74,26 @@ SRAMs use their typical-only views and are estimates.
 | Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS (1191e03); top 0.66% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs, 1191e03 and 40fcdaa |
 | Register file | cell area and worst port slack reported | 1,925.0 um2 of the tile (57.0% of its cells); worst port slack 41.8 ps (service read port) at SS | `make tile-metrics`, 1191e03 |
 | West-to-east hop | exactly two cycles | not checked at the tile's pins on its own; every bench run matches the model, whose tap alignment rests on the two cycles | `make ci` |
-| Cancellation pass | at most 56 cycles | 53 from search start to the last corrected tap; 46 between search starts (MAX_PASS, held exactly) | `make ci` |
+| Cancellation pass | at most 56 cycles | 54 from the SEARCH to the last corrected tap written, the longest of 469 passes in twelve runs; 46 between SEARCH commands (MAX_PASS, held exactly) | `make pass-timing` on the RTL, 270f3ec (the goal `bench_max_pass_cycles` stands in `signoff/pending`); `pass_pair` in `make ci` |
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
-| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ | `make netlist-sim` on the 1191e03, f2e1f5e and 40fcdaa netlists |
-| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03, f2e1f5e, 40fcdaa and 67cf613), and PASS with `--release` (1191e03); top SIGNOFF PASS, 30 checks, pending list empty (40fcdaa and 67cf613) | both whole runs in `make signoff`, 40fcdaa and, from an empty build folder, 67cf613; `--release` runs at 1191e03 |
+| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ, before the repair; the twelve runs have not yet run on netlists of the repaired RTL | `make netlist-sim` on the 1191e03, f2e1f5e and 40fcdaa netlists |
+| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03, f2e1f5e, 40fcdaa, 67cf613 and 270f3ec), and PASS with `--release` (1191e03); top SIGNOFF PASS, 30 checks, before the repair (40fcdaa and 67cf613); the top of the repaired RTL not yet judged | both whole runs in `make signoff`; `--release` runs at 1191e03 |
 
 ## What is closed and what is open
 
 Closed in this pass:
 
+- The polarity match and template completeness (bf70a80, runs/rtl_repair.rst). Every segment
+  started owns one polarity group, matched in start order, so a dropped segment's polarities
+  never enter another's sums, and only a load of 256 taps or more completes the template after
+  a reset. The interface says what the polarity source must send for a dropped segment and how
+  far it may lag.
+- The pass length of requirement 3 is measured where it ends, at the tiles' register files
+  (`make pass-timing`), rather than as the spacing of SEARCH commands.
+- Insertion delay and skew are judged at each register's late arrival with the 5% derate, at
+  both levels, and flat timing reports the worst slack of the `clk` and `axi_clk` crossing paths
+  at SS and FF.
 - The tile's outline: its core is sized from the cell area after the scan swap, so placement
   starts at 52.0% (it started at 55.4%), and its die meets the outline goal.
 - The tile's slew: global route repairs slew and capacitance with a 10% margin, so the tile's
@@ -102,7 +118,16 @@ Closed in this pass:
 - Slew on routed wires: the repair round repairs slew and capacitance with a 10% margin, after
   the top's run at 833b99f failed `electrical` on six feeder `scan_en` pins at 321.1 ps.
 
-Open: nothing. `signoff/pending` has no rows and is removed.
+Open:
+
+- The top's layout, whole run and own checks on the repaired RTL (bf70a80), and the integration
+  notes' figures of that build. The integration notes still give the figures of the dfb3f07 and
+  1191e03 builds.
+- The two rows of `signoff/pending` above: the pass-length goal, which the sign-off bench cannot
+  measure (`tool:`), and insertion delay at the late arrival with 5% OCV, expected over 595 ps.
+- No run offers a segment's first polarity on the edge of its own `smp_start` while the group of
+  the segment that this start drops is still live, so one branch of the input stage is not
+  reached (runs/rtl_repair.rst).
 
 Closed after the release:
 
@@ -174,7 +199,8 @@ flat timing over both levels. The tile's sign-off and checks run beside the top'
 its sign-off. It prints each step's result and ends with the count of passed and failed steps.
 From an empty build folder at 67cf613 the tile's build took 54 minutes (detailed route 41),
 the top's 110 minutes, the top's whole `signoff` run 94 minutes and all of `make signoff`
-4 hours 18 minutes.
+4 hours 18 minutes. On the machine of the 270f3ec run the tile's build took 129 minutes
+(detailed route 105, beside four testbench jobs) and its whole run 28 minutes.
 
 | Command | Result |
 | --- | --- |
@@ -183,9 +209,9 @@ the top's 110 minutes, the top's whole `signoff` run 94 minutes and all of `make
 | `make tile-views`, `make top-gds` | the tile through routing, its check on the extracted wires (`make tile-eco`), GDS and its hand-off views, and its pins' boundary clock windows (`make tile-boundary`); the top through routing, its ECO round on the extracted wires (`make top-eco`), a repair round on the ECO round's own extracted wires (`make top-repair`), fill and GDS |
 | `make tile-check`, `make top-check` | floorplan and scan rules on a level's database |
 | `make tile-scan`, `make top-scan` | scan flush through every chain of a level's final netlist |
-| `make tile-clock` | insertion delay and skew from the tile's clock pin to every flop, at SS and FF |
+| `make tile-clock` | insertion delay and skew from the tile's clock pin to every flop at its late arrival with the 5% derate, at SS and FF |
 | `make tile-metrics` | starting utilization, SLVT share, register file area and port slack, channels and shapes |
-| `make flat-timing` | flat timing of both levels in `sta`, both modes at SS and FF, with the R7 boundary report |
+| `make flat-timing` | flat timing of both levels in `sta`, both modes at SS and FF, with the R7 boundary report, insertion and skew at the late arrival, and the worst slack of the `clk` and `axi_clk` crossing paths |
 | `make four-state` | Icarus run of the top in which no control output may be unknown after reset |
 | `make pass-timing` | every testbench run on the RTL in a wrapper that probes the tiles, each cancellation pass timed from its SEARCH to its last corrected tap written, against 56 cycles |
 | `make netlist-sim` | the testbench's twelve runs on the final netlists of the top and its eight tiles in Verilator, every result word compared with the model's vectors |
@@ -222,7 +248,9 @@ leaves two survivors, both in the service sequencer's search start:
 
 ## RTL freeze
 
-The RTL is frozen at a8d405c, the last commit that changed `rtl/`. The first full pass called
-for no RTL change: the tile closed in place and route, and the top's open timing is a matter of
-placement and clock-tree work. After the freeze an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at a8d405c. The first full pass called for no RTL change: the tile closed in
+place and route, and the top's open timing was a matter of placement and clock-tree work. After
+the freeze an RTL change needs a reason from a report, a review or a failing test. The one such
+change is bf70a80, the repair of the polarity match and of template completeness, for which the
+runs `realign_stall`, `realign_late` and `template_reset` fail on the earlier RTL
+(runs/rtl_repair.rst). It is the last commit that changed `rtl/`.
