@@ -357,9 +357,11 @@ To reset the core alone:
    rises, and earlier ones may be lost. ``tpl_ready`` rises by the ninth.
 3. Start the next segment with ``smp_start``. The macro discards polarities until one with
    ``pol_first`` and the segment's ``pol_seg``, and the sequence numbers start again from 0.
+   Your polarity source may then still hold the polarities of at most three older segments.
 4. Send a complete template (256 taps, ending with ``tpl_last``) before the segment's
-   cancellation is due. The template counts as missing after a core reset, and the cancellation
-   waits for a complete load.
+   cancellation is due. The template counts as missing after a core reset and at power-up, a
+   load of fewer than 256 taps does not complete it, and the cancellation waits for a complete
+   load.
 
 To reset the AXI domain alone:
 
