@@ -288,7 +288,7 @@ write of 1 to STATUS reaches the core as a pulse of one ``axi_clk`` cycle.
 The ``axi_clk`` tree is built to the latency of the ``clk`` tree at the top's own registers
 within 30 ps, because the crossing paths are timed as synchronous. From either clock pin to any
 flop the insertion delay is at most 595 ps at SS, and the skew over every flop of both levels is
-at most 100 ps. The insertion delay is shared as 230 ps inside a tile and 300 ps from the top's
+at most 100 ps. Both are taken at each flop's late clock arrival with the 5% OCV derate. The insertion delay is shared as 230 ps inside a tile and 300 ps from the top's
 pin to the tiles' clock pins over a balanced east-west trunk. The top's own flops are balanced to
 the tiles' flops.
 
@@ -601,8 +601,10 @@ Output stall
    segments, the third segment after at its start).
 
 Clock
-   The insertion delay is budgeted as 230 + 300 = 530 ps against the limit of 595 ps, which
-   leaves 65 ps. The skew limit is 100 ps over every flop, and 30 ps on boundary paths.
+   The insertion delay is budgeted as 230 + 300 = 530 ps midway between early and late arrival.
+   The late arrival with the 5% derate, at which the limit of 595 ps is judged, lies about 8%
+   over that midpoint in this kit (5% from the derate and about 3% from the cells' early and
+   late pin capacitances), so the budget comes to about 572 ps and leaves about 23 ps. The skew limit is 100 ps over every flop, and 30 ps on boundary paths.
 
 Threshold voltage
    LVT is the first flavour and takes the flops and clock buffers. SLVT cells are at most 28% of
