@@ -157,3 +157,12 @@ route (six threads): 12 of 12 steps passed in 26.0 minutes. The flow line took 6
 148 and 158 s (tile flow, its check, tile early run, top synthesis, top early run), and the top
 function run 1,462 s; the longer times against the run above come from the 16 threads of the
 routes beside it.
+
+At 7b8d0b6, after the repair of the polarity match and the new pass timing, ``.ci/run`` with an
+empty ``HOME`` and the default ``CI_JOBS`` of 8 ran in a clean clone beside the top's clock-tree
+and global-route stages (four threads): 13 of 13 steps passed in about 15 minutes. The pass
+timing took 106 s and the top function run 502 s. The top function run's figures were
+``bench_segment_cycles=65536``, 98.9% of lines, 98.1% of branches, 90% of mutants and 95% of
+control mutants, and its twelve runs took 38.1 s of simulation against the 40 s that the
+sign-off command allows for all of them together. The bench no longer prints a pass figure,
+because the pass length is measured by ``make pass-timing``.
