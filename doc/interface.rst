@@ -139,8 +139,10 @@ these:
 
 The block numbers the segments as they start, so the next group always belongs to the oldest
 segment whose group has not begun. A dropped segment's polarities are taken and discarded once
-a later segment has started, whether or not a buffer side is free or a finished table waits, and
-``pol_ready`` is then high in one cycle of three.
+a later segment has started. While the next group is also a dropped segment's, they are taken
+whether or not a buffer side is free or a finished table waits, at most one in every three
+cycles. Once the next group belongs to a segment that waits for its polarities, they are taken
+as that segment's own would be.
 
 After a core reset the block does not know which groups the source still holds. It takes and
 discards polarities until one with ``pol_first = 1`` and ``pol_seg`` equal to the ``smp_seg`` of
