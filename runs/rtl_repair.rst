@@ -69,3 +69,25 @@ Not reached by any run: a segment's first polarity taken on the edge of its own 
 while the group of the segment that this start drops is still live (``input_stage.sv``, the
 ``start_slot`` branch of ``polarity_owner``). The bench's polarity source offers a first
 polarity one edge after the start.
+
+Pass timing
+-----------
+
+The bench's ``FIGURE pass_cycles`` was the difference in first-word latency between 16 passes
+and none, divided by 16: the 46 cycles from one SEARCH to the next, which MAX_PASS also gives.
+It left out the corrections that end a pass, and the sign-off bench may not probe inside the
+design (``design`` failed ``bench/inside`` on a trial probe). ``make pass-timing`` now wraps the
+testbench, probes the RTL, and times every pass of every run from the edge on which the pass
+control issues its SEARCH to the edge on which the last tile register file takes the pass's last
+correction. It also checks that every tile writes each of its four lane entries once a pass. In
+``make signoff`` at 270f3ec::
+
+    pass_timing: longest pass 54 cycles (test=workload), limit 56, from 12 runs with passes
+    pass_timing: PASS
+
+All 469 passes took 54 cycles. On scratch copies of the RTL, not committed, the check failed as
+it should: with each correction's register-file write made three cycles late in
+``tile_service`` every bench run still passed and MAX_PASS still read 46, while the pass timing
+reported ``pass 1 took 57 cycles, more than 56``, and with the correction lane five cycles longer
+it read 59. The goal ``bench_max_pass_cycles`` stands in ``signoff/pending`` as a ``tool:`` row
+with this check beside it.
