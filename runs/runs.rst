@@ -700,3 +700,23 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0
      - 4,853.9 (placed cells' own area, as sign-off counts it)
      - closure
+   * - tile
+     - make signoff at 270f3ec, repaired top RTL, tile inputs unchanged, on a replaced machine
+     - whole ``signoff`` run, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +7.2
+     - n/a
+     - 0 markers
+     - 3,377
+     - closure
+   * - top
+     - as above
+     - repair round (global route -65.7 / +9.9 ps, ECO round +23.1 / +20.0 ps); final stage running when recorded
+     - +5.3
+     - 0
+     - +5.1
+     - n/a
+     - n/a
+     - 64,868 (global route stage report)
+     - closure

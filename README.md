@@ -25,8 +25,10 @@ ended in that run:
 - `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`, with setup +11.8 ps at SS, hold +7.2 ps at FF,
   5.244 mW, 6,739.6 um2 of die and 0.23% IR drop, the figures of every earlier tile build. Its
   floorplan check, scan flush, four-state simulation, pass timing and clock-tree report passed.
-- `grasmere_sts`: the layout was still being built when this file was last changed, so the top's
-  whole run, its flat timing, scan flush and netlist simulation on the repaired RTL have not run.
+- `grasmere_sts`: the layout had passed its repair round (+5.3 ps setup at SS, +5.1 ps hold at
+  FF, 0 router markers) and was in its final stage when this file was last changed, so the top's
+  whole run, its flat timing, scan flush and netlist simulation on the repaired RTL have not run
+  (runs/closure.rst, "`make signoff` at 270f3ec, on the repaired RTL").
 
 Two items are open in `signoff/pending`:
 
