@@ -339,6 +339,80 @@ stand-alone SDCs from the resized tile of ``make signoff`` at 2653145 (its final
 views in ``build/``), in six arrival sessions of 57 to 66 s. The top's views wait for the top
 rebuilt on that tile; the comparison of the models against their own layouts was not run again.
 
+Views of the repaired RTL's build
+---------------------------------
+
+``make views views-compare`` wrote both levels' views from the final databases of ``make signoff``
+at e0d235d (runs/closure.rst), beside the top's whole ``signoff`` run. The tile's views were up to
+date. The top's models took 187, 87 and 109 s and its twelve arrival sessions 79 to 126 s. The
+figures of these views are in Grasmere-STS integration notes. The largest optimistic differences
+of the models from the layouts are the earliest clock-to-output of ``res_valid`` (27.3 ps at SS)
+and the input setup of ``s_axi_wvalid`` (9.0 ps at SS)::
+
+   Model arcs: output clk     early   51 arcs,   +5.69 to  +27.31 ps, largest +27.31 at res_valid
+   Model arcs: input  axi_clk late    56 arcs,   -9.01 to   -3.97 ps, largest -9.01 at s_axi_wvalid
+
+Each hand-off SDC was again read against its mode's own SDC at its own corner, with the same
+session settings as above (24 sessions, two at a time, 932 s). Every pair agrees within
+0.006 ps, and each pair has the same worst path under both files. The script of these sessions
+is not part of the repository.
+
+.. list-table:: Worst port slack (ps), mode's SDC against hand-off SDC of the same corner, e0d235d build
+   :header-rows: 1
+
+   * - Level, mode
+     - Corner
+     - Setup, inputs / outputs
+     - Hold, inputs / outputs
+   * - top, ``func``
+     - SS
+     - 10.814 / 10.512 against 10.819 / 10.507
+     - 37.492 / 100.122 against 37.487 / 100.121
+   * - top, ``func``
+     - TT
+     - 109.620 / 117.396 against 109.621 / 117.395
+     - 22.440 / 67.168 against 22.437 / 67.166
+   * - top, ``func``
+     - FF
+     - 162.733 / 181.890 against 162.733 / 181.890
+     - 10.624 / 47.628 against 10.622 / 47.625
+   * - top, ``shift``
+     - SS
+     - 417.153 / 7458.912 against 417.158 / 7458.907
+     - 37.492 / 100.122 against 37.487 / 100.121
+   * - top, ``shift``
+     - TT
+     - 564.797 / 7565.797 against 564.798 / 7565.795
+     - 22.440 / 67.168 against 22.437 / 67.166
+   * - top, ``shift``
+     - FF
+     - 648.042 / 7630.290 against 648.042 / 7630.290
+     - 10.624 / 47.628 against 10.622 / 47.625
+   * - tile, ``func``
+     - SS
+     - 11.816 / 96.803 against 11.817 / 96.802
+     - 107.431 / 86.369 against 107.433 / 86.366
+   * - tile, ``func``
+     - TT
+     - 132.468 / 176.082 against 132.466 / 176.084
+     - 50.313 / 58.848 against 50.312 / 58.848
+   * - tile, ``func``
+     - FF
+     - 188.052 / 217.661 against 188.052 / 217.661
+     - 11.561 / 41.287 against 11.555 / 41.293
+   * - tile, ``shift``
+     - SS
+     - 6240.418 / 7745.202 against 6240.418 / 7745.202
+     - 107.431 / 86.369 against 107.433 / 86.366
+   * - tile, ``shift``
+     - TT
+     - 6725.329 / 7824.482 against 6725.327 / 7824.484
+     - 50.313 / 58.848 against 50.312 / 58.848
+   * - tile, ``shift``
+     - FF
+     - 6966.172 / 7866.060 against 6966.172 / 7866.061
+     - 11.561 / 41.287 against 11.555 / 41.293
+
 Checks of the scripts and what was not run
 ------------------------------------------
 
