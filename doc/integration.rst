@@ -31,11 +31,10 @@ specified in Grasmere-STS interface.
      - Stand-alone constraints of each mode (``func``, ``shift``) at each corner (``ss``,
        ``tt``, ``ff``), for reading with that corner's model or netlist only
 
-The figures come from release 1.0: ``make signoff`` from an empty build folder at 1191e03 and
-its whole sign-off runs (runs/closure.rst, "Clean rebuild at 1191e03"). That build gave, stage
-by stage, the same databases' figures as the build at dfb3f07, so the views' figures that name
-dfb3f07 (``make views`` on the database of ``make signoff`` at that commit) hold for the release
-too. The macro is not signed off (read *Estimates and open items* below).
+The figures come from the build of ``make signoff`` at e0d235d, on the RTL of bf70a80, and from
+``make views`` and ``make views-compare`` on that build (runs/closure.rst, "``make signoff`` at
+270f3ec and e0d235d, on the repaired RTL"). The macro is not signed off (read *Estimates and
+open items* below).
 
 Placement
 ---------
@@ -171,35 +170,34 @@ on top of the macro's own.
      - Value
      - Run
    * - Power on the workload, TT (0.7 V)
-     - 99.13 mW, about 142 mA
-     - ``signoff run signoff/grasmere_sts.toml``, 1191e03
-   * - IR drop in the top's grid, worst rail (VSS; VDD 0.66%), against 2%
-     - 0.67%
+     - 98.71 mW, about 141 mA
+     - ``signoff run signoff/grasmere_sts.toml``
+   * - IR drop in the top's grid, worst rail (VDD; VSS 0.67%), against 2%
+     - 0.68%
      - as above
    * - IR drop inside a tile, worst rail (VDD; VSS 0.21%), against 1%
      - 0.23%
-     - ``signoff run signoff/sts_tile.toml``, 1191e03
+     - ``signoff run signoff/sts_tile.toml``
    * - Both levels, at most, against 3%
-     - 0.90%
+     - 0.91%
      - sum of the two rows above
 
 The power counts each tile with its own run's 5.244 mW and each SRAM by its typical view and the
 load that the requirements give (2.0 mW for each ``fakeram_256x64``, 1.0 mW for the
-``fakeram7_256x32``), because the SRAMs have no other views. The drop of 0.90% is the sum of the
+``fakeram7_256x32``), because the SRAMs have no other views. The drop of 0.91% is the sum of the
 worst drops of the two levels, which need not fall on the same cell. Two copies draw about
-198 mW.
+197 mW.
 
 Routing over the macro
 ----------------------
 
-The macro routes its signals on M1 to M7, and the LEF obstructs M1 to M7 over the whole die. On
-M8 and M9 it obstructs the strap pairs only: each VSS and VDD pair with its gap is 3.6 um wide
-on the 21.6 um pitch, and leaves 18.0 um free between pairs. The M8 pairs run east-west from
-x = 3.888 to 620.672 um at y = 5.36 um plus multiples of 21.6 um, up to the pair at
-y = 307.76 um (LEF of the dfb3f07 build). Your
-signal wires can cross a copy on M8 and M9 in these gaps, but they cannot reach down to M7.
-Coupling between such wires and the macro's M7 wires is in neither the macro's SPEF nor its
-models, and no run checked such a crossing.
+The macro routes its signals on M1 to M7, and the LEF obstructs M1 to M7 over the whole die. On M8
+and M9 it obstructs the strap pairs only: each VSS and VDD pair with its gap is 3.6 um wide on the
+21.6 um pitch, and leaves 18.0 um free between pairs. The M8 pairs run east-west from x = 3.888 to
+620.672 um at y = 5.36 um plus multiples of 21.6 um, up to the pair at y = 307.76 um (the LEF that
+``make views`` wrote). Your signal wires can cross a copy on M8 and M9 in these gaps, but they
+cannot reach down to M7. Coupling between such wires and the macro's M7 wires is in neither the
+macro's SPEF nor its models, and no run checked such a crossing.
 
 Clocks
 ------
@@ -207,21 +205,51 @@ Clocks
 Drive ``clk`` at 998.4 MHz and ``axi_clk`` at 499.2 MHz from one source. ``axi_clk`` must be
 synchronous to ``clk``, with each of its rising edges on a rising edge of ``clk`` (every other
 one). The macro has no synchronizer between the two domains. Its register block and core
-exchange data on paths that were timed with both pins switching together, so the two pins of a
-copy must see equal arrivals. Any difference that your tree leaves between them comes off the
-macro's slack, whose worst is +5.5 ps for setup (SS) and +0.7 ps for hold (FF) over every mode
-and corner (``signoff run signoff/grasmere_sts.toml``, 1191e03). The slack of the
-crossing paths alone was not reported. In scan shift both clocks run at 100 MHz, in phase.
+exchange data on paths that were timed with both pins switching together, so any difference
+that your tree leaves between the two pins comes off the slack of those paths. Flat timing over
+the top and its tiles (``make flat-timing``, ``func`` mode) gives their worst slack after the
+30 ps setup and 8 ps hold uncertainty:
+
+.. list-table:: Worst slack of the paths between ``clk`` and ``axi_clk`` (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner
+     - ``clk`` to ``axi_clk``, setup
+     - ``clk`` to ``axi_clk``, hold
+     - ``axi_clk`` to ``clk``, setup
+     - ``axi_clk`` to ``clk``, hold
+   * - SS
+     - 589.4
+     - 37.4
+     - 455.0
+     - 129.9
+   * - FF
+     - 765.3
+     - 22.6
+     - 705.0
+     - 55.5
+
+A later ``axi_clk`` eats the hold slack of paths into ``axi_clk`` and the setup slack of paths out
+of it; an earlier one the reverse. So ``axi_clk`` may reach its pin at most 37.4 ps after ``clk``
+at SS and 22.6 ps at FF, and at most 129.9 ps before it at SS and 55.5 ps at FF. Keep the two pins
+of a copy within 22.6 ps late and 55.5 ps early of each other (``axi_clk`` against ``clk``), the
+smaller figures of SS and FF; TT was not run. The worst slack of the macro over every path, mode
+and corner is +5.7 ps for setup (SS) and +7.4 ps for hold (FF) (``signoff run
+signoff/grasmere_sts.toml`` in that ``make signoff``). In scan shift both clocks run at 100 MHz,
+in phase.
 
 Nothing in the macro assumes a relation between the clocks of the two copies. Give each copy its
 own branch to its ``clk`` and ``axi_clk`` pins, which sit 1.92 um apart. Where your logic moves
 data between the two copies, time that path yourself against each copy's own pin arrival.
 
-The macro's limits are 595 ps from either clock pin to any flop at SS and 100 ps of skew, and the
-table below gives what the build reached. The port budgets count from the mean clock arrival at
-the macro's registers, so your flops that launch into a copy and capture from it should be
-clocked later than the copy's pins by that mean arrival. Treat each clock pin as a sink with the
-latency below.
+The macro's limits are 595 ps from either clock pin to any flop at SS with 5% OCV, and 100 ps of
+skew. At the late clock arrival with the 5% derate, this build's latest ``clk`` flop is at 618.6
+ps at SS and its skew is 110.5 ps, both over the limits (see *Estimates and open items*);
+``axi_clk`` reaches 558.9 ps with 11.1 ps of skew. The table below gives the latencies. The port
+budgets count from the mean clock arrival at the macro's registers, so your flops that launch into
+a copy and capture from it should be clocked later than the copy's pins by that mean arrival.
+Treat each clock pin as a sink with the latency below.
 
 .. list-table:: Clock latency from the pin to the macro's registers (ps)
    :header-rows: 1
@@ -230,45 +258,48 @@ latency below.
    * - Corner
      - Clock
      - Reference register, late / early
-     - All flops, earliest to latest
+     - All flops at their late arrival, earliest to latest
      - Run
    * - SS
      - ``clk``
-     - 540.4 / 475.1
-     - 483.3 to 570.2
-     - ``make views``; ``make flat-timing``, dfb3f07
+     - 539.2 / 474.0
+     - 508.1 to 618.6
+     - ``make views``; ``make flat-timing``
    * - SS
      - ``axi_clk``
-     - 540.0 / 478.5
-     - 507.0 to 513.8
+     - 553.6 / 489.6
+     - 547.7 to 558.9
      - as above
    * - TT
      - ``clk``
-     - 404.6 / 357.5
+     - 405.3 / 356.8
      - not run
-     - ``make views``, dfb3f07
+     - ``make views``
    * - TT
      - ``axi_clk``
-     - 398.6 / 353.8
+     - 409.4 / 362.4
      - not run
-     - ``make views``, dfb3f07
+     - ``make views``
    * - FF
      - ``clk``
-     - 328.7 / 289.9
-     - 292.2 to 361.6
-     - ``make views``; ``make flat-timing``, dfb3f07
+     - 328.8 / 290.5
+     - 307.6 to 394.5
+     - ``make views``; ``make flat-timing``
    * - FF
      - ``axi_clk``
-     - 314.6 / 279.9
-     - 295.5 to 300.6
+     - 323.7 / 287.0
+     - 317.9 to 328.0
      - as above
 
-The reference register is the one nearest the mean arrival, as sign-off picks it, and its late
-and early arrivals are those that the stand-alone SDCs add to the budgets. The mean lies between
-them, about 508 ps for ``clk`` at SS. Set this latency on the pins by hand. The Liberty models
-also give each clock pin a clock-tree latency (``clk`` at SS: 443.0 ps minimum and 543.8 ps
-maximum on the rising edge), taken over every register of the macro rather than at the
-reference register, so they do not give the figures that the budgets count from.
+The reference register is the one nearest the mean arrival, as sign-off picks it: the mean of the
+top's own registers, since sign-off times the top with the tiles' models. Its late and early
+arrivals are those that the stand-alone SDCs add to the budgets. The mean lies between them, about
+507 ps for ``clk`` at SS. Over the registers of both levels the mean is later: in flat timing at
+SS the reference register's late arrival is 561.3 ps, 22.3 ps after the one above. Set this
+latency on the pins by hand. The Liberty models also give each clock pin a clock-tree latency
+(``clk`` at SS: 437.9 ps minimum and 554.6 ps maximum on the rising edge), taken over every
+register of the macro rather than at the reference register, so they do not give the figures that
+the budgets count from.
 
 Port budgets
 ------------
@@ -320,7 +351,8 @@ The stand-alone SDCs give these budgets as plain numbers counted from the edge a
 budget plus the late arrival of the reference register for ``-max`` and the early one for
 ``-min``, each measured at the file's own corner. Read ``grasmere_sts_func_ss.sdc`` with the SS
 model, ``grasmere_sts_func_ff.sdc`` with the FF model, and so on. At its own corner each file
-gives the same worst port slack as the mode's own SDC, within 0.01 ps (runs/handoff_views.rst).
+gives the same worst port slack as the mode's own SDC, within 0.006 ps on this build
+(runs/handoff_views.rst).
 The resets are bounded to one period of their domain's clock from the pin to the first
 synchronizer stage (``set_max_delay -ignore_clock_latency``), and their hold is not checked.
 In ``func``, ``scan_en`` has no setup check against ``clk``, and into the ``axi_clk`` flops it is
@@ -328,10 +360,11 @@ bounded in the same way by one ``axi_clk`` period from the pin; its hold is chec
 
 The models are close to the layout except for the earliest clock-to-output. A model holds one
 arc for each output, taken from its latest path, so hold on a path that your flops capture
-from the macro is optimistic by up to 25.3 ps at SS, 18.2 ps at TT and 14.2 ps at FF
-(``res_valid``). The latest clock-to-output is up to 10.0 ps optimistic at SS and 11.1 ps at FF
-(``res_data[39]``), and input setup up to 8.7 ps at SS (``s_axi_awaddr[3]``) and 2.9 ps at FF
-(``make views-compare`` on the dfb3f07 build, runs/closure.rst). Leave that margin on those
+from the macro is optimistic by up to 27.3 ps at SS and 18.6 ps at TT (``res_valid``) and
+14.3 ps at FF (``res_data[38]``). The latest clock-to-output is up to 9.8 ps optimistic at SS,
+10.5 ps at TT and 10.9 ps at FF (``res_data[39]``), and input setup up to 9.0 ps at SS and
+5.2 ps at TT (``s_axi_wvalid``) and 3.0 ps at FF (``s_axi_wdata[6]``) (``make views-compare`` on
+this build). Leave that margin on those
 paths, or time them flat on the netlist and SPEF.
 
 Resets
@@ -389,7 +422,7 @@ Scan
 only an inverted output, so the data inverts at every flop. The table gives whether each chain
 inverts from its ``scan_in`` to its ``scan_out``.
 
-.. list-table:: Scan chains (``make top-scan``, dfb3f07)
+.. list-table:: Scan chains (``make top-scan``)
    :header-rows: 1
    :widths: 10 20 20 12 13 25
 
@@ -427,14 +460,14 @@ inverts from its ``scan_in`` to its ``scan_out``.
      - above tile 0
      - above tile 0
      - ``clk``
-     - 2,482
-     - top's own flops, not inverting
+     - 2,501
+     - top's own flops, inverting
    * - 5
      - above tile 7
      - above tile 7
      - ``clk``
-     - 2,482
-     - top's own flops, not inverting
+     - 2,501
+     - top's own flops, inverting
    * - 6
      - centre
      - centre
@@ -442,13 +475,14 @@ inverts from its ``scan_in`` to its ``scan_out``.
      - 151
      - top's own flops, inverting
 
-The chains hold 26,919 flops in all, and a full load takes 5,457 shift cycles, 54.6 us at
+The chains hold 26,957 flops in all, and a full load takes 5,457 shift cycles, 54.6 us at
 100 MHz. No chain ends on a synchronizer's first stage. Each of chains 0 to 3 starts at one of
-the top's own flops, which the stitching took out of chains 4 and 5. Take the lengths and
-polarities of the build that you receive from its ``make top-scan`` report. On the dfb3f07 build every
-``scan_out`` port is driven by a buffer of its own (``make top-check``: "scan output buffers: 7
-ports, each driven by a buffer of its own"), and its scan flush passed (``make top-scan``).
-Keep each port's load near the 5 fF that the macro is timed with.
+the top's own flops, which the stitching took out of chains 4 and 5. Lengths and polarities
+follow the stitching of each build, so take them from the ``make top-scan`` report of the build
+that you receive. Every ``scan_out`` port is driven by a buffer of its own (``make top-check``:
+"scan output buffers: 7 ports, each driven by a buffer of its own"), and the scan flush of every
+chain passed (``make top-scan``). Keep each port's load near the 5 fF that the macro is timed
+with.
 
 Estimates and open items
 ------------------------
@@ -459,14 +493,27 @@ figure that rests on these views is an estimate: the macro's setup and hold slac
 paths, its power and its IR drop. No port reaches an SRAM without a register, so no arc of the
 Liberty models rests on them.
 
-The macro is not signed off. In release 1.0 (``make signoff`` at 1191e03) the tile's whole run
-ended SIGNOFF PASS, and the top's ended ``SIGNOFF FAIL grasmere_sts (not signed off): 27
-passed; failed: clocks, electrical; open: record``: the clock slew at TT reaches 121.4 ps
-against 60 ps at one station register's clock pin (9 of 5,119 pins over); ``electrical`` failed
-only on a pending row under which nothing failed any more; and the recorded figures were an
-earlier build's. Flat timing of the release missed setup by 2.7 ps at SS on ``scan_en`` into the
-AXI registers and the 30 ps boundary limit of review finding R7 by 3.6 ps at SS; at FF it
-passed (runs/closure.rst).
+The macro is not signed off. In this build's ``make signoff`` the tile's whole run ended ``SIGNOFF
+PASS sts_tile: 28 passed`` and the top's ended ``SIGNOFF FAIL grasmere_sts (not signed off): 28
+passed; failed: record; open: goals``. ``record`` failed only because ``runs/signoff.csv`` held
+the previous build's count of excepted endpoints (5,135 against 5,173), and ``goals`` is open
+because sign-off cannot measure the pass length, which ``make pass-timing`` measures instead (54
+cycles against 56). Flat timing over both levels (``make flat-timing``) passed at FF and failed at
+SS on three items:
+
+- Insertion delay and skew. At the late arrival with the 5% derate the latest ``clk`` flop
+  (``u_feeder.window_live[21]``) is at 618.6 ps against 595 ps, and the skew is 110.5 ps
+  against 100 ps. The tiles' flops are clocked about 550 ps after the pin, because the top
+  registers that exchange data with them must be clocked alike (review finding R7), and the
+  top's own registers then spread from 508.1 to 618.6 ps around them.
+- Setup on ``res_ready``, -11.3 ps at SS into ``u_result_stream.used[2]``. Flat timing counts
+  the port budgets from the mean arrival over the registers of both levels, which lies 22.3 ps
+  later than the mean of the top's own registers that sign-off and the stand-alone SDCs use.
+  From the latter the same path has +11.0 ps. Paths between registers meet setup flat, with
+  +6.4 ps at worst.
+- The R7 boundary report. One pair differs by 35.3 ps against 30 ps (``u_tile_7/rd_valid``
+  into station 7's ``core_rd_data[5]``). Every other pair is within 25.7 ps at SS and 20.4 ps
+  at FF.
 
 These were not run: a chip with two copies (placement, routing, DRC, LVS, timing or IR drop
 with your grid), any orientation other than R0, a connection to the M9 straps from the Pad

@@ -720,3 +720,33 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - n/a
      - 64,868 (global route stage report)
      - closure
+   * - top
+     - make signoff resumed at e0d235d on the 270f3ec build (same flow and RTL)
+     - final, GDS, whole ``signoff`` run, SIGNOFF FAIL (failed: record, one recorded count; open: goals)
+     - +5.7
+     - 0
+     - +7.4
+     - n/a
+     - 0
+     - 4,829.2 (placed cells' own area, as sign-off counts it)
+     - closure
+   * - both
+     - make flat-timing on that build
+     - flat timing, failed at SS (port setup, insertion, skew, one boundary pair), passed at FF
+     - -11.3 (``res_ready``; +6.4 between registers)
+     - -15.9
+     - +7.9
+     - n/a
+     - n/a
+     - n/a
+     - closure
+   * - top
+     - trial of the clock-tree balance on a copy of that build's placement (flow unchanged)
+     - clock tree
+     - +7.0
+     - 0
+     - +11.3
+     - n/a
+     - n/a
+     - 64,826 (clock tree stage report)
+     - closure

@@ -9,78 +9,79 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **not signed off** at its current RTL. Commit bf70a80 repaired two faults in
-the top's RTL, which three new testbench runs show (runs/rtl_repair.rst): the polarity port could
-correlate a segment with an earlier dropped segment's polarities, and a template load shorter
-than 256 taps counted as complete after a core reset. The tile's RTL did not change. The last
-layout signed off at both levels is that of 67cf613, built from the RTL before the repair, so
-its figures in this file do not stand for the current RTL. Where they are quoted below, the row
-names that run.
-
-`make signoff` on the repaired RTL began at 270f3ec on a replaced machine whose build folder
-had been empty two hours before, when the tile was built from the same tile inputs. The
-clock-report scripts of 5f2c918 were in place before its clock-tree step ran. Its tile part
-ended in that run:
+The design is **not signed off**. Commit bf70a80 repaired two faults in the top's RTL, which
+three testbench runs show (runs/rtl_repair.rst): the polarity port could correlate a segment
+with an earlier dropped segment's polarities, and a template load shorter than 256 taps counted
+as complete after a core reset. `make signoff` then rebuilt the top on the repaired RTL and
+judged both levels (runs/closure.rst, "`make signoff` at 270f3ec and e0d235d, on the repaired
+RTL"):
 
 - `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`, with setup +11.8 ps at SS, hold +7.2 ps at FF,
-  5.244 mW, 6,739.6 um2 of die and 0.23% IR drop, the figures of every earlier tile build. Its
-  floorplan check, scan flush, four-state simulation, pass timing and clock-tree report passed.
-- `grasmere_sts`: the layout had passed its repair round (+5.3 ps setup at SS, +5.1 ps hold at
-  FF, 0 router markers) and was in its final stage when this file was last changed, so the top's
-  whole run, its flat timing, scan flush and netlist simulation on the repaired RTL have not run
-  (runs/closure.rst, "`make signoff` at 270f3ec, on the repaired RTL").
+  5.244 mW, 6,739.6 um2 of die and 0.23% IR drop. Its floorplan check, scan flush, four-state
+  simulation, pass timing and clock-tree report passed.
+- `grasmere_sts`: `SIGNOFF FAIL grasmere_sts (not signed off): 28 passed; failed: record; open:
+  goals`, with setup +5.7 ps at SS, hold +7.4 ps at FF, 0 DRC violations and LVS clean.
+  `record` failed only on the count of excepted endpoints, 5,173 against the 5,135 recorded
+  before the repair, a count that the check holds exactly. The repaired input stage has more
+  flops, and the timed endpoints rose from 28,790 to 28,980, within their 2%.
+  Its floorplan check, tile metrics, scan flush and the twelve
+  testbench runs on the final netlists passed. Flat timing over both levels passed at FF and
+  failed at SS on the items below.
 
-Two items are open in `signoff/pending`:
+These items are open in `signoff/pending`:
 
 - `grasmere_sts:goals:bench_max_pass_cycles` (`tool:`). The locked goal takes a testbench
   figure, but a pass ends on a register-file write inside the tiles that no pin shows, and the
-  sign-off bench may not reach inside the design. `make pass-timing` stands in: it runs every
-  testbench run on the RTL in a wrapper that probes the tiles and times each pass from its
-  SEARCH to its last corrected tap written. The longest of the 469 passes of the twelve runs
-  takes 54 cycles against 56. With this row the top's whole run can end `SIGNOFF OPEN` at best.
-- `flat_insertion`. Insertion delay and skew are now judged at each register's late clock
-  arrival with the SDC's 5% derate, as the requirements state the targets (`make tile-clock`,
-  `make flat-timing`). The latest register of the 67cf613 layout arrived at 577.0 ps midway
-  between its early and late arrivals. On the tile the late, derated arrival lies 7.9% over
-  that midpoint, so the top's latest register is expected near 620 ps against 595 ps
-  (an estimate; the flat run on the repaired layout gives the figure). The cause is the depth of
-  the top's clock tree: the tiles are clocked late enough that their boundary registers meet the
-  top's own registers, whose tree already takes most of the budget, and the tile's own tree
-  (up to 251.8 ps late at SS) comes on top of it.
+  sign-off bench may not reach inside the design. The whole run with `signoff` 1.6d
+  again measured no such figure. `make pass-timing` stands in: it runs every testbench run on
+  the RTL in a wrapper that probes the tiles and times each pass from its SEARCH to its last
+  corrected tap written. The longest of the 469 passes of the twelve runs takes 54 cycles
+  against 56. With this row the top's whole run can end `SIGNOFF OPEN` at best.
+- `flat_insertion`. Insertion delay and skew are judged at each register's late clock arrival
+  with the SDC's 5% derate, as the requirements state the targets. The latest `clk` flop is at
+  618.6 ps at SS against 595 ps, and the skew is 110.5 ps against 100 ps (`make flat-timing`;
+  394.5 and 86.9 ps at FF). The tiles' flops sit about 550 ps after the pin, because the top
+  trunk reaches the tile pins at 323 to 342 ps and the tile's own tree adds up to 251.8 ps, and
+  the top registers that exchange data with the tiles are clocked alike (review finding R7).
+- `flat_port_setup`. Flat timing at SS reads -11.3 ps from `res_ready` into
+  `u_result_stream.used[2]`. It counts the port budgets from the mean arrival over the registers
+  of both levels, whose reference register arrives 22.3 ps later than that of the top's own
+  registers, which sign-off and the hand-off SDCs use. From the latter the path has +11.0 ps.
+  Paths between registers meet setup flat (+6.4 ps at worst).
+- `flat_boundary`. One pair of the R7 boundary report differs by 35.3 ps at SS against 30 ps
+  (`u_tile_7/rd_valid` into station 7's `core_rd_data[5]`). The repair round, which only delays
+  early registers, left that late register 4.7 ps outside its window.
 
 ## Targets and results
 
-Each row names the run that gave its figures: `make signoff` at 270f3ec on the repaired RTL
-(the tile and the RTL checks), `make signoff` at 40fcdaa (both whole runs and the project's
-checks, runs/closure.rst), whose figures the clean rebuild at 67cf613 repeated line for line,
-the f2e1f5e run from an empty build folder, or the release run at 1191e03. The top's layout
-figures all come from the RTL before the repair at bf70a80. Paths and power through the SRAMs
-use their typical-only views and are estimates. Release 1.0 is 1191e03 (runs/closure.rst,
-"Clean rebuild at 1191e03"), whose top was not signed off.
+Every figure comes from `make signoff` at e0d235d on the repaired RTL, which resumed the build
+begun at 270f3ec (runs/closure.rst, "`make signoff` at 270f3ec and e0d235d, on the repaired
+RTL"): the whole runs of both levels, the project's own checks, and `make views-compare` on
+that build. Paths and power through the SRAMs use their typical-only views and are estimates.
 
 | Target (requirements) | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core and AXI clocks | 998.4 MHz, 499.2 MHz synchronous | both levels timed at 1,001.6 ps and 2,003.2 ps | SDCs in `constraints/`, both whole runs |
 | Modes | functional, scan shift at 100 MHz | `func` and `shift` at SS, TT and FF in both whole runs | as above |
 | Uncertainty | 30 ps setup, 8 ps hold | in every SDC | as above |
-| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; top setup +15.2 ps, hold +7.2 ps with them; port register skew 46.3 ps at SS against 50.1 | top whole run, 40fcdaa |
-| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole runs, 1191e03, f2e1f5e, 40fcdaa and 270f3ec |
+| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; worst input setup +10.8 ps and hold +10.6 ps with them; port register skew 30.2 ps at SS against 50.1 | top whole run; hand-off SDC comparison (runs/handoff_views.rst) |
+| Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole run |
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
-| Top setup at SS | WNS >= 0 | +15.2 ps (`func`), +415.0 ps (`shift`) on the top alone; flat over both netlists +15.2 ps (estimate: SRAM views) | top whole run, `make flat-timing`, 40fcdaa |
-| Top hold at FF | WNS >= 0 | +7.2 ps on the top alone (both modes); flat +7.9 ps | top whole run, `make flat-timing`, 40fcdaa |
-| Insertion and skew, pin to flop, at the late arrival with 5% OCV | at most 595 ps and 100 ps | tile 207.0 to 251.8 ps late at SS, 44.8 ps skew (the tile's share of the 595 ps is 295); flat over both levels not yet run at the late arrival: 577.0 ps and 91.1 ps skew midway between early and late arrival on the 40fcdaa layout, about 620 ps late (estimate, listed in `signoff/pending`); clock slew at TT 43.1 ps against 60 | `make tile-clock`, 270f3ec; `make flat-timing` (`func` at SS) and top whole run, 40fcdaa |
-| Boundary paths (review finding R7) | launch and capture within 30 ps | 24.4 ps at SS and 19.9 ps at FF, both modes, on every tile pin with register paths (34.0 ps at SS on the f2e1f5e build) | `make flat-timing`, 40fcdaa |
-| Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-check`, tile whole run, 1191e03 |
-| Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,927 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, top whole run, 40fcdaa |
-| SLVT share | at most 28% | tile 0.4%, top 1.3% | stage reports, f2e1f5e and 40fcdaa |
-| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS (1191e03); top 0.66% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs, 1191e03 and 40fcdaa |
-| Register file | cell area and worst port slack reported | 1,925.0 um2 of the tile (57.0% of its cells); worst port slack 41.8 ps (service read port) at SS | `make tile-metrics`, 1191e03 |
+| Top setup at SS | WNS >= 0 | +5.7 ps (`func`), +417.2 ps (`shift`) on the top alone; flat over both netlists -11.3 ps on `res_ready`, whose budget flat timing counts from a reference 22.3 ps later, and +6.4 ps between registers (estimate: SRAM views; listed in `signoff/pending`) | top whole run, `make flat-timing` |
+| Top hold at FF | WNS >= 0 | +7.4 ps on the top alone (both modes); flat +7.9 ps | top whole run, `make flat-timing` |
+| Insertion and skew, pin to flop, at the late arrival with 5% OCV | at most 595 ps and 100 ps | flat over both levels at SS: `clk` 508.1 to 618.6 ps, skew 110.5 ps (listed in `signoff/pending`), `axi_clk` 547.7 to 558.9 ps; at FF 394.5 ps and 86.9 ps; tile alone 207.0 to 251.8 ps at SS, 44.8 ps skew; clock slew at TT 42.6 ps against 60 | `make flat-timing` (`func`), `make tile-clock`, top whole run |
+| Boundary paths (review finding R7) | launch and capture within 30 ps | 35.3 ps at SS on one pair (`u_tile_7/rd_valid`), every other pair within 25.7 ps; 20.4 ps at FF (listed in `signoff/pending`) | `make flat-timing` |
+| Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-metrics`, tile whole run |
+| Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,927 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, `make tile-metrics`, top whole run |
+| SLVT share | at most 28% | tile 0.4%, top 1.0% | `make tile-metrics`, the top's final stage report |
+| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS; top 0.68% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs |
+| Register file | cell area and worst port slack reported | 1,925.0 um2 of the tile (57.0% of its cells); worst port slack 41.8 ps (service read port) at SS | `make tile-metrics` |
 | West-to-east hop | exactly two cycles | not checked at the tile's pins on its own; every bench run matches the model, whose tap alignment rests on the two cycles | `make ci` |
-| Cancellation pass | at most 56 cycles | 54 from the SEARCH to the last corrected tap written, the longest of 469 passes in twelve runs; 46 between SEARCH commands (MAX_PASS, held exactly) | `make pass-timing` on the RTL, 270f3ec (the goal `bench_max_pass_cycles` stands in `signoff/pending`); `pass_pair` in `make ci` |
-| Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | `make ci`, both whole runs |
-| Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,071 = 226,559 synthesized; 9 SRAMs | `make tile-synth`, `make top-synth` |
-| Netlists against the model | bit for bit | 9 runs, 696,864 cycles, 9,288 result words, 0 differ, before the repair; the twelve runs have not yet run on netlists of the repaired RTL | `make netlist-sim` on the 1191e03, f2e1f5e and 40fcdaa netlists |
-| Sign-off | both levels | tile SIGNOFF PASS, 28 checks (1191e03, f2e1f5e, 40fcdaa, 67cf613 and 270f3ec), and PASS with `--release` (1191e03); top SIGNOFF PASS, 30 checks, before the repair (40fcdaa and 67cf613); the top of the repaired RTL not yet judged | both whole runs in `make signoff`; `--release` runs at 1191e03 |
+| Cancellation pass | at most 56 cycles | 54 from the SEARCH to the last corrected tap written, the longest of 469 passes in twelve runs; 46 between SEARCH commands (MAX_PASS, held exactly) | `make pass-timing` on the RTL (the goal `bench_max_pass_cycles` stands in `signoff/pending`); `pass_pair` in `make ci` |
+| Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | both whole runs |
+| Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,209 = 226,697 synthesized; 9 SRAMs | both whole runs (`synth_cells`) |
+| Netlists against the model | bit for bit | 12 runs, 858,878 cycles, 11,094 result words, 0 differ | `make netlist-sim` |
+| Sign-off | both levels | tile `SIGNOFF PASS`, 28 checks; top `SIGNOFF FAIL`, 28 checks passed, `record` failed on one recorded count, `goals` open (`tool:` row) | both whole runs in `make signoff` |
 
 ## What is closed and what is open
 
@@ -111,22 +112,23 @@ Closed in this pass:
   (release 1.0), with the figures of the dfb3f07 build stage by stage, at f2e1f5e on a
   replaced machine, with the figures of the e577378 build, and at 67cf613 on another replaced
   machine, with the figures of the 40fcdaa run, which had resumed on the f2e1f5e folder's
-  content stamps; the last ended with both levels signed off.
+  content stamps; the last ended with both levels signed off. On the repaired RTL it ran at
+  270f3ec, from a build folder in which only the tile had been built, and was resumed at e0d235d
+  from the top's final stage.
 - The hand-off views (`make views`) and the netlist simulation (`make netlist-sim`) exist.
 - Boundary arrivals, review finding R7: far leaves move up whole in the ECO round, and the
-  repair round delays early tile-path registers on its routed wires; flat timing reads 24.4 ps
-  at SS and 19.9 ps at FF against 30 (34.0 ps at SS before). The attempts at R7 are recorded in
+  repair round delays early tile-path registers on its routed wires. On the 40fcdaa build flat
+  timing read 24.4 ps at SS and 19.9 ps at FF against 30. On the repaired RTL's build one pair
+  reads 35.3 ps at SS, which is open below. The attempts at R7 are recorded in
   runs/closure.rst.
 - Slew on routed wires: the repair round repairs slew and capacitance with a 10% margin, after
   the top's run at 833b99f failed `electrical` on six feeder `scan_en` pins at 321.1 ps.
 
 Open:
 
-- The top's layout, whole run and own checks on the repaired RTL (bf70a80), and the integration
-  notes' figures of that build. The integration notes still give the figures of the dfb3f07 and
-  1191e03 builds.
-- The two rows of `signoff/pending` above: the pass-length goal, which the sign-off bench cannot
-  measure (`tool:`), and insertion delay at the late arrival with 5% OCV, expected over 595 ps.
+- The four rows of `signoff/pending` above: the pass-length goal, which the sign-off bench
+  cannot measure (`tool:`), insertion delay and skew at the late arrival with 5% OCV, the flat
+  setup of `res_ready` at SS, and one R7 boundary pair at SS.
 - No run offers a segment's first polarity on the edge of its own `smp_start` while the group of
   the segment that this start drops is still live, so one branch of the input stage is not
   reached (runs/rtl_repair.rst).
@@ -152,6 +154,21 @@ Noticed and left as they are:
 - The ECO round moves late boundary registers one level up their trees and judges them before
   their new wires exist; in the trial it left two far registers about 50 ps later than it
   reckoned. In the release build it reported all 1,074 inside their windows after its repairs.
+- The top's clock-tree step lines the tile flops up with the top's flops by delay buffers that it
+  counts at 24 ps each. On the repaired RTL's build the gap was -73.2 ps, and three buffers at
+  the root of the top's register tree moved it by 99.7 ps, so that a fourth went in front of the
+  tiles to bring the gap to +6.9 ps. The latest flops, 32 feeder window registers at 614.5 to
+  618.6 ps, sit on that register tree. A trial of the step that measures the first buffer before
+  it sizes the rest is recorded in runs/closure.rst. It is not in the flow, because the top would
+  have to be rebuilt from its clock tree.
+- In the top's register tree the feeder's window registers hang on a branch that runs about
+  270 um west from the root buffer, and the input stage's polarity store on one that stays within
+  about 50 um of it, each with seven buffers below their common branch point. The two arrive
+  110.5 ps apart at the late arrival at SS, which is the flat skew. Why the tree builder left
+  them so far apart was not traced further.
+- Each stage's stamp holds its command, and with it the thread count, so a hand-off target run
+  at another `THREADS` than the build's starts the flow again from synthesis
+  (runs/closure.rst). Run `make views` at the thread count of the build.
 - The tile keeps its own copy of the scan output buffering, which the top now takes from
   `flow/common/scan_ports.tcl`, so that the tile's stage inputs stay as they were built.
 - A trial of one small tree for each tile, unit and direction (launching into the tile or
@@ -202,7 +219,8 @@ its sign-off. It prints each step's result and ends with the count of passed and
 From an empty build folder at 67cf613 the tile's build took 54 minutes (detailed route 41),
 the top's 110 minutes, the top's whole `signoff` run 94 minutes and all of `make signoff`
 4 hours 18 minutes. On the machine of the 270f3ec run the tile's build took 129 minutes
-(detailed route 105, beside four testbench jobs) and its whole run 28 minutes.
+(detailed route 105, beside four testbench jobs) and its whole run 28 minutes, the top's
+build 3 hours 36 minutes (detailed route 50, ECO round 44) and its whole run 3 hours 17 minutes.
 
 | Command | Result |
 | --- | --- |
@@ -255,4 +273,6 @@ place and route, and the top's open timing was a matter of placement and clock-t
 the freeze an RTL change needs a reason from a report, a review or a failing test. The one such
 change is bf70a80, the repair of the polarity match and of template completeness, for which the
 runs `realign_stall`, `realign_late` and `template_reset` fail on the earlier RTL
-(runs/rtl_repair.rst). It is the last commit that changed `rtl/`.
+(runs/rtl_repair.rst). It is the last commit that changed `rtl/`. The ECO rounds of both
+levels and the top's repair round are stages of the flow, and each of them ran in the current
+build, so no ECO script or patch is kept outside the flow.
