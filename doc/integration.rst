@@ -496,7 +496,8 @@ Liberty models rests on them.
 The macro is not signed off. In this build's ``make signoff`` the tile's whole run ended ``SIGNOFF
 PASS sts_tile: 28 passed`` and the top's ended ``SIGNOFF FAIL grasmere_sts (not signed off): 28
 passed; failed: record; open: goals``. ``record`` failed only because ``runs/signoff.csv`` held
-the previous build's count of excepted endpoints (5,135 against 5,173), and ``goals`` is open
+the previous build's count of excepted endpoints (5,135 against 5,173), which a run of that check
+alone with ``--record`` then renewed, and ``goals`` is open
 because sign-off cannot measure the pass length, which ``make pass-timing`` measures instead (54
 cycles against 56). Flat timing over both levels (``make flat-timing``) passed at FF and failed at
 SS on three items:
@@ -507,8 +508,9 @@ SS on three items:
   registers that exchange data with them must be clocked alike (review finding R7), and the
   top's own registers then spread from 508.1 to 618.6 ps around them.
 - Setup on ``res_ready``, -11.3 ps at SS into ``u_result_stream.used[2]``. Flat timing counts
-  the port budgets from the mean arrival over the registers of both levels, which lies 22.3 ps
-  later than the mean of the top's own registers that sign-off and the stand-alone SDCs use.
+  the port budgets from the mean arrival over the registers of both levels, and its reference
+  register arrives 22.3 ps later than that of the top's own registers, which sign-off and the
+  stand-alone SDCs use.
   From the latter the same path has +11.0 ps. Paths between registers meet setup flat, with
   +6.4 ps at worst.
 - The R7 boundary report. One pair differs by 35.3 ps against 30 ps (``u_tile_7/rd_valid``

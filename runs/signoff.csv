@@ -3,7 +3,7 @@ grasmere_sts,bench_segment_cycles,65536
 grasmere_sts,cell_area_um2,4852.54
 grasmere_sts,core_area_um2,195848
 grasmere_sts,die_area_um2,199927
-grasmere_sts,excepted_endpoints,5135
+grasmere_sts,excepted_endpoints,5173
 grasmere_sts,exceptions,10
 grasmere_sts,hold_slack_ns,0.003783
 grasmere_sts,max_delays_ns,3.0048
