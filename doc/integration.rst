@@ -386,13 +386,14 @@ To reset the core alone:
    ``tpl_ready`` and ``res_valid`` go low. STATUS, COUNTS and MAX_PASS read as zero. The AXI
    port keeps answering, and the configuration registers keep their values.
 2. Drive ``rst_n`` high. Every tile clears its entries, while ``pol_ready``, ``tpl_ready`` and
-   ``res_valid`` stay low. Samples are taken again from the eighth ``clk`` edge after ``rst_n``
+   ``res_valid`` stay low from the edge at which the reset acts. Samples are taken again from the eighth ``clk`` edge after ``rst_n``
    rises, and earlier ones may be lost. ``tpl_ready`` rises by the ninth.
 3. Start the next segment with ``smp_start``. The macro discards polarities until one with
    ``pol_first`` and the segment's ``pol_seg``, and the sequence numbers start again from 0.
    Your polarity source may then still hold the polarities of at most three older segments.
 4. Send a complete template (256 taps, ending with ``tpl_last``) before the segment's
-   cancellation is due. The template counts as missing after a core reset and at power-up, a
+   cancellation is due. Start the load once ``tpl_ready`` has been low after the reset. The
+   template counts as missing after a core reset and at power-up, a
    load of fewer than 256 taps does not complete it, and the cancellation waits for a complete
    load.
 

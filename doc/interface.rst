@@ -47,7 +47,10 @@ Core reset
    The segment being filled, replayed or cancelled is dropped without a result and without an
    error. ``pol_ready``, ``tpl_ready`` and ``res_valid`` are low during the reset and until
    every tile has cleared its entries, and ``tpl_ready`` rises again by the ninth ``clk`` edge
-   after ``rst_n`` rises. Samples are taken again from the eighth edge, and earlier ones may be
+   after ``rst_n`` rises. They keep their values until the reset acts, two to three ``clk``
+   cycles after ``rst_n`` falls, so after a shorter pulse they can still be high after
+   ``rst_n`` has risen, and a polarity or template tap taken up to that edge is lost. After a
+   core reset, start the template load only once ``tpl_ready`` has been low. Samples are taken again from the eighth edge, and earlier ones may be
    lost. A lost ``smp_start`` starts no segment and takes no sequence number. After the reset,
    the block discards samples until the next ``smp_start`` and polarities until the first
    polarity of that segment (see *Polarities*). The AXI side still answers. STATUS, COUNTS and
