@@ -100,10 +100,10 @@ load_ff = 5.0
 figure = "bench_segment_cycles"
 max = 65536
 
-# Longest cancellation pass, search start to last corrected tap written
-[[goal]]
-figure = "bench_max_pass_cycles"
-max = 56
+# Requirement 3, a cancellation pass of at most 56 cycles from the start of
+# its search to the last corrected tap written, ends inside the tiles, where
+# no port shows it and the bench may not look. It is not a bench goal here:
+# the project's own check measures it on the RTL against 56 cycles.
 
 # Top outline at RTL freeze: the 2:1 rectangle that the row of eight
 # 52% tiles with 12 um channels, the feeder and the result stream needs

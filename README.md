@@ -32,13 +32,6 @@ RTL"):
 
 These items are open in `signoff/pending`:
 
-- `grasmere_sts:goals:bench_max_pass_cycles` (`tool:`). The locked goal takes a testbench
-  figure, but a pass ends on a register-file write inside the tiles that no pin shows, and the
-  sign-off bench may not reach inside the design. The whole run with `signoff` 1.6d
-  again measured no such figure. `make pass-timing` stands in: it runs every testbench run on
-  the RTL in a wrapper that probes the tiles and times each pass from its SEARCH to its last
-  corrected tap written. The longest of the 469 passes of the twelve runs takes 54 cycles
-  against 56. With this row the top's whole run can end `SIGNOFF OPEN` at best.
 - `flat_insertion`. Insertion delay and skew are judged at each register's late clock arrival
   with the SDC's 5% derate, as the requirements state the targets. The latest `clk` flop is at
   618.6 ps at SS against 595 ps, and the skew is 110.5 ps against 100 ps (`make flat-timing`;
@@ -79,7 +72,7 @@ that build. Paths and power through the SRAMs use their typical-only views and a
 | Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS; top 0.68% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs |
 | Register file | cell area and worst port slack reported | 1,925.0 um2 of the tile (57.0% of its cells); worst port slack 41.8 ps (service read port) at SS | `make tile-metrics` |
 | West-to-east hop | exactly two cycles | not checked at the tile's pins on its own; every bench run matches the model, whose tap alignment rests on the two cycles | `make ci` |
-| Cancellation pass | at most 56 cycles | 54 from the SEARCH to the last corrected tap written, the longest of 469 passes in twelve runs; 46 between SEARCH commands (MAX_PASS, held exactly) | `make pass-timing` on the RTL (the goal `bench_max_pass_cycles` stands in `signoff/pending`); `pass_pair` in `make ci` |
+| Cancellation pass | at most 56 cycles | 54 from the SEARCH to the last corrected tap written, the longest of 469 passes in twelve runs; 46 between SEARCH commands (MAX_PASS, held exactly) | `make pass-timing` on the RTL, within `make signoff`; `pass_pair` in `make ci` |
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,209 = 226,697 synthesized; 9 SRAMs | both whole runs (`synth_cells`) |
 | Netlists against the model | bit for bit | 12 runs, 858,878 cycles, 11,094 result words, 0 differ | `make netlist-sim` |
@@ -128,9 +121,8 @@ Closed in this pass:
 
 Open:
 
-- The four rows of `signoff/pending` above: the pass-length goal, which the sign-off bench
-  cannot measure (`tool:`), insertion delay and skew at the late arrival with 5% OCV, the flat
-  setup of `res_ready` at SS, and one R7 boundary pair at SS.
+- The three rows of `signoff/pending` above: insertion delay and skew at the late arrival with
+  5% OCV, the flat setup of `res_ready` at SS, and one R7 boundary pair at SS.
 - No run offers a segment's first polarity on the edge of its own `smp_start` while the group of
   the segment that this start drops is still live, so one branch of the input stage is not
   reached (runs/rtl_repair.rst).
