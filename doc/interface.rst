@@ -143,8 +143,9 @@ these:
 The block numbers the segments as they start, so the next group always belongs to the oldest
 segment whose group has not begun. A dropped segment's polarities are taken and discarded once
 a later segment has started. While the next group is also a dropped segment's, they are taken
-whether or not a buffer side is free or a finished table waits, at most one in every three
-cycles. Once the next group belongs to a segment that waits for its polarities, they are taken
+one per cycle, whether or not a buffer side is free or a finished table waits, except for the
+two cycles after each first polarity, in which the block finds where the group that it begins
+belongs. Once the next group belongs to a segment that waits for its polarities, they are taken
 as that segment's own would be.
 
 After a core reset the block does not know which groups the source still holds. It takes and
@@ -157,7 +158,8 @@ polarities of at most three older segments, so that none of them carries the sam
 - no block waits for polarities and no segment has started whose group is still to come,
 - a finished autocorrelation table waits for the held table to be free (see *Data flow*),
 - for up to four cycles at each block boundary and after a drop, because the port decides from
-  registered state.
+  registered state,
+- for two cycles after each first polarity taken while dropped segments' groups are discarded.
 
 Template
 --------

@@ -663,7 +663,11 @@ together take under 40 s in Verilator.
      - A late polarity source. 136 segments are cut short after 1 to 40 samples, then a full
        one follows, and every polarity is held back until just after its start. Every group of
        the cut segments must be taken and discarded, and the full segment must give the result
-       of its own polarities with sequence number 136
+       of its own polarities with sequence number 136. Then two segments of eight blocks
+       (PASSES 4) are cut after 13 and 7 samples, each by the next one's start, and a full one
+       of eight blocks follows while both cut groups of 4,096 polarities are offered in full.
+       Both groups must be taken within 8,500 cycles of the full segment's start, and it must
+       give its result with sequence number 139
    * - ``template_reset``
      - A load of 255 taps at power-up and one of 10 taps after a core reset. Neither completes
        the template, so each segment's cancellation and first result word must wait for the

@@ -70,6 +70,38 @@ while the group of the segment that this start drops is still live (``input_stag
 ``start_slot`` branch of ``polarity_owner``). The bench's polarity source offers a first
 polarity one edge after the start.
 
+Discard rate of dropped segments' polarities
+--------------------------------------------
+
+The input stage of bf70a80 took a dropped segment's polarities one every third cycle while the
+next group was also a dropped segment's, since ``pol_ready`` waited after every take until that
+take had been decided. Two segments of eight blocks cut after a few samples, each by the next
+one's start, then left 8,192 polarities ahead of a full segment's, and took about 16,300 cycles
+to discard: the full segment's first block could not be replayed before its third block needed
+the buffer side, so it was dropped. The input stage of aae0f40 had taken the same leftovers in
+about 8,140 cycles.
+
+Only a first polarity moves the input stage on to the next group. While the current and the
+next group both belong to dropped segments that have started, a polarity in the next cycle
+either goes on the current group or begins the next one, and both are discarded. ``pol_ready``
+now stays high in that state and is low only for the two cycles after each first polarity taken,
+until the group that it begins has been placed. The start-order tags and the check of the first
+group after a core reset are unchanged.
+
+``realign_late`` gained the case: two segments of eight blocks with PASSES 4, cut after 13 and 7
+samples, then a full one, with both cut groups offered in full. Both groups must be taken within
+8,500 cycles of the full segment's start, and the full segment must give its result. On the
+input stage before the change (the rest of the RTL and the bench as in this change), built with
+the sign-off command's Verilator options::
+
+    ERROR: cycle 18270: 8500 cycles after the start of segment 139: segment 137 had 2871 of its 4096 polarities taken
+    ERROR: cycle 18270: 8500 cycles after the start of segment 139: segment 138 had 0 of its 4096 polarities taken
+    ERROR: cycle 207456: watchdog: run realign_late still going after 207456 cycles
+    BENCH FAIL
+
+With the change the run passes in 83,036 cycles, the full segment's result complete at cycle
+80,018, and the other eleven runs pass. The run takes about 3.4 s of the bench's time.
+
 Pass timing
 -----------
 

@@ -1741,7 +1741,7 @@ module grasmere_sts_tb;
         expect_polarities_taken(k - 2, k - 2, $sformatf("start of segment %0d, during the stall", k));
     end
 
-    // Discards take one cycle in three, so a group of 512 needs 1,536 cycles
+    // Discards take one polarity a cycle, so each group of 512 needs some 515 cycles
     while (cycle < start_cycle[last_drop] + 2000)
       @(posedge clk);
     expect_polarities_taken(first_drop, last_drop - 1, "2,000 cycles after the last drop");
@@ -1757,14 +1757,22 @@ module grasmere_sts_tb;
 
   // Cut every segment but the last short by the next one's start, and hold every polarity back until just
   // after the start of the last one. All the groups of the cut segments must be taken and discarded before
-  // the last sample of the last one.
+  // the last sample of the last one. Then two segments of eight blocks are cut short, each by the next one's
+  // start, ahead of a full one of eight blocks. Their groups are offered in full and must be taken one per
+  // cycle, so that the full segment's first block is replayed before its third block needs the buffer side.
+  localparam int LEFTOVER_CYCLES = 8500;
+
   task automatic realign_late_run();
     int full;
+    int last;
     full = 0;
     while (full < segment_count && !is_delivered(full))
       full++;
-    if (full < 4 || full >= segment_count || !(tag_of(0) & LATE_POLS)) begin
-      fail("the realign_late case needs four or more cut segments, the first with late polarities, then a full one");
+    last = full + 3;
+    if (full < 4 || segment_count != last + 1 || !(tag_of(0) & LATE_POLS) || is_delivered(full + 1)
+        || is_delivered(full + 2) || !is_delivered(last) || blocks_of(full + 1) != 8 || blocks_of(last) != 8) begin
+      fail({"the realign_late case needs four or more cut segments, the first with late polarities, then a full ",
+            "one, then two cut segments of eight blocks and a full one"});
       return;
     end
     while (!started[full])
@@ -1778,6 +1786,14 @@ module grasmere_sts_tb;
     while (!finished[full])
       @(posedge clk);
     expect_polarities_taken(0, full - 1, "last sample of the full segment");
+
+    // The two groups of 4,096 are offered from the first cut segment's start
+    while (!started[last])
+      @(posedge clk);
+    while (cycle < start_cycle[last] + LEFTOVER_CYCLES)
+      @(posedge clk);
+    expect_polarities_taken(full + 1, full + 2, $sformatf("%0d cycles after the start of segment %0d",
+                                                          LEFTOVER_CYCLES, last));
   endtask
 
   // Template reset run: short loads at power-up and after a core reset

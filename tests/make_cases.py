@@ -172,6 +172,7 @@ cases["realign_stall"] = {
 # Four segments cut short at their start by the next one, then a full one. Every polarity is held back
 # until just after the full segment's start. Ahead of them, 132 segments of 1 to 9 samples, each with
 # the polarities of its samples alone, take the start count past 128.
+# After them come two cut segments of eight blocks and a full one, whose polarities are not held back.
 early_cuts = [seg(1, 16, index % 4, rnd(1000 + index), rnd(1200 + index), gain=(1024, 0), delivered=False,
                   tag=SLOW_POLS | (LATE_POLS if index == 0 else NO_CONFIG), played=1 + index % 9)
               for index in range(132)]
@@ -184,6 +185,12 @@ cases["realign_late"] = {
         seg(1, 16, 3, rnd(807), rnd(808), gain=(1024, 0), delivered=False, tag=NO_CONFIG, played=5),
         seg(1, 16, 0, paths([[12, 100, -50], [45, -40, 60], [150, 50, -50], [201, -70, 20]], 20, 811), rnd(812),
             gain=(1024, 0), tag=NO_CONFIG),
+        # Two segments of eight blocks cut after 13 and 7 samples, each by the next one's start, then a full
+        # one with the same settings. Both cut groups are offered in full ahead of the full segment's.
+        seg(8, 4, 1, rnd(821), rnd(822), gain=(1024, 0), delivered=False, played=13),
+        seg(8, 4, 2, rnd(823), rnd(824), gain=(1024, 0), delivered=False, tag=NO_CONFIG, played=7),
+        seg(8, 4, 3, paths([[12, 100, -50], [45, -40, 60], [150, 50, -50]], 20, 825), rnd(826), gain=(1024, 0),
+            tag=NO_CONFIG),
     ]}
 
 # Template 1 is sent as a load of 255 taps at power-up and template 2 as a load of 10 taps after the core

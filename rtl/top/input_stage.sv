@@ -459,8 +459,11 @@ module input_stage (
               | ((polarity_count == 9'(POLARITIES - 1)) & !port_take & !pol_ready);
 
   // Polarities of a dropped segment are taken whatever the sides and the table do, once a later
-  // segment has started. Those takes are spaced three cycles apart, so that each is decided before
-  // the next one, which may begin a group that must not be taken yet.
+  // segment has started. While the current and the next group are both dropped segments', a
+  // polarity in the next cycle either goes on the current group or begins the next one, and both
+  // are discarded, so they are taken one per cycle. Only a first polarity moves on the group, so
+  // after each one taken the port waits until it has been decided, since the group after it may
+  // be one that must not be taken yet.
   assign store_mode = group_live | next_live;
   assign discard_mode = !group_live & !next_live & group_pending;
 
@@ -470,7 +473,7 @@ module input_stage (
     end else begin
       pol_ready <= core_ready
                  & ((store_mode & room & !polarity_complete & !drop_fill & !acf_waiting)
-                    | (discard_mode & !port_take & !(pol_valid & pol_ready)));
+                    | (discard_mode & !(port_take & port_first) & !(pol_valid & pol_ready & pol_first)));
     end
   end
 
