@@ -147,9 +147,93 @@ if {$::env(FLAT_TOP_SPEF) ne "none" && $missing_top} {
   fail "$missing_top top drivers have no parasitics from $::env(FLAT_TOP_SPEF)"
 }
 
+# Port budgets count from the register nearest the mean clock arrival at
+# the top's own registers (integration notes, Clocks). The top's sign-off
+# times the top with the tiles' models, so its SDC takes that mean over the
+# top's registers alone, and the hand-off SDCs give the same register. Read
+# as it stands in this session, the SDC's at_mean_arrival would take the
+# mean over the tiles' registers as well, which arrive later: on the layout
+# of e0d235d its register came 22.3 ps after the top's own at SS, and the
+# res_ready path read -11.3 ps here against +11.0 ps from the top's own.
+# The SDC is therefore read from a copy in which each at_mean_arrival names
+# the register that the top's mean gives, chosen as at_mean_arrival chooses.
+proc top_reference {clock} {
+  global tiles sram_masters
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  set times {}
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {[get_property $inst ref_name] in $sram_masters} {
+      continue
+    }
+    set inside 0
+    foreach tile $tiles {
+      if {[string first $tile/ $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $found $clock]} {
+      continue
+    }
+    dict for {sta_corner time} [dict get $found $clock] {
+      dict lappend times $sta_corner $time
+    }
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    fail "no top register has a $clock arrival"
+  }
+  set means [dict map {sta_corner values} $times {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+  set ranked {}
+  foreach pin $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} {
+      continue
+    }
+    set off 0
+    dict for {sta_corner time} [dict get $rising $clock] {
+      set off [expr {max($off, abs($time - [dict get $means $sta_corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    fail "every top register has $clock inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set mean [lindex [dict values $means] 0]
+  puts [format "Flat timing: port budgets on %s count from %s, %.1f ps from the mean of %d top registers, %.1f ps" \
+    $clock $label [expr {$off * 1e12}] [llength $pins] [expr {$mean * 1e12}]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
 # Read the mode's constraints with the clocks propagated through both trees
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set file [open $::env(FLAT_SDC)]
+set sdc_text [read $file]
+close $file
+set calls [regsub -all {\[at_mean_arrival ([a-z_]+)\]} $sdc_text {[top_reference \1]} sdc_text]
+if {$calls != [llength $clocks]} {
+  fail "$::env(FLAT_SDC) calls at_mean_arrival $calls times, not once for each of $clocks"
+}
+set file [open ${report_base}.sdc w]
+puts -nonewline $file $sdc_text
+close $file
+read_sdc ${report_base}.sdc
 set_propagated_clock [all_clocks]
 puts "Flat timing: constraints read after [expr {[clock seconds] - $start}] s"
 

@@ -30,15 +30,112 @@ proc wire_entries {} {
 }
 set ::wires_before [wire_entries]
 
+# A top register on a tile path that comes after its window moves onto a
+# clock net of the other registers on tile paths, within most_um, whose
+# register nearest to it lies inside its window at both corners, 1 ps inside
+# the early side and 2 ps inside the late side. Of those nets it takes the
+# one whose SS arrival is nearest to 6 ps inside the late side, which moves
+# its clock the least while keeping 9 ps of the limit for the stub and for
+# the few ps that flat timing reads worse than this round. Its pin then
+# hangs on a routed net whose arrival is known. A delay buffer that the move
+# leaves without a load is taken out.
+proc move_late_registers {bounds most_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [top_register_clocks]
+  set names [dict keys $bounds]
+  set arrivals [pin_arrivals [lmap name $names {dict get $registers $name}] clk]
+  set places {}
+  set members {}
+  foreach name $names ss [dict get $arrivals ss] ff [dict get $arrivals ff] {
+    set iterm [sta::sta_to_db_pin [dict get $registers $name]]
+    lassign [[$iterm getInst] getLocation] x y
+    dict set places $name [list $iterm $x $y $ss $ff]
+    dict lappend members [[$iterm getNet] getName] $name
+  }
+  set moved 0
+  set late 0
+  foreach name $names {
+    lassign [dict get $places $name] iterm x y ss ff
+    lassign [dict get $bounds $name ss] low_ss high_ss
+    lassign [dict get $bounds $name ff] low_ff high_ff
+    if {$ss <= $high_ss && $ff <= $high_ff} {
+      continue
+    }
+    incr late
+    set net [$iterm getNet]
+    set best ""
+    set best_distance 0.0
+    set best_times {}
+    dict for {net_name others} $members {
+      if {$net_name eq [$net getName]} {
+        continue
+      }
+      set nearest ""
+      foreach other $others {
+        lassign [dict get $places $other] - other_x other_y other_ss other_ff
+        set distance [expr {hypot($other_x - $x, $other_y - $y) / double($dbu)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $other_ss $other_ff]
+        }
+      }
+      lassign $nearest distance other_ss other_ff
+      if {$distance > $most_um} {
+        continue
+      }
+      if {$other_ss < $low_ss + 1.0 || $other_ss > $high_ss - 2.0
+          || $other_ff < $low_ff + 1.0 || $other_ff > $high_ff - 2.0} {
+        continue
+      }
+      set off [expr {abs($other_ss - ($high_ss - 6.0))}]
+      if {$best ne ""} {
+        set best_off [expr {abs([lindex $best_times 0] - ($high_ss - 6.0))}]
+        if {$off > $best_off || ($off == $best_off && $distance >= $best_distance)} {
+          continue
+        }
+      }
+      set best $net_name
+      set best_distance $distance
+      set best_times [list $other_ss $other_ff]
+    }
+    if {$best eq ""} {
+      puts [format "Boundary: %s late at %.1f ps at SS, and no clock net within %.0f um lies inside its window" \
+              $name $ss $most_um]
+      continue
+    }
+    set old_name [$net getName]
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    dict set members $old_name [lsearch -all -inline -not -exact [dict get $members $old_name] $name]
+    dict lappend members $best $name
+    incr moved
+    puts [format "Boundary: %s late at %.1f ps at SS (window to %.1f), moved from %s onto %s, %.1f um from a register at %.1f ps" \
+            $name $ss $high_ss $old_name $best $best_distance [lindex $best_times 0]]
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set buffer [[lindex [$net getITerms] 0] getInst]
+      puts "Boundary: [$buffer getName] left without a load, taken out"
+      dict unset members $old_name
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "Boundary: $moved of $late late registers moved onto a clock net inside their windows"
+}
+
 # The ECO round judges its clock edits before the changed clock nets have
 # wires. Here they have their routed wires, so a top register on a tile
-# path that now comes before its window gets delay buffers at its clock pin
-# (placed beside it, so that the leaf net keeps its wire), with 3 ps of the
-# limit kept for the stubs that have no wires until the final stage. A late
-# register is only listed: the clock tree is not moved here.
+# path that now comes after its window moves onto a nearby clock net inside
+# it, and one that comes before its window gets delay buffers at its clock
+# pin (placed beside it, so that the leaf net keeps its wire), with 3 ps of
+# the limit kept for the stubs that have no wires until the final stage.
+# Until this round moved late registers, the repair round of e0d235d left
+# station 7's core_rd_data[5] 4.7 ps after its window, and flat timing read
+# 35.3 ps across u_tile_7/rd_valid against 30.
 source $::env(FLOW_TOP)/boundary.tcl
 read_boundary_windows $::env(FLOW_BOUNDARY_TABLES)
 set bounds [register_bounds 3.0]
+boundary_misses $bounds "before the moves"
+move_late_registers $bounds 25.0
 delay_early_registers $bounds 2 {}
 report_top_clocks 5_4_repair_boundary_edits
 
