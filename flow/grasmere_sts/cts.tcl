@@ -294,37 +294,18 @@ proc delay_loads {loads count} {
 # Delay one side until a gap, measured at SS, is within half a buffer. The
 # gap command gives how far the second side stands before the first, and the
 # loads command gives the loads that delay the first or the second side.
-# The first round puts in one buffer and measures what it moved the gap,
-# since the first buffer in front of a heavily loaded net adds far more than
-# a buffer's own delay; later rounds size their chains from the last
-# measured move per buffer, rounded down, so that a chain does not pass the
-# gap and send the next round to the other side. On the placement of
-# e0d235d a gap of -73.2 ps, counted at 24 ps a buffer, took three buffers
-# and came to +26.5 ps, which a fourth on the tiles' side then closed; and
-# with chains rounded to the nearest count, the axi_clk chain of 17 passed
-# its gap by 20.2 ps, so that a buffer went in front of every clk load.
 proc balance {label gap_command loads_command} {
   set gap [{*}$gap_command]
   puts [format "Clock: %s, %.1f ps before the tree's reference at SS" $label $gap]
-  set step 24.0
   for {set round 0} {abs($gap) > 12.0} {incr round} {
     if {$round == 6} {
       error "$label still $gap ps apart after $round rounds of delay buffers"
     }
-    if {$round == 0} {
-      set count 1
-    } else {
-      set count [expr {max(1, int(floor(abs($gap) / $step)))}]
-    }
-    set before $gap
+    set count [expr {max(1, int(round(abs($gap) / 24.0)))}]
     delay_loads [{*}$loads_command [expr {$gap > 0 ? "second" : "first"}]] $count
     estimate_parasitics -placement
     set gap [{*}$gap_command]
-    set moved [expr {abs($gap - $before) / $count}]
-    if {$moved > 1.0} {
-      set step $moved
-    }
-    puts [format "Clock: %s, %.1f ps after %d more delay buffers, %.1f ps each" $label $gap $count $moved]
+    puts [format "Clock: %s, %.1f ps after %d more delay buffers" $label $gap $count]
   }
 }
 
