@@ -377,6 +377,112 @@ dict for {name entry} $late_plan {
 puts "Boundary: $moved of [dict size $late_plan] late registers moved one level up their clock trees"
 report_top_clocks 5_3_eco_boundary_edits
 
+# Raise the top's earliest clk registers. The top's register tree spreads
+# about 100 ps between the branch near its root and the feeder's far west
+# branch, and its earliest registers decide the skew over both levels: on
+# the layout of e0d235d flat timing read 508.1 to 618.6 ps at the late
+# arrival at SS, from the input stage's polarity store to the feeder's
+# window registers. A leaf buffer with a register more than span before
+# the latest arrival over both levels at SS (the top's registers and the
+# tile flops by the views) gets delay buffers beside it at its input, 24 ps
+# each at SS and 15 at FF, as many as bring its earliest register up to
+# that floor, and fewer where its latest register would come within room of
+# the latest arrival at either corner. Registers on tile paths keep their
+# windows, and registers on port paths keep the budgets that count from the
+# mean, so their leaves are left.
+proc raise_early_leaves {span room exclude} {
+  global tile_views
+  set block [ord::get_db_block]
+  set registers [top_register_clocks]
+  set names [dict keys $registers]
+  set arrivals [pin_arrivals [dict values $registers] clk]
+  set tile_pins [pin_arrivals [dict get [macro_clock_pins] tile] clk]
+  foreach corner {ss ff} {
+    lassign [tile_view_insertion $tile_views/sts_tile_$corner.lib] early late
+    set latest [expr {max([tcl::mathfunc::max {*}[dict get $arrivals $corner]],
+                          [tcl::mathfunc::max {*}[dict get $tile_pins $corner]] + $late)}]
+    dict set latests $corner $latest
+  }
+  set floor [expr {[dict get $latests ss] - $span}]
+  puts [format "Raise: latest arrival over both levels %.1f ps at SS and %.1f ps at FF, floor %.1f ps at SS" \
+          [dict get $latests ss] [dict get $latests ff] $floor]
+  set leaves {}
+  foreach name $names ss [dict get $arrivals ss] ff [dict get $arrivals ff] {
+    set iterm [sta::sta_to_db_pin [dict get $registers $name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set leaf [[$driver getInst] getName]
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]] || [dict exists $exclude $name]} {
+      dict set leaves $leaf skip 1
+    }
+    foreach corner {ss ff} time [list $ss $ff] {
+      if {![dict exists $leaves $leaf $corner] || $time > [dict get $leaves $leaf $corner]} {
+        dict set leaves $leaf $corner $time
+      }
+    }
+    if {![dict exists $leaves $leaf low] || $ss < [dict get $leaves $leaf low]} {
+      dict set leaves $leaf low $ss
+    }
+    dict set leaves $leaf names [concat [expr {[dict exists $leaves $leaf names] ? [dict get $leaves $leaf names] : {}}] \
+                                   [list $name]]
+  }
+  set raised 0
+  set raised_leaves 0
+  dict for {leaf_name entry} $leaves {
+    if {[dict exists $entry skip]} {
+      continue
+    }
+    if {[dict get $entry low] >= $floor} {
+      continue
+    }
+    set count [expr {int(ceil(($floor - [dict get $entry low]) / 24.0))}]
+    foreach corner {ss ff} step {24.0 15.0} {
+      set most [expr {int(floor(([dict get $latests $corner] - [dict get $room $corner] - [dict get $entry $corner]) / $step))}]
+      set count [expr {min($count, $most)}]
+    }
+    if {$count < 1} {
+      continue
+    }
+    set leaf [$block findInst $leaf_name]
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    lassign [$leaf getLocation] x y
+    $input disconnect
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+                    clkbuf_raise_${raised_leaves}_$index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block clkbuf_raise_${raised_leaves}_${index}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+    }
+    $input connect $net
+    incr raised_leaves
+    incr raised [llength [dict get $entry names]]
+    puts [format "Raise: %s, %d registers at %.1f to %.1f ps at SS, %d delay buffers" \
+            $leaf_name [llength [dict get $entry names]] [dict get $entry low] [dict get $entry ss] $count]
+  }
+  puts "Raise: $raised registers on $raised_leaves leaves raised"
+}
+
+set exclude $bounds
+foreach port [get_ports {smp_* pol_valid pol_sign pol_first pol_seg tpl_valid tpl_last tpl_i tpl_q res_ready}] {
+  foreach other [get_fanout -from $port -endpoints_only -flat] {
+    dict set exclude [get_full_name [$other instance]] 1
+  }
+}
+foreach port [get_ports {pol_ready tpl_ready res_valid res_data res_report res_last}] {
+  foreach other [get_fanin -to $port -startpoints_only -flat] {
+    dict set exclude [get_full_name [$other instance]] 1
+  }
+}
+raise_early_leaves 88.0 {ss 20.0 ff 10.0} $exclude
+report_top_clocks 5_3_eco_raised
+
 # Repair setup at SS and hold at FF. The repaired nets carry estimated
 # wires until the final stage extracts them: at 25570bf the final stage read
 # 10.9 ps less setup slack (+10.8 to -0.1 ps) and 13.5 ps less hold slack
