@@ -86,13 +86,16 @@ proc remove_chain_buffer {inst} {
 }
 
 # Put a chain of delay buffers in front of one pin, at the place of the
-# pin's driver
+# pin's driver or at a place given as {x y}
 set eco_count 0
-proc delay_pin {iterm count} {
+proc delay_pin {iterm count {place ""}} {
   global eco_count
   set block [ord::get_db_block]
   set net [$iterm getNet]
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  if {$place eq ""} {
+    set place [[[$net getFirstOutput] getInst] getLocation]
+  }
+  lassign $place x y
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
@@ -446,21 +449,7 @@ proc raise_early_leaves {span room exclude} {
       continue
     }
     set leaf [$block findInst $leaf_name]
-    set input [$leaf findITerm A]
-    set net [$input getNet]
-    lassign [$leaf getLocation] x y
-    $input disconnect
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
-                    clkbuf_raise_${raised_leaves}_$index]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block clkbuf_raise_${raised_leaves}_${index}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-    }
-    $input connect $net
+    delay_pin [$leaf findITerm A] $count [$leaf getLocation]
     incr raised_leaves
     incr raised [llength [dict get $entry names]]
     puts [format "Raise: %s, %d registers at %.1f to %.1f ps at SS, %d delay buffers" \
