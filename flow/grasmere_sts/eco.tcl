@@ -470,6 +470,63 @@ foreach port [get_ports {pol_ready tpl_ready res_valid res_data res_report res_l
   }
 }
 raise_early_leaves 88.0 {ss 20.0 ff 10.0} $exclude
+
+# Speed up the branches of the top's register tree that hold only its
+# latest registers. The feeder's window registers hang on a branch some
+# 270 um west of the root and set the insertion delay (618.6 ps at the late
+# arrival at SS on the layout of e0d235d, 572.4 ps midway in its ECO round).
+# Every clock buffer above a top register whose registers below all lie
+# within window of the latest top register at SS takes the SLVT cell of its
+# size, which has the same footprint and pins, so its wires stay as routed.
+# Branches with registers on tile or port paths are left.
+proc speed_late_branches {window exclude} {
+  set block [ord::get_db_block]
+  set registers [top_register_clocks]
+  set names [dict keys $registers]
+  set arrivals [dict get [pin_arrivals [dict values $registers] clk] ss]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set below {}
+  foreach name $names time $arrivals {
+    set net [[sta::sta_to_db_pin [dict get $registers $name]] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set buffer [$inst getName]
+      if {![dict exists $below $buffer low] || $time < [dict get $below $buffer low]} {
+        dict set below $buffer low $time
+      }
+      if {[dict exists $exclude $name]} {
+        dict set below $buffer fixed 1
+      }
+      dict set below $buffer count [expr {[dict exists $below $buffer count] ? [dict get $below $buffer count] + 1 : 1}]
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  set swapped 0
+  dict for {buffer entry} $below {
+    if {[dict exists $entry fixed] || [dict get $entry low] < $latest - $window} {
+      continue
+    }
+    set inst [$block findInst $buffer]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_(L|R)$} $master {_SL} fast]} {
+      continue
+    }
+    set fast_master [[ord::get_db] findMaster $fast]
+    if {$fast_master eq "NULL"} {
+      error "no cell $fast for $buffer"
+    }
+    $inst swapMaster $fast_master
+    incr swapped
+    puts [format "Speed: %s, %d registers from %.1f ps at SS, %s to %s" $buffer [dict get $entry count] \
+            [dict get $entry low] $master $fast]
+  }
+  puts [format "Speed: %d clock buffers above registers within %.1f ps of the latest, %.1f ps at SS" \
+          $swapped $window $latest]
+}
+speed_late_branches 40.0 $exclude
 report_top_clocks 5_3_eco_raised
 
 # Repair setup at SS and hold at FF. The repaired nets carry estimated
