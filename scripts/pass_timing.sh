@@ -8,7 +8,11 @@ OUT=${PASS_TIMING_OUT:-build/pass_timing}
 JOBS=${PASS_TIMING_JOBS:-4}
 PROBE=tests/pass_timing/pass_timing_tb.sv
 DESIGN=designs/grasmere_sts.json
-LIMITS=signoff/grasmere_sts.limits.toml
+# Grasmere-STS specification, section Cancellation pass: a pass takes at most 56
+# cycles from the start of its search to the last corrected tap written
+# (requirement 3). The locked limits hold no goal for it, since it ends
+# inside the tiles where no port shows it, so this check is its judge.
+LIMIT=56
 mkdir -p "$OUT"
 
 fail() {
@@ -20,16 +24,13 @@ fail() {
 for tool in verilator python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
-for file in "$PROBE" "$DESIGN" "$LIMITS"; do
+for file in "$PROBE" "$DESIGN"; do
   [ -f "$file" ] || fail "$file not found"
 done
 
-# Take the limit from the locked goal, and the RTL, bench and runs from the design description
-limit=$(python3 -c '
-import sys, tomllib
-goals = [goal for goal in tomllib.load(open(sys.argv[1], "rb")).get("goal", []) if goal.get("figure") == "bench_max_pass_cycles"]
-print(goals[0]["max"] if len(goals) == 1 and "max" in goals[0] else "")' "$LIMITS")
-[ -n "$limit" ] || fail "$LIMITS has no goal bench_max_pass_cycles with a max"
+# Take the RTL, bench and runs from the design description
+limit=$LIMIT
+[[ "$limit" =~ ^[0-9]+$ ]] || fail "the limit '$limit' is not a cycle count"
 mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN")
 mapfile -t bench_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$DESIGN")
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESIGN")
