@@ -33,8 +33,10 @@ specified in Grasmere-STS interface.
 
 The figures come from the build of ``make signoff`` at e0d235d, on the RTL of bf70a80, and from
 ``make views`` and ``make views-compare`` on that build (runs/closure.rst, "``make signoff`` at
-270f3ec and e0d235d, on the repaired RTL"). The macro is not signed off (read *Estimates and
-open items* below).
+270f3ec and e0d235d, on the repaired RTL"). The RTL changed at 3a250db, which takes a dropped
+segment's polarities one per cycle again, and the layout of that RTL has not been judged yet, so
+these figures are of the earlier layout. The ports, pins and outline are the same.
+The macro is not signed off (read *Estimates and open items* below).
 
 Placement
 ---------
@@ -294,9 +296,9 @@ Treat each clock pin as a sink with the latency below.
 The reference register is the one nearest the mean arrival, as sign-off picks it: the mean of the
 top's own registers, since sign-off times the top with the tiles' models. Its late and early
 arrivals are those that the stand-alone SDCs add to the budgets. The mean lies between them, about
-507 ps for ``clk`` at SS. Over the registers of both levels the mean is later: in flat timing at
-SS the reference register's late arrival is 561.3 ps, 22.3 ps after the one above. Set this
-latency on the pins by hand. The Liberty models also give each clock pin a clock-tree latency
+507 ps for ``clk`` at SS. Over the registers of both levels the mean is later, so flat timing
+over both levels (``make flat-timing``) also counts the budgets from the register nearest the
+mean of the top's own registers. Set this latency on the pins by hand. The Liberty models also give each clock pin a clock-tree latency
 (``clk`` at SS: 437.9 ps minimum and 554.6 ps maximum on the rising edge), taken over every
 register of the macro rather than at the reference register, so they do not give the figures that
 the budgets count from.
@@ -508,12 +510,10 @@ SS on three items:
   against 100 ps. The tiles' flops are clocked about 550 ps after the pin, because the top
   registers that exchange data with them must be clocked alike (review finding R7), and the
   top's own registers then spread from 508.1 to 618.6 ps around them.
-- Setup on ``res_ready``, -11.3 ps at SS into ``u_result_stream.used[2]``. Flat timing counts
-  the port budgets from the mean arrival over the registers of both levels, and its reference
-  register arrives 22.3 ps later than that of the top's own registers, which sign-off and the
-  stand-alone SDCs use.
-  From the latter the same path has +11.0 ps. Paths between registers meet setup flat, with
-  +6.4 ps at worst.
+- Setup on ``res_ready``, -11.3 ps at SS into ``u_result_stream.used[2]``, with the port
+  budgets counted from the mean arrival over the registers of both levels. Counted from the top's
+  own registers, as sign-off and the stand-alone SDCs count them and as flat timing now does, the
+  same layout has +6.4 ps at worst and ``res_ready`` +11.4 ps.
 - The R7 boundary report. One pair differs by 35.3 ps against 30 ps (``u_tile_7/rd_valid``
   into station 7's ``core_rd_data[5]``). Every other pair is within 25.7 ps at SS and 20.4 ps
   at FF.

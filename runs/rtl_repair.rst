@@ -100,7 +100,18 @@ the sign-off command's Verilator options::
     BENCH FAIL
 
 With the change the run passes in 83,036 cycles, the full segment's result complete at cycle
-80,018, and the other eleven runs pass. The run takes about 3.4 s of the bench's time.
+80,018, and the other eleven runs pass. At 3a250db ``signoff run --only
+lock,design,bench,coverage,mutants`` gave::
+
+    PASS  bench        16 of 16 items passed, 246 s
+            note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 256 s
+    PASS  mutants      2 of 2 items passed, 711 s
+
+Line coverage is 98.9% and branch coverage 98.1%, as before, and the four survivors are those
+listed in the README. The twelve runs took 41.7 s of simulation, over the 40 s that the command
+advises (a note, not a failure); at bf70a80 they took 38.1 s. The longer ``realign_late`` runs
+73,000 cycles more.
 
 Pass timing
 -----------

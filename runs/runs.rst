@@ -750,3 +750,33 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - n/a
      - 64,826 (clock tree stage report)
      - closure
+   * - both
+     - make flat-timing's script of 172179c (port budgets from the top's own registers) on the e0d235d layout, func at SS
+     - flat timing, setup passed, insertion, skew and one boundary pair failed as before
+     - +6.4 (``res_ready`` +11.4)
+     - 0
+     - +15.8 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - closure
+   * - top
+     - make top-route, make top-gds at 172179c (RTL of 3a250db, clock-tree balance on measured buffers)
+     - detailed route (0 markers); stopped in the ECO round, whose clock edits reckoned 149.7 ps of skew
+     - -68.2 (global route)
+     - -2,735.0
+     - +12.0
+     - n/a
+     - 0
+     - 64,914.2 (global route stage report)
+     - closure
+   * - top
+     - make top-gds at 2f3d8ef, ECO steps of b6c6755 (balance of e0d235d, on the 172179c placement)
+     - global route; detailed route running when recorded
+     - -78.8
+     - -3,329.3
+     - +12.0
+     - n/a
+     - n/a
+     - 64,932.1 (global route stage report)
+     - closure

@@ -9,50 +9,51 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **not signed off**. Commit bf70a80 repaired two faults in the top's RTL, which
-three testbench runs show (runs/rtl_repair.rst): the polarity port could correlate a segment
-with an earlier dropped segment's polarities, and a template load shorter than 256 taps counted
-as complete after a core reset. `make signoff` then rebuilt the top on the repaired RTL and
-judged both levels (runs/closure.rst, "`make signoff` at 270f3ec and e0d235d, on the repaired
-RTL"):
+The design is **not signed off**. Its RTL changed at 3a250db, which takes a dropped segment's
+polarities one per cycle again (runs/rtl_repair.rst), so the top's layout is being built again,
+and no whole sign-off run has judged the current RTL's layout. The figures below are those of
+the last layout that `make signoff` judged to its end, at e0d235d on the RTL before 3a250db
+(runs/closure.rst, "`make signoff` at 270f3ec and e0d235d, on the repaired RTL"), except where a
+row names another run. The tile's RTL and layout are the same in both.
 
 - `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`, with setup +11.8 ps at SS, hold +7.2 ps at FF,
   5.244 mW, 6,739.6 um2 of die and 0.23% IR drop. Its floorplan check, scan flush, four-state
   simulation, pass timing and clock-tree report passed.
-- `grasmere_sts`: `SIGNOFF FAIL grasmere_sts (not signed off): 28 passed; failed: record; open:
-  goals`, with setup +5.7 ps at SS, hold +7.4 ps at FF, 0 DRC violations and LVS clean.
-  `record` failed only on the count of excepted endpoints, 5,173 against the 5,135 recorded
-  before the repair, a count that the check holds exactly. The repaired input stage has more
-  flops, and the timed endpoints rose from 28,790 to 28,980, within their 2%. A run of the
-  `exceptions` check alone with `--record` on the same build then wrote 5,173 into
-  runs/signoff.csv. The whole run was not repeated after that, so no whole run has yet ended
-  with `record` passing on this build. Its floorplan check, tile metrics, scan flush and the twelve
-  testbench runs on the final netlists passed. Flat timing over both levels passed at FF and
-  failed at SS on the items below.
+- `grasmere_sts` at e0d235d: `SIGNOFF FAIL grasmere_sts (not signed off): 28 passed; failed:
+  record; open: goals`, with setup +5.7 ps at SS, hold +7.4 ps at FF, 0 DRC violations and LVS
+  clean. `record` failed only on the count of excepted endpoints, since renewed in
+  runs/signoff.csv (5,173). The goal that was open, the pass length, is no longer in the locked
+  limits; `make pass-timing` judges it within `make signoff`.
+- The top at the current RTL is built with the flow of b6c6755 (runs/closure.rst, "Build at
+  b6c6755"): its clock tree, global route and detailed route have run.
 
-These items are open in `signoff/pending`:
+These items are open in `signoff/pending`, each as measured on the e0d235d layout, with the
+change made for it since:
 
 - `flat_insertion`. Insertion delay and skew are judged at each register's late clock arrival
   with the SDC's 5% derate, as the requirements state the targets. The latest `clk` flop is at
   618.6 ps at SS against 595 ps, and the skew is 110.5 ps against 100 ps (`make flat-timing`;
-  394.5 and 86.9 ps at FF). The tiles' flops sit about 550 ps after the pin, because the top
-  trunk reaches the tile pins at 323 to 342 ps and the tile's own tree adds up to 251.8 ps, and
-  the top registers that exchange data with the tiles are clocked alike (review finding R7).
-- `flat_port_setup`. Flat timing at SS reads -11.3 ps from `res_ready` into
-  `u_result_stream.used[2]`. It counts the port budgets from the mean arrival over the registers
-  of both levels, whose reference register arrives 22.3 ps later than that of the top's own
-  registers, which sign-off and the hand-off SDCs use. From the latter the path has +11.0 ps.
-  Paths between registers meet setup flat (+6.4 ps at worst).
-- `flat_boundary`. One pair of the R7 boundary report differs by 35.3 ps at SS against 30 ps
-  (`u_tile_7/rd_valid` into station 7's `core_rd_data[5]`). The repair round, which only delays
-  early registers, left that late register 4.7 ps outside its window.
+  394.5 and 86.9 ps at FF). The latest are the feeder's window registers on the far west branch
+  of the top's register tree, the earliest the input stage's polarity store next to its root.
+  The ECO round now raises the earliest leaves and puts SLVT cells of the same footprint on the
+  latest branches; on the e0d235d routed database its own report went from 572.4 to 550.2 ps for
+  the latest arrival and from 100.8 to 73.6 ps of skew at SS midway.
+- `flat_port_setup`. Flat timing read -11.3 ps from `res_ready` into `u_result_stream.used[2]`
+  at SS, because it counted the port budgets from the mean over the registers of both levels.
+  It now counts them from the register nearest the mean of the top's own registers, as sign-off
+  and the hand-off SDCs do, and reads +6.4 ps on that layout (`res_ready` +11.4 ps).
+- `flat_boundary`. One pair of the R7 boundary report differed by 35.3 ps at SS against 30 ps
+  (`u_tile_7/rd_valid` into station 7's `core_rd_data[5]`): the repair round, which only delayed
+  early registers, left that late register 4.7 ps outside its window. The repair round now moves
+  a late register onto a nearby clock net inside its window; on the e0d235d routed database all
+  four late registers moved and none was left outside.
 
 ## Targets and results
 
-Every figure comes from `make signoff` at e0d235d on the repaired RTL, which resumed the build
-begun at 270f3ec (runs/closure.rst, "`make signoff` at 270f3ec and e0d235d, on the repaired
-RTL"): the whole runs of both levels, the project's own checks, and `make views-compare` on
-that build. Paths and power through the SRAMs use their typical-only views and are estimates.
+Unless a row says otherwise, every figure comes from `make signoff` at e0d235d, on the RTL
+before 3a250db (runs/closure.rst, "`make signoff` at 270f3ec and e0d235d, on the repaired RTL"):
+the whole runs of both levels, the project's own checks, and `make views-compare` on that build.
+Paths and power through the SRAMs use their typical-only views and are estimates.
 
 | Target (requirements) | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -62,7 +63,7 @@ that build. Paths and power through the SRAMs use their typical-only views and a
 | Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; worst input setup +10.8 ps and hold +10.6 ps with them; port register skew 30.2 ps at SS against 50.1 | top whole run; hand-off SDC comparison (runs/handoff_views.rst) |
 | Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole run |
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
-| Top setup at SS | WNS >= 0 | +5.7 ps (`func`), +417.2 ps (`shift`) on the top alone; flat over both netlists -11.3 ps on `res_ready`, whose budget flat timing counts from a reference 22.3 ps later, and +6.4 ps between registers (estimate: SRAM views; listed in `signoff/pending`) | top whole run, `make flat-timing` |
+| Top setup at SS | WNS >= 0 | +5.7 ps (`func`), +417.2 ps (`shift`) on the top alone; flat over both netlists -11.3 ps on `res_ready` with the port budgets counted from the mean over both levels, +6.4 ps (`res_ready` +11.4 ps) with flat timing as it now counts them, from the top's own registers (estimate: SRAM views; listed in `signoff/pending`) | top whole run, `make flat-timing` (the latter at 172179c on the e0d235d layout) |
 | Top hold at FF | WNS >= 0 | +7.4 ps on the top alone (both modes); flat +7.9 ps | top whole run, `make flat-timing` |
 | Insertion and skew, pin to flop, at the late arrival with 5% OCV | at most 595 ps and 100 ps | flat over both levels at SS: `clk` 508.1 to 618.6 ps, skew 110.5 ps (listed in `signoff/pending`), `axi_clk` 547.7 to 558.9 ps; at FF 394.5 ps and 86.9 ps; tile alone 207.0 to 251.8 ps at SS, 44.8 ps skew; clock slew at TT 42.6 ps against 60 | `make flat-timing` (`func`), `make tile-clock`, top whole run |
 | Boundary paths (review finding R7) | launch and capture within 30 ps | 35.3 ps at SS on one pair (`u_tile_7/rd_valid`), every other pair within 25.7 ps; 20.4 ps at FF (listed in `signoff/pending`) | `make flat-timing` |
@@ -72,104 +73,49 @@ that build. Paths and power through the SRAMs use their typical-only views and a
 | Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS; top 0.68% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs |
 | Register file | cell area and worst port slack reported | 1,925.0 um2 of the tile (57.0% of its cells); worst port slack 41.8 ps (service read port) at SS | `make tile-metrics` |
 | West-to-east hop | exactly two cycles | not checked at the tile's pins on its own; every bench run matches the model, whose tap alignment rests on the two cycles | `make ci` |
-| Cancellation pass | at most 56 cycles | 54 from the SEARCH to the last corrected tap written, the longest of 469 passes in twelve runs; 46 between SEARCH commands (MAX_PASS, held exactly) | `make pass-timing` on the RTL, within `make signoff`; `pass_pair` in `make ci` |
+| Cancellation pass | at most 56 cycles | 54 from the SEARCH to the last corrected tap written, the longest of 473 passes in twelve runs on the RTL of 3a250db; 46 between SEARCH commands (MAX_PASS, held exactly) | `make pass-timing` on the RTL at bbc57d0, within `make signoff`; `pass_pair` in `make ci` |
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,209 = 226,697 synthesized; 9 SRAMs | both whole runs (`synth_cells`) |
 | Netlists against the model | bit for bit | 12 runs, 858,878 cycles, 11,094 result words, 0 differ | `make netlist-sim` |
 | Sign-off | both levels | tile `SIGNOFF PASS`, 28 checks; top `SIGNOFF FAIL`, 28 checks passed, `record` failed on one recorded count, since renewed by `--only exceptions --record`, `goals` open (`tool:` row) | both whole runs in `make signoff` |
 
-## What is closed and what is open
-
-Closed in this pass:
-
-- The polarity match and template completeness (bf70a80, runs/rtl_repair.rst). Every segment
-  started owns one polarity group, matched in start order, so a dropped segment's polarities
-  never enter another's sums, and only a load of 256 taps or more completes the template after
-  a reset. The interface says what the polarity source must send for a dropped segment and how
-  far it may lag.
-- The pass length of requirement 3 is measured where it ends, at the tiles' register files
-  (`make pass-timing`), rather than as the spacing of SEARCH commands.
-- Insertion delay and skew are judged at each register's late arrival with the 5% derate, at
-  both levels, and flat timing reports the worst slack of the `clk` and `axi_clk` crossing paths
-  at SS and FF.
-- The tile's outline: its core is sized from the cell area after the scan swap, so placement
-  starts at 52.0% (it started at 55.4%), and its die meets the outline goal.
-- The tile's slew: global route repairs slew and capacitance with a 10% margin, so the tile's
-  ECO on its extracted wires found nothing to do.
-- The top's scan ports: each `scan_out` and `scan_in` has a buffer of its own, which the top's
-  whole run confirms (`electrical` passes `port_buffers`), and each tile chain starts with a
-  top head flop, which took the port's delay off the path into tile 0's hold buffers.
-  `scan_en` is timed in both top modes and buffered by placement's repair.
-- The top's clock tree carries the work of the first pass's three ECO rounds (runs/closure.rst),
-  so one ECO round is left.
-- The stage scripts that both levels repeated are shared in `flow/common`.
-- `make signoff` has run from an empty build folder to its end three times: at 1191e03
-  (release 1.0), with the figures of the dfb3f07 build stage by stage, at f2e1f5e on a
-  replaced machine, with the figures of the e577378 build, and at 67cf613 on another replaced
-  machine, with the figures of the 40fcdaa run, which had resumed on the f2e1f5e folder's
-  content stamps; the last ended with both levels signed off. On the repaired RTL it ran at
-  270f3ec, from a build folder in which only the tile had been built, and was resumed at e0d235d
-  from the top's final stage.
-- The hand-off views (`make views`) and the netlist simulation (`make netlist-sim`) exist.
-- Boundary arrivals, review finding R7: far leaves move up whole in the ECO round, and the
-  repair round delays early tile-path registers on its routed wires. On the 40fcdaa build flat
-  timing read 24.4 ps at SS and 19.9 ps at FF against 30. On the repaired RTL's build one pair
-  reads 35.3 ps at SS, which is open below. The attempts at R7 are recorded in
-  runs/closure.rst.
-- Slew on routed wires: the repair round repairs slew and capacitance with a 10% margin, after
-  the top's run at 833b99f failed `electrical` on six feeder `scan_en` pins at 321.1 ps.
+## Open items and known weaknesses
 
 Open:
 
-- The three rows of `signoff/pending` above: insertion delay and skew at the late arrival with
-  5% OCV, the flat setup of `res_ready` at SS, and one R7 boundary pair at SS.
+- The three rows of `signoff/pending` above, until `make signoff` judges the layout of the
+  current RTL: insertion delay and skew at the late arrival with 5% OCV, the flat setup of
+  `res_ready` at SS, and one R7 boundary pair at SS.
 - No run offers a segment's first polarity on the edge of its own `smp_start` while the group of
   the segment that this start drops is still live, so one branch of the input stage is not
   reached (runs/rtl_repair.rst).
+- The twelve testbench runs take 41.7 s of simulation in `signoff run --only bench` at 3a250db,
+  over the 40 s that the command advises for gate-level and mutant runs (a note, not a failure).
 
-Closed after the release:
+Known weaknesses, read on the builds and left as they are:
 
-- `scan_en` in flat timing (-2.7 ps at SS on the release) is bounded by one `axi_clk` period in
-  `func`; flat setup on the e577378 build is +7.2 ps.
-- Clock slew at TT (121.4 ps against 60 at 9 pins in the release's whole run) passes since the
-  b6bfa01 build: 43.1 ps at most in the e577378 whole run.
-- Flat clock skew (105.1 ps on the d8bd300 build) is 90.8 ps at SS on the e577378 build.
-- The open net that the repair round left at b6bfa01 is routed again by the round since
-  e577378, and the round stops on any net left without wires.
-
-Noticed and left as they are:
-
-- The ECO round's estimate on changed clock nets without wires read station 6's
-  `core_srch_valid` 29.3 ps early; on the routed wires the repair round found it inside its
-  window. Its late moves are whole buffer stages, about 45 ps at SS, coarser than the 48 ps
-  windows.
+- The clock-tree step lines the tile flops up with the top's flops by delay buffers that it
+  counts at 24 ps each, on placement estimates. Where the first buffer on the heavily loaded root
+  adds about 62 ps, it puts three on the top's register tree and one on the tile trunk, which the
+  ECO round takes out once the routed trunk proves slower than estimated. A balance on measured
+  buffers (172179c) left the routed tiles 71 ps after the top's registers with nothing for the
+  ECO round to take out, and was withdrawn (runs/closure.rst).
+- The routed tile trunk is a tree of six buffers from the `clk` pin that reaches the tile pins
+  at 315 to 346 ps at SS midway, depending on the build; with the tile's own tree (up to 251.8 ps
+  at the late arrival) the tile flops sit close to the 595 ps limit.
+- The ECO round judges its clock edits before the changed clock nets have wires. Its late moves
+  are whole buffer stages, about 45 ps at SS, coarser than the 48 ps windows; the repair round
+  reads the routed wires and moves or delays the registers still outside their windows.
 - The flow's stage reports list slew violators (`*_electrical.rpt`), but no stage stops on
-  them; the whole run's `electrical` check is the first to fail on them.
-- The ECO round moves late boundary registers one level up their trees and judges them before
-  their new wires exist; in the trial it left two far registers about 50 ps later than it
-  reckoned. In the release build it reported all 1,074 inside their windows after its repairs.
-- The top's clock-tree step lines the tile flops up with the top's flops by delay buffers that it
-  counts at 24 ps each. On the repaired RTL's build the gap was -73.2 ps, and three buffers at
-  the root of the top's register tree moved it by 99.7 ps, so that a fourth went in front of the
-  tiles to bring the gap to +6.9 ps. The latest flops, 32 feeder window registers at 614.5 to
-  618.6 ps, sit on that register tree. A trial of the step that measures the first buffer before
-  it sizes the rest is recorded in runs/closure.rst. It is not in the flow, because the top would
-  have to be rebuilt from its clock tree.
-- In the top's register tree the feeder's window registers hang on a branch that runs about
-  270 um west from the root buffer, and the input stage's polarity store on one that stays within
-  about 50 um of it, each with seven buffers below their common branch point. The two arrive
-  110.5 ps apart at the late arrival at SS, which is the flat skew. Why the tree builder left
-  them so far apart was not traced further.
+  them; the repair round repairs slew and capacitance on routed wires with a 10% margin, and the
+  whole run's `electrical` check is the judge.
 - Each stage's stamp holds its command, and with it the thread count, so a hand-off target run
-  at another `THREADS` than the build's starts the flow again from synthesis
-  (runs/closure.rst). Run `make views` at the thread count of the build.
-- The tile keeps its own copy of the scan output buffering, which the top now takes from
+  at another `THREADS` than the build's starts the flow again from synthesis. Run `make views` at
+  the thread count of the build.
+- The tile keeps its own copy of the scan output buffering, which the top takes from
   `flow/common/scan_ports.tcl`, so that the tile's stage inputs stay as they were built.
-- A trial of one small tree for each tile, unit and direction (launching into the tile or
-  capturing from it) on the first pass's placement left the feeder and station-0 registers
-  inside their windows, but the `core_srch_valid` registers of stations 6 and 7 sit far from
-  their stations, and a move up their tree does not bring them in before routing. It is not in
-  the flow, because it would start the rebuild again from its clock tree.
+- The station registers of tiles 6 and 7 on `core_srch_valid` sit far from their stations, and a
+  register more than 30 um from its small tree's leaf gets a leaf of its own.
 
 ## Layout of the repository
 
@@ -264,9 +210,11 @@ leaves two survivors, both in the service sequencer's search start:
 
 The RTL was frozen at a8d405c. The first full pass called for no RTL change: the tile closed in
 place and route, and the top's open timing was a matter of placement and clock-tree work. After
-the freeze an RTL change needs a reason from a report, a review or a failing test. The one such
-change is bf70a80, the repair of the polarity match and of template completeness, for which the
-runs `realign_stall`, `realign_late` and `template_reset` fail on the earlier RTL
-(runs/rtl_repair.rst). It is the last commit that changed `rtl/`. The ECO rounds of both
+the freeze an RTL change needs a reason from a report, a review or a failing test. The two such
+changes are bf70a80, the repair of the polarity match and of template completeness, for which
+the runs `realign_stall`, `realign_late` and `template_reset` fail on the earlier RTL, and
+3a250db, which takes a dropped segment's polarities one per cycle again, for which the eight-block
+part of `realign_late` fails on the earlier RTL (runs/rtl_repair.rst). 3a250db is the last commit
+that changed `rtl/`. The ECO rounds of both
 levels and the top's repair round are stages of the flow, and each of them ran in the current
 build, so no ECO script or patch is kept outside the flow.
