@@ -117,6 +117,54 @@ proc low_high {values} {
   list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
+# Speed up the shared part of the tile trunk. Its routed wires come out
+# slower than the clock tree step's estimate: on the placement of 172179c
+# its six buffers from the clk pin reached the tile pins at 323.9 to 346.3
+# ps at SS midway, against 315.2 to 321.8 ps on that of e0d235d, so that
+# with the tile's own tree, up to 251.8 ps at the late arrival, the tile
+# flops came near 625 ps. With every trunk buffer in SLVT the pins came
+# about 45 ps earlier, which took the stations' registers, clocked with the
+# tiles, well before the top's earliest. The buffers that every tile's path
+# shares, other than the delay chain, take the SLVT cell of their size,
+# which keeps its footprint and pins, so their wires stay as routed; every
+# tile and the boundary registers' small trees below move together.
+set block [ord::get_db_block]
+set trunk {}
+set tile_count 0
+foreach pin [dict get [macro_clock_pins] tile] {
+  incr tile_count
+  set net [[$block findITerm [get_full_name $pin]] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {![string match clkbuf_delay_* [$inst getName]]} {
+      dict incr trunk [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+dict for {name count} $trunk {
+  if {$count < $tile_count} {
+    dict unset trunk $name
+  }
+}
+foreach name [dict keys $trunk] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regsub {_(L|R)$} $master {_SL} fast]} {
+    continue
+  }
+  set fast_master [[ord::get_db] findMaster $fast]
+  if {$fast_master eq "NULL"} {
+    error "no cell $fast for $name"
+  }
+  $inst swapMaster $fast_master
+  puts "ECO: tile trunk buffer $name, $master to $fast"
+}
+puts "ECO: [dict size $trunk] tile trunk buffers shared by all $tile_count tiles"
+
 # Tile clock pins: bring the early ones up to the latest with delay buffers
 set tile_pins [dict get [macro_clock_pins] tile]
 set tile_chain [delay_chain_above clkbuf_tile]
