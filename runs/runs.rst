@@ -771,8 +771,8 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 64,914.2 (global route stage report)
      - closure
    * - top
-     - make top-gds at 2f3d8ef, ECO steps of b6c6755 (balance of e0d235d, on the 172179c placement)
-     - global route; detailed route running when recorded
+     - make top-gds at 2f3d8ef, ECO steps of 2070fff (balance of e0d235d, on the 172179c placement)
+     - global route (values in this row); detailed route 0 markers; ECO round after three starts, +22.3 / +20.0 ps after its repairs
      - -78.8
      - -3,329.3
      - +12.0

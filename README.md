@@ -24,8 +24,8 @@ row names another run. The tile's RTL and layout are the same in both.
   clean. `record` failed only on the count of excepted endpoints, since renewed in
   runs/signoff.csv (5,173). The goal that was open, the pass length, is no longer in the locked
   limits; `make pass-timing` judges it within `make signoff`.
-- The top at the current RTL is built with the flow of b6c6755 (runs/closure.rst, "Build at
-  b6c6755"): its clock tree, global route and detailed route have run.
+- The top at the current RTL is built with the flow of 2070fff (runs/closure.rst, "Build at
+  2070fff"): its clock tree, global route, detailed route and ECO round have run.
 
 These items are open in `signoff/pending`, each as measured on the e0d235d layout, with the
 change made for it since:
@@ -36,8 +36,9 @@ change made for it since:
   394.5 and 86.9 ps at FF). The latest are the feeder's window registers on the far west branch
   of the top's register tree, the earliest the input stage's polarity store next to its root.
   The ECO round now raises the earliest leaves and puts SLVT cells of the same footprint on the
-  latest branches; on the e0d235d routed database its own report went from 572.4 to 550.2 ps for
-  the latest arrival and from 100.8 to 73.6 ps of skew at SS midway.
+  latest branches and on the tile trunk's shared buffers; on the e0d235d routed database its own
+  report went from 572.4 to 550.2 ps for the latest arrival and from 100.8 to 73.6 ps of skew at
+  SS midway (before the trunk step).
 - `flat_port_setup`. Flat timing read -11.3 ps from `res_ready` into `u_result_stream.used[2]`
   at SS, because it counted the port budgets from the mean over the registers of both levels.
   It now counts them from the register nearest the mean of the top's own registers, as sign-off
