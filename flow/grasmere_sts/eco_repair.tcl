@@ -30,6 +30,65 @@ proc wire_entries {} {
 }
 set ::wires_before [wire_entries]
 
+# The ECO round evens the tile clock pins with delay buffers that it sizes
+# before their wires exist. In the build of 2070fff it put one in front of
+# tiles 4 and 5 (and their boundary trees) for 21.9 and 24.1 ps, and on the
+# routed wires those two pins came at 354.6 and 350.6 ps at SS midway, while
+# the other six read 328.6 to 335.0 ps, so that the tile flops' late arrival
+# came near 630 ps. A tile whose pin, behind such buffers, comes after the
+# latest pin without them loses them, and so does its boundary tree, so that
+# the two stay together for the windows below.
+proc take_out_tile_delays {} {
+  set block [ord::get_db_block]
+  set pins [dict get [macro_clock_pins] tile]
+  set arrivals [dict get [pin_arrivals $pins clk] ss]
+  set plain {}
+  set delayed {}
+  foreach pin $pins time $arrivals {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match clkbuf_eco_* [$driver getName]]} {
+      lappend delayed [list $iterm $time]
+    } else {
+      lappend plain $time
+    }
+  }
+  if {![llength $plain] || ![llength $delayed]} {
+    puts "Tiles: no tile clock pin behind the ECO round's delay buffers to compare"
+    return
+  }
+  set latest [tcl::mathfunc::max {*}$plain]
+  foreach entry $delayed {
+    lassign $entry iterm time
+    if {$time <= $latest} {
+      continue
+    }
+    regexp {(\d+)$} [[$iterm getInst] getName] -> index
+    set edge [$block findInst clkbuf_edge_$index]
+    if {$edge eq "NULL"} {
+      error "no clkbuf_edge_$index for [[$iterm getInst] getName]"
+    }
+    foreach target [list $iterm [$edge findITerm A]] {
+      while {[string match clkbuf_eco_* [[set buffer [[[$target getNet] getFirstOutput] getInst]] getName]]} {
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm Y] getNet]
+        foreach load [$output_net getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $input_net
+          }
+        }
+        puts "Tiles: [$buffer getName] taken out from in front of [[$target getInst] getName]"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+      }
+    }
+    puts [format "Tiles: %s at %.1f ps at SS, after the latest pin without delay buffers, %.1f ps" \
+            [[$iterm getInst] getName] $time $latest]
+  }
+}
+take_out_tile_delays
+
 # A top register on a tile path that comes after its window moves onto a
 # clock net of the other registers on tile paths, within most_um, whose
 # register nearest to it lies inside its window at both corners, 1 ps inside
