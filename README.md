@@ -24,8 +24,9 @@ row names another run. The tile's RTL and layout are the same in both.
   clean. `record` failed only on the count of excepted endpoints, since renewed in
   runs/signoff.csv (5,173). The goal that was open, the pass length, is no longer in the locked
   limits; `make pass-timing` judges it within `make signoff`.
-- The top at the current RTL is built with the flow of 2070fff (runs/closure.rst, "Build at
-  2070fff"): its clock tree, global route, detailed route and ECO round have run.
+- The top at the current RTL is being built (runs/closure.rst, "Build at 2070fff"): its clock
+  tree, global route, detailed route and ECO round have run, and its repair round runs again
+  with the step of 76fe4b0 before the final stage.
 
 These items are open in `signoff/pending`, each as measured on the e0d235d layout, with the
 change made for it since:
