@@ -25,7 +25,7 @@ help:
 	@echo "      make tile-cts | tile-grt | tile-route | tile-eco | tile-final | tile-gds | tile-views | tile-boundary"
 	@echo "      make tile-scan | tile-clock"
 	@echo "Top:  make top-views | top-synth | top-floorplan | top-pdn | top-global-place | top-place | top-picture | top-check"
-	@echo "      make top-cts | top-grt | top-route | top-eco | top-repair | top-final | top-gds"
+	@echo "      make top-cts | top-grt | top-route | top-eco | top-repair | top-swap | top-final | top-gds"
 	@echo "      make top-route-picture"
 	@echo "Both: make signoff | ci | four-state | pass-timing | flat-timing | tile-metrics | top-scan | netlist-sim"
 	@echo "      make views | views-tile | views-top | views-compare"

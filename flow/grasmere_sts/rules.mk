@@ -140,7 +140,7 @@ TOP_TREE_TCL := $(TOP_TCL) flow/common/open_tree.tcl flow/grasmere_sts/open_tree
 # Detailed routing takes most of the run time, so its thread count is set apart
 TOP_ROUTE_THREADS ?= 10
 
-.PHONY: top-cts top-grt top-route top-eco top-repair top-final top-gds top-route-picture
+.PHONY: top-cts top-grt top-route top-eco top-repair top-swap top-final top-gds top-route-picture
 
 # Clock tree with the SRAMs on the register tree, the top registers on tile
 # paths on small trees off their tile's clock pin, and axi_clk matched to
@@ -200,12 +200,21 @@ top-repair: top-eco
 	      env FLOW_BOUNDARY_TABLES="$(TOP_BOUNDARY_TABLES)" \
 	        $(call top_openroad_threads,$(TOP_FUNC_SDC),$(TOP_ECO_THREADS)) flow/grasmere_sts/eco_repair.tcl'
 
+# Threshold round on the repair round's extracted wires: SLVT twins of the
+# same footprint on the paths under a small setup margin, no wire changed
+top-swap: top-repair
+	@$(STAGE) $(TOP_BUILD)/5_5_swap \
+	  --in "$(TOP_BUILD)/5_4_repair.odb flow/grasmere_sts/eco_swap.tcl flow/common/extract.tcl $(TOP_ECO_TCL)" \
+	  --out $(TOP_BUILD)/5_5_swap.odb \
+	  -- '$(call top_extract,5_4_repair.odb,5_5_swap_before.spef) && \
+	      $(call top_openroad,$(TOP_FUNC_SDC)) flow/grasmere_sts/eco_swap.tcl'
+
 # Fill, final database, DEF and netlist, timed on extracted wires
-top-final: top-repair
+top-final: top-swap
 	@$(STAGE) $(TOP_BUILD)/6_final \
-	  --in "$(TOP_BUILD)/5_4_repair.odb flow/common/final.tcl $(TOP_TREE_TCL)" \
+	  --in "$(TOP_BUILD)/5_5_swap.odb flow/common/final.tcl $(TOP_TREE_TCL)" \
 	  --out "$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v" \
-	  -- 'FLOW_FINAL_INPUT=$(TOP_BUILD)/5_4_repair.odb $(call top_openroad,$(TOP_FUNC_SDC)) flow/common/final.tcl'
+	  -- 'FLOW_FINAL_INPUT=$(TOP_BUILD)/5_5_swap.odb $(call top_openroad,$(TOP_FUNC_SDC)) flow/common/final.tcl'
 
 # GDS with the tile and SRAM layouts merged under the routed top cell
 TOP_TILE_GDS ?= $(TILE_BUILD)/6_final.gds
