@@ -97,12 +97,19 @@ take_out_tile_delays
 # its clock the least while keeping 9 ps of the limit for the stub and for
 # the few ps that flat timing reads worse than this round. Its pin then
 # hangs on a routed net whose arrival is known. A delay buffer that the move
-# leaves without a load is taken out.
-proc move_late_registers {bounds most_um} {
+# leaves without a load is taken out. The clock nets of the registers named
+# in others are candidates too.
+proc move_late_registers {bounds most_um {others {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set registers [top_register_clocks]
-  set names [dict keys $bounds]
+  set movers [dict keys $bounds]
+  set names $movers
+  foreach name $others {
+    if {![dict exists $bounds $name]} {
+      lappend names $name
+    }
+  }
   set arrivals [pin_arrivals [lmap name $names {dict get $registers $name}] clk]
   set places {}
   set members {}
@@ -114,7 +121,7 @@ proc move_late_registers {bounds most_um} {
   }
   set moved 0
   set late 0
-  foreach name $names {
+  foreach name $movers {
     lassign [dict get $places $name] iterm x y ss ff
     lassign [dict get $bounds $name ss] low_ss high_ss
     lassign [dict get $bounds $name ff] low_ff high_ff
@@ -196,6 +203,51 @@ set bounds [register_bounds 3.0]
 boundary_misses $bounds "before the moves"
 move_late_registers $bounds 25.0
 delay_early_registers $bounds 2 {}
+
+# Sign-off holds every register on a data port path within 5% of the period
+# (50.08 ps) of those registers' mean clock arrival (port_skew), since the
+# port budgets count from the mean. The clock-tree step only delays early
+# port registers. In the build of 7c38589 the tree builder gave
+# u_input_stage.port_sample[14], placed 64 um from the other port_sample
+# registers, a leaf buffer of its own under a far parent, and sign-off read
+# it 62.4 ps after the mean at SS. A port register later than the mean by
+# more than the limit less a 10 ps margin moves onto a clock net of any top
+# register within 25 um whose nearest register lies inside that window. On
+# that build's ECO database, port_sample[14] (571.2 ps at SS, window to
+# 548.6 ps) would move onto a tile boundary net 24.3 um away at 530.6 ps.
+proc port_register_bounds {margin tile_bounds} {
+  set half [expr {0.05 * 1001.6 - $margin}]
+  set registers [top_register_clocks]
+  set means {}
+  foreach corner {ss ff} {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  set bounds {}
+  foreach port [get_ports {smp_* pol_valid pol_sign pol_first pol_seg tpl_valid tpl_last tpl_i tpl_q res_ready}] {
+    foreach other [get_fanout -from $port -endpoints_only -flat] {
+      set name [get_full_name [$other instance]]
+      if {![dict exists $registers $name] || [dict exists $tile_bounds $name]} {
+        continue
+      }
+      foreach corner {ss ff} {
+        set mean [dict get $means $corner]
+        dict set bounds $name $corner [list [expr {$mean - $half}] [expr {$mean + $half}]]
+      }
+      if {![dict exists $bounds $name pins]} {
+        dict set bounds $name pins {}
+      }
+      dict set bounds $name pins [lsort -unique [concat [dict get $bounds $name pins] [get_full_name $port]]]
+    }
+  }
+  if {![dict size $bounds]} {
+    error "no top register captures from the core's data input ports"
+  }
+  return $bounds
+}
+set port_bounds [port_register_bounds 10.0 $bounds]
+boundary_misses $port_bounds "before the moves" "top registers on input port paths"
+move_late_registers $port_bounds 25.0 [dict keys [top_register_clocks]]
+boundary_misses $port_bounds "after the moves" "top registers on input port paths"
 report_top_clocks 5_4_repair_boundary_edits
 
 # The ECO round repairs slew on the changed nets before they have wires. At
