@@ -31,11 +31,9 @@ specified in Grasmere-STS interface.
      - Stand-alone constraints of each mode (``func``, ``shift``) at each corner (``ss``,
        ``tt``, ``ff``), for reading with that corner's model or netlist only
 
-The figures come from the build of ``make signoff`` at e0d235d, on the RTL of bf70a80, and from
+The figures come from the build of ``make signoff`` at 7c38589, on the RTL of 3a250db, and from
 ``make views`` and ``make views-compare`` on that build (runs/closure.rst, "``make signoff`` at
-270f3ec and e0d235d, on the repaired RTL"). The RTL changed at 3a250db, which takes a dropped
-segment's polarities one per cycle again, and the layout of that RTL has not been judged yet, so
-these figures are of the earlier layout. The ports, pins and outline are the same.
+7c38589"), except where a sentence names another build.
 The macro is not signed off (read *Estimates and open items* below).
 
 Placement
@@ -172,23 +170,23 @@ on top of the macro's own.
      - Value
      - Run
    * - Power on the workload, TT (0.7 V)
-     - 98.71 mW, about 141 mA
+     - 99.10 mW, about 142 mA
      - ``signoff run signoff/grasmere_sts.toml``
-   * - IR drop in the top's grid, worst rail (VDD; VSS 0.67%), against 2%
-     - 0.68%
+   * - IR drop in the top's grid, worst rail (VSS; VDD 0.68%), against 2%
+     - 0.70%
      - as above
    * - IR drop inside a tile, worst rail (VDD; VSS 0.21%), against 1%
      - 0.23%
      - ``signoff run signoff/sts_tile.toml``
    * - Both levels, at most, against 3%
-     - 0.91%
+     - 0.93%
      - sum of the two rows above
 
 The power counts each tile with its own run's 5.244 mW and each SRAM by its typical view and the
 load that the requirements give (2.0 mW for each ``fakeram_256x64``, 1.0 mW for the
-``fakeram7_256x32``), because the SRAMs have no other views. The drop of 0.91% is the sum of the
+``fakeram7_256x32``), because the SRAMs have no other views. The drop of 0.93% is the sum of the
 worst drops of the two levels, which need not fall on the same cell. Two copies draw about
-197 mW.
+198 mW.
 
 Routing over the macro
 ----------------------
@@ -222,22 +220,22 @@ the top and its tiles (``make flat-timing``, ``func`` mode) gives their worst sl
      - ``axi_clk`` to ``clk``, setup
      - ``axi_clk`` to ``clk``, hold
    * - SS
-     - 589.4
-     - 37.4
-     - 455.0
-     - 129.9
+     - 590.0
+     - 42.1
+     - 460.3
+     - 128.4
    * - FF
-     - 765.3
-     - 22.6
-     - 705.0
-     - 55.5
+     - 760.6
+     - 23.3
+     - 706.7
+     - 50.2
 
 A later ``axi_clk`` eats the hold slack of paths into ``axi_clk`` and the setup slack of paths out
-of it; an earlier one the reverse. So ``axi_clk`` may reach its pin at most 37.4 ps after ``clk``
-at SS and 22.6 ps at FF, and at most 129.9 ps before it at SS and 55.5 ps at FF. Keep the two pins
-of a copy within 22.6 ps late and 55.5 ps early of each other (``axi_clk`` against ``clk``), the
+of it; an earlier one the reverse. So ``axi_clk`` may reach its pin at most 42.1 ps after ``clk``
+at SS and 23.3 ps at FF, and at most 128.4 ps before it at SS and 50.2 ps at FF. Keep the two pins
+of a copy within 23.3 ps late and 50.2 ps early of each other (``axi_clk`` against ``clk``), the
 smaller figures of SS and FF; TT was not run. The worst slack of the macro over every path, mode
-and corner is +5.7 ps for setup (SS) and +7.4 ps for hold (FF) (``signoff run
+and corner is +25.1 ps for setup (SS) and +4.1 ps for hold (FF) (``signoff run
 signoff/grasmere_sts.toml`` in that ``make signoff``). In scan shift both clocks run at 100 MHz,
 in phase.
 
@@ -246,9 +244,9 @@ own branch to its ``clk`` and ``axi_clk`` pins, which sit 1.92 um apart. Where y
 data between the two copies, time that path yourself against each copy's own pin arrival.
 
 The macro's limits are 595 ps from either clock pin to any flop at SS with 5% OCV, and 100 ps of
-skew. At the late clock arrival with the 5% derate, this build's latest ``clk`` flop is at 618.6
-ps at SS and its skew is 110.5 ps, both over the limits (see *Estimates and open items*);
-``axi_clk`` reaches 558.9 ps with 11.1 ps of skew. The table below gives the latencies. The port
+skew. At the late clock arrival with the 5% derate, this build's latest ``clk`` flop is at 609.1
+ps at SS, over the limit (see *Estimates and open items*), and its skew is 92.2 ps;
+``axi_clk`` reaches 555.9 ps with 9.9 ps of skew. The table below gives the latencies. The port
 budgets count from the mean clock arrival at the macro's registers, so your flops that launch into
 a copy and capture from it should be clocked later than the copy's pins by that mean arrival.
 Treat each clock pin as a sink with the latency below.
@@ -264,42 +262,42 @@ Treat each clock pin as a sink with the latency below.
      - Run
    * - SS
      - ``clk``
-     - 539.2 / 474.0
-     - 508.1 to 618.6
+     - 540.6 / 477.3
+     - 516.8 to 609.1
      - ``make views``; ``make flat-timing``
    * - SS
      - ``axi_clk``
-     - 553.6 / 489.6
-     - 547.7 to 558.9
+     - 551.0 / 486.8
+     - 546.0 to 555.9
      - as above
    * - TT
      - ``clk``
-     - 405.3 / 356.8
+     - 408.1 / 358.9
      - not run
      - ``make views``
    * - TT
      - ``axi_clk``
-     - 409.4 / 362.4
+     - 406.8 / 360.2
      - not run
      - ``make views``
    * - FF
      - ``clk``
-     - 328.8 / 290.5
-     - 307.6 to 394.5
+     - 332.5 / 293.1
+     - 314.5 to 388.6
      - ``make views``; ``make flat-timing``
    * - FF
      - ``axi_clk``
-     - 323.7 / 287.0
-     - 317.9 to 328.0
+     - 321.4 / 285.0
+     - 316.6 to 325.5
      - as above
 
 The reference register is the one nearest the mean arrival, as sign-off picks it: the mean of the
 top's own registers, since sign-off times the top with the tiles' models. Its late and early
 arrivals are those that the stand-alone SDCs add to the budgets. The mean lies between them, about
-507 ps for ``clk`` at SS. Over the registers of both levels the mean is later, so flat timing
+509 ps for ``clk`` at SS. Over the registers of both levels the mean is later, so flat timing
 over both levels (``make flat-timing``) also counts the budgets from the register nearest the
 mean of the top's own registers. Set this latency on the pins by hand. The Liberty models also give each clock pin a clock-tree latency
-(``clk`` at SS: 437.9 ps minimum and 554.6 ps maximum on the rising edge), taken over every
+(``clk`` at SS: 446.5 ps minimum and 546.0 ps maximum on the rising edge), taken over every
 register of the macro rather than at the reference register, so they do not give the figures that
 the budgets count from.
 
@@ -353,8 +351,8 @@ The stand-alone SDCs give these budgets as plain numbers counted from the edge a
 budget plus the late arrival of the reference register for ``-max`` and the early one for
 ``-min``, each measured at the file's own corner. Read ``grasmere_sts_func_ss.sdc`` with the SS
 model, ``grasmere_sts_func_ff.sdc`` with the FF model, and so on. At its own corner each file
-gives the same worst port slack as the mode's own SDC, within 0.006 ps on this build
-(runs/handoff_views.rst).
+gave the same worst port slack as the mode's own SDC, within 0.006 ps, on the build of e0d235d
+(runs/handoff_views.rst); that comparison was not run again on this build.
 The resets are bounded to one period of their domain's clock from the pin to the first
 synchronizer stage (``set_max_delay -ignore_clock_latency``), and their hold is not checked.
 In ``func``, ``scan_en`` has no setup check against ``clk``, and into the ``axi_clk`` flops it is
@@ -362,11 +360,11 @@ bounded in the same way by one ``axi_clk`` period from the pin; its hold is chec
 
 The models are close to the layout except for the earliest clock-to-output. A model holds one
 arc for each output, taken from its latest path, so hold on a path that your flops capture
-from the macro is optimistic by up to 27.3 ps at SS and 18.6 ps at TT (``res_valid``) and
-14.3 ps at FF (``res_data[38]``). The latest clock-to-output is up to 9.8 ps optimistic at SS,
-10.5 ps at TT and 10.9 ps at FF (``res_data[39]``), and input setup up to 9.0 ps at SS and
-5.2 ps at TT (``s_axi_wvalid``) and 3.0 ps at FF (``s_axi_wdata[6]``) (``make views-compare`` on
-this build). Leave that margin on those
+from the macro is optimistic by up to 26.0 ps at SS (``res_valid``), 19.3 ps at TT and
+15.0 ps at FF (``res_data[33]``). The latest clock-to-output is up to 9.9 ps optimistic at SS,
+10.5 ps at TT and 11.0 ps at FF (``res_data[39]``), and input setup up to 8.9 ps at SS
+(``s_axi_awaddr[2]``), 5.0 ps at TT (``s_axi_wdata[4]``) and 3.1 ps at FF (``s_axi_wdata[6]``)
+(``make views-compare`` on this build). Leave that margin on those
 paths, or time them flat on the netlist and SPEF.
 
 Resets
@@ -497,26 +495,20 @@ paths, its power and its IR drop. No port reaches an SRAM without a register, so
 Liberty models rests on them.
 
 The macro is not signed off. In this build's ``make signoff`` the tile's whole run ended ``SIGNOFF
-PASS sts_tile: 28 passed`` and the top's ended ``SIGNOFF FAIL grasmere_sts (not signed off): 28
-passed; failed: record; open: goals``. ``record`` failed only because ``runs/signoff.csv`` held
-the previous build's count of excepted endpoints (5,135 against 5,173), which a run of that check
-alone with ``--record`` then renewed, and ``goals`` is open
-because sign-off cannot measure the pass length, which ``make pass-timing`` measures instead (54
-cycles against 56). Flat timing over both levels (``make flat-timing``) passed at FF and failed at
-SS on three items:
-
-- Insertion delay and skew. At the late arrival with the 5% derate the latest ``clk`` flop
-  (``u_feeder.window_live[21]``) is at 618.6 ps against 595 ps, and the skew is 110.5 ps
-  against 100 ps. The tiles' flops are clocked about 550 ps after the pin, because the top
-  registers that exchange data with them must be clocked alike (review finding R7), and the
-  top's own registers then spread from 508.1 to 618.6 ps around them.
-- Setup on ``res_ready``, -11.3 ps at SS into ``u_result_stream.used[2]``, with the port
-  budgets counted from the mean arrival over the registers of both levels. Counted from the top's
-  own registers, as sign-off and the stand-alone SDCs count them and as flat timing now does, the
-  same layout has +6.4 ps at worst and ``res_ready`` +11.4 ps.
-- The R7 boundary report. One pair differs by 35.3 ps against 30 ps (``u_tile_7/rd_valid``
-  into station 7's ``core_rd_data[5]``). Every other pair is within 25.7 ps at SS and 20.4 ps
-  at FF.
+PASS sts_tile: 28 passed`` and the top's ended ``SIGNOFF FAIL grasmere_sts (not signed off): 29
+passed; failed: clocks``, on one item: the port register skew is 62.4 ps at SS against 50.1 ps
+(5% of the period), from the one register ``u_input_stage.port_sample[14]``, which sits 62.4 ps
+after the mean of the 137 port registers (571.3 against 508.9 ps midway). It captures
+``smp_i[6]``, so that input has that much more setup time and less hold time than the others;
+every port path met its budget in that run. Flat timing over both
+levels (``make flat-timing``) passed at FF in both modes and at SS in ``shift``, and failed at SS
+in ``func`` on one item, the insertion delay. At the late arrival with the 5% derate the latest
+``clk`` flop (``u_input_stage.port_sample[14]``) is at 609.1 ps against 595 ps; the skew, 92.2 ps,
+is within its 100 ps. The tiles' flops are clocked up to about 551 ps after the pin midway at
+SS, because the top registers that exchange data with them must be clocked alike (review finding
+R7), and the top's own registers then spread from 516.8 to 609.1 ps at the late arrival around
+them. Setup over both levels is +20.0 ps at SS, and every pair of the R7 boundary report is
+within 24.9 ps at SS and 18.8 ps at FF.
 
 These were not run: a chip with two copies (placement, routing, DRC, LVS, timing or IR drop
 with your grid), any orientation other than R0, a connection to the M9 straps from the Pad

@@ -780,3 +780,44 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - n/a
      - 64,932.1 (global route stage report)
      - closure
+   * - top
+     - make signoff at 2795dce: repair round again with the tile delay take-out of 76fe4b0, then the final stage
+     - final stage; setup missed on one path (station 7 into ``u_path_select.pair_mag[68]``), the top's whole run stopped
+     - -3.0
+     - -3.0
+     - +4.1
+     - n/a
+     - 0 markers
+     - 65,165.1 (repair round stage report)
+     - closure
+   * - top
+     - make signoff at 7c38589: threshold round (``make top-swap``), final stage and GDS
+     - GDS; 25 logic cells swapped to SLVT
+     - +25.1
+     - 0
+     - +4.1
+     - n/a
+     - 0 markers
+     - 65,165.1 (threshold round stage report)
+     - closure
+   * - both
+     - make flat-timing in make signoff at 7c38589, func and shift at SS and FF
+     - flat timing; insertion failed at SS (609.1 ps against 595), skew 92.2 ps and the boundary report (24.9 ps) passed
+     - +20.0
+     - 0
+     - +5.1
+     - n/a
+     - n/a
+     - n/a
+     - closure
+   * - top
+     - signoff run whole in make signoff at 7c38589
+     - sign-off; FAIL on ``clocks`` (``port_skew`` 62.4 ps against 50.1), 29 checks passed
+     - +25.1
+     - 0
+     - +4.1
+     - n/a
+     - 0
+     - 4,893.9 (``cell_area_um2`` of the run)
+     - closure
+

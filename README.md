@@ -9,52 +9,52 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **not signed off**. Its RTL changed at 3a250db, which takes a dropped segment's
-polarities one per cycle again (runs/rtl_repair.rst), so the top's layout is being built again,
-and no whole sign-off run has judged the current RTL's layout. The figures below are those of
-the last layout that `make signoff` judged to its end, at e0d235d on the RTL before 3a250db
-(runs/closure.rst, "`make signoff` at 270f3ec and e0d235d, on the repaired RTL"), except where a
-row names another run. The tile's RTL and layout are the same in both.
+The design is **not signed off**. Two items are open in `signoff/pending`: the latest `clk` flop
+arrives 14.1 ps after the 595 ps insertion limit at SS, and the same register,
+`u_input_stage.port_sample[14]`, lies 62.4 ps after the mean of the port registers against the
+50.1 ps of sign-off's `port_skew`, which the layout of e0d235d met. Every figure below comes
+from `make signoff` at 7c38589 (runs/closure.rst, "Build at 2070fff, 76fe4b0 and 7c38589"), the
+first whole build and sign-off of the RTL of 3a250db, except where a row names another run:
 
 - `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`, with setup +11.8 ps at SS, hold +7.2 ps at FF,
   5.244 mW, 6,739.6 um2 of die and 0.23% IR drop. Its floorplan check, scan flush, four-state
   simulation, pass timing and clock-tree report passed.
-- `grasmere_sts` at e0d235d: `SIGNOFF FAIL grasmere_sts (not signed off): 28 passed; failed:
-  record; open: goals`, with setup +5.7 ps at SS, hold +7.4 ps at FF, 0 DRC violations and LVS
-  clean. `record` failed only on the count of excepted endpoints, since renewed in
-  runs/signoff.csv (5,173). The goal that was open, the pass length, is no longer in the locked
-  limits; `make pass-timing` judges it within `make signoff`.
-- The top at the current RTL is being built (runs/closure.rst, "Build at 2070fff"): its clock
-  tree, global route, detailed route and ECO round have run, and its repair round runs again
-  with the step of 76fe4b0 before the final stage.
+- `grasmere_sts`: `SIGNOFF FAIL grasmere_sts (not signed off): 29 passed; failed: clocks`
+  (10,030 s), with setup +25.1 ps at SS, hold +4.1 ps at FF, 0 DRC violations, LVS clean,
+  99.10 mW at TT and 0.70% IR drop (both estimates: SRAM views). `clocks` failed only on
+  `port_skew`, listed below; `record` passed on the figures in runs/signoff.csv. The pending
+  row for `port_skew` was written while the run was in progress.
+- The project's own checks on the top: floorplan check, tile metrics, scan flush of 7 chains
+  (26,957 flops) and the netlist simulation passed. Flat timing over both levels (`make
+  flat-timing`) passed in both modes at FF and in `shift` at SS, and failed in `func` at SS on
+  one item, the insertion delay.
 
-These items are open in `signoff/pending`, each as measured on the e0d235d layout, with the
-change made for it since:
+The items open in `signoff/pending`:
 
 - `flat_insertion`. Insertion delay and skew are judged at each register's late clock arrival
-  with the SDC's 5% derate, as the requirements state the targets. The latest `clk` flop is at
-  618.6 ps at SS against 595 ps, and the skew is 110.5 ps against 100 ps (`make flat-timing`;
-  394.5 and 86.9 ps at FF). The latest are the feeder's window registers on the far west branch
-  of the top's register tree, the earliest the input stage's polarity store next to its root.
-  The ECO round now raises the earliest leaves and puts SLVT cells of the same footprint on the
-  latest branches and on the tile trunk's shared buffers; on the e0d235d routed database its own
-  report went from 572.4 to 550.2 ps for the latest arrival and from 100.8 to 73.6 ps of skew at
-  SS midway (before the trunk step).
-- `flat_port_setup`. Flat timing read -11.3 ps from `res_ready` into `u_result_stream.used[2]`
-  at SS, because it counted the port budgets from the mean over the registers of both levels.
-  It now counts them from the register nearest the mean of the top's own registers, as sign-off
-  and the hand-off SDCs do, and reads +6.4 ps on that layout (`res_ready` +11.4 ps).
-- `flat_boundary`. One pair of the R7 boundary report differed by 35.3 ps at SS against 30 ps
-  (`u_tile_7/rd_valid` into station 7's `core_rd_data[5]`): the repair round, which only delayed
-  early registers, left that late register 4.7 ps outside its window. The repair round now moves
-  a late register onto a nearby clock net inside its window; on the e0d235d routed database all
-  four late registers moved and none was left outside.
+  with the SDC's 5% derate, as the requirements state the targets. The latest `clk` flop,
+  `u_input_stage.port_sample[14]`, is at 609.1 ps at SS against 595 ps; the skew is 92.2 ps
+  against 100 ps (388.6 and 74.1 ps at FF). The tile flops and the top registers clocked with
+  them (review finding R7) reach about 551 ps midway, behind a routed tile trunk of 321.5 to
+  336.0 ps, and the top's latest leaves 571.3 ps. The ECO round raises the earliest leaves
+  and speeds the latest branches and the tile trunk's shared buffers with SLVT cells of the same
+  footprint, and the repair round takes out tile delay buffers that routed late: the miss went
+  from 618.6 ps and 110.5 ps of skew on the layout of e0d235d to 609.1 ps and 92.2 ps.
+- `grasmere_sts:clocks:port_skew/func/*/clk`. Sign-off's port register skew is 62.4 ps at SS
+  against 50.1 ps (55.1 ps at TT, 51.6 ps at FF), from `u_input_stage.port_sample[14]` alone,
+  at 571.3 ps midway against the port registers' mean of 508.9 ps. The tree builder gave it a
+  leaf buffer of its own under a parent about 80 um away, 64 um from the other `port_sample`
+  registers, and the clock-tree step delays only early port registers. The layout of e0d235d
+  had 30.2 ps. The repair round now also moves a late port register onto a nearby clock net of
+  any top register inside its window (the commit after 7c38589); a trial of that step on this
+  build's ECO database moved `port_sample[14]` from 571.2 ps onto a net 24.3 um away at
+  530.6 ps, but no layout has been built with it.
 
 ## Targets and results
 
-Unless a row says otherwise, every figure comes from `make signoff` at e0d235d, on the RTL
-before 3a250db (runs/closure.rst, "`make signoff` at 270f3ec and e0d235d, on the repaired RTL"):
-the whole runs of both levels, the project's own checks, and `make views-compare` on that build.
+Unless a row says otherwise, every figure comes from `make signoff` at 7c38589 (runs/closure.rst,
+"Build at 2070fff, 76fe4b0 and 7c38589"): the whole runs of both levels, the project's own
+checks, and `make views` and `make views-compare` on that build.
 Paths and power through the SRAMs use their typical-only views and are estimates.
 
 | Target (requirements) | Specification | Measured | Run |
@@ -62,32 +62,31 @@ Paths and power through the SRAMs use their typical-only views and are estimates
 | Core and AXI clocks | 998.4 MHz, 499.2 MHz synchronous | both levels timed at 1,001.6 ps and 2,003.2 ps | SDCs in `constraints/`, both whole runs |
 | Modes | functional, scan shift at 100 MHz | `func` and `shift` at SS, TT and FF in both whole runs | as above |
 | Uncertainty | 30 ps setup, 8 ps hold | in every SDC | as above |
-| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC; worst input setup +10.8 ps and hold +10.6 ps with them; port register skew 30.2 ps at SS against 50.1 | top whole run; hand-off SDC comparison (runs/handoff_views.rst) |
+| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC, and every port path met them (worst output setup +47.2 ps at SS, output hold +44.5 ps at FF); port register skew 62.4 ps at SS against 50.1 (listed in `signoff/pending`), `axi_clk` 4.4 ps against 100.2 | top whole run |
 | Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole run |
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
-| Top setup at SS | WNS >= 0 | +5.7 ps (`func`), +417.2 ps (`shift`) on the top alone; flat over both netlists -11.3 ps on `res_ready` with the port budgets counted from the mean over both levels, +6.4 ps (`res_ready` +11.4 ps) with flat timing as it now counts them, from the top's own registers (estimate: SRAM views; listed in `signoff/pending`) | top whole run, `make flat-timing` (the latter at 172179c on the e0d235d layout) |
-| Top hold at FF | WNS >= 0 | +7.4 ps on the top alone (both modes); flat +7.9 ps | top whole run, `make flat-timing` |
-| Insertion and skew, pin to flop, at the late arrival with 5% OCV | at most 595 ps and 100 ps | flat over both levels at SS: `clk` 508.1 to 618.6 ps, skew 110.5 ps (listed in `signoff/pending`), `axi_clk` 547.7 to 558.9 ps; at FF 394.5 ps and 86.9 ps; tile alone 207.0 to 251.8 ps at SS, 44.8 ps skew; clock slew at TT 42.6 ps against 60 | `make flat-timing` (`func`), `make tile-clock`, top whole run |
-| Boundary paths (review finding R7) | launch and capture within 30 ps | 35.3 ps at SS on one pair (`u_tile_7/rd_valid`), every other pair within 25.7 ps; 20.4 ps at FF (listed in `signoff/pending`) | `make flat-timing` |
+| Top setup at SS | WNS >= 0 | +25.1 ps (`func`), +408.2 ps (`shift`) on the top alone; flat over both netlists +20.0 ps, with the port budgets counted from the register nearest the mean of the top's own registers, as sign-off and the hand-off SDCs count them (estimate: SRAM views) | top whole run, `make flat-timing` |
+| Top hold at FF | WNS >= 0 | +4.1 ps on the top alone (both modes); flat +5.1 ps | top whole run, `make flat-timing` |
+| Insertion and skew, pin to flop, at the late arrival with 5% OCV | at most 595 ps and 100 ps | flat over both levels at SS: `clk` 516.8 to 609.1 ps (listed in `signoff/pending`), skew 92.2 ps, `axi_clk` 546.0 to 555.9 ps; at FF 388.6 ps and 74.1 ps; tile alone 207.0 to 251.8 ps at SS, 44.8 ps skew; clock slew at TT 50.0 ps against 60 | `make flat-timing` (`func`), `make tile-clock`, top whole run |
+| Boundary paths (review finding R7) | launch and capture within 30 ps | 24.9 ps at SS (`u_tile_6/rd_valid` into station 6's `core_rd_data[34]`), 18.8 ps at FF, in both modes | `make flat-timing` |
 | Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-metrics`, tile whole run |
 | Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,927 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, `make tile-metrics`, top whole run |
-| SLVT share | at most 28% | tile 0.4%, top 1.0% | `make tile-metrics`, the top's final stage report |
-| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS; top 0.68% VDD, 0.67% VSS (SRAM power as specified: estimate) | both whole runs |
+| SLVT share | at most 28% | tile 0.4%, top 1.5% of the cells | `make tile-metrics`, the top's final stage report |
+| Static IR drop | 3% per rail over both levels | tile 0.23% VDD, 0.21% VSS; top 0.68% VDD, 0.70% VSS (SRAM power as specified: estimate) | both whole runs |
 | Register file | cell area and worst port slack reported | 1,925.0 um2 of the tile (57.0% of its cells); worst port slack 41.8 ps (service read port) at SS | `make tile-metrics` |
 | West-to-east hop | exactly two cycles | not checked at the tile's pins on its own; every bench run matches the model, whose tap alignment rests on the two cycles | `make ci` |
 | Cancellation pass | at most 56 cycles | 54 from the SEARCH to the last corrected tap written, the longest of 473 passes in twelve runs on the RTL of 3a250db; 46 between SEARCH commands (MAX_PASS, held exactly) | `make pass-timing` on the RTL at bbc57d0, within `make signoff`; `pass_pair` in `make ci` |
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | both whole runs |
-| Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,209 = 226,697 synthesized; 9 SRAMs | both whole runs (`synth_cells`) |
-| Netlists against the model | bit for bit | 12 runs, 858,878 cycles, 11,094 result words, 0 differ | `make netlist-sim` |
-| Sign-off | both levels | tile `SIGNOFF PASS`, 28 checks; top `SIGNOFF FAIL`, 28 checks passed, `record` failed on one recorded count, since renewed by `--only exceptions --record`, `goals` open (`tool:` row) | both whole runs in `make signoff` |
+| Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,330 = 226,818 synthesized; 9 SRAMs | both whole runs (`synth_cells`) |
+| Netlists against the model | bit for bit | 12 runs, 900,828 cycles, 11,352 result words, 0 differ | `make netlist-sim` |
+| Sign-off | both levels | tile `SIGNOFF PASS`, 28 checks; top `SIGNOFF FAIL`, 29 checks passed, `clocks` failed on `port_skew` (listed in `signoff/pending`) | both whole runs in `make signoff` |
 
 ## Open items and known weaknesses
 
 Open:
 
-- The three rows of `signoff/pending` above, until `make signoff` judges the layout of the
-  current RTL: insertion delay and skew at the late arrival with 5% OCV, the flat setup of
-  `res_ready` at SS, and one R7 boundary pair at SS.
+- The two `signoff/pending` rows above: the latest `clk` flop at 609.1 ps at SS against 595 ps,
+  and the port register skew of 62.4 ps against 50.1 ps, both from `u_input_stage.port_sample[14]`.
 - No run offers a segment's first polarity on the edge of its own `smp_start` while the group of
   the segment that this start drops is still live, so one branch of the input stage is not
   reached (runs/rtl_repair.rst).
@@ -103,11 +102,16 @@ Known weaknesses, read on the builds and left as they are:
   buffers (172179c) left the routed tiles 71 ps after the top's registers with nothing for the
   ECO round to take out, and was withdrawn (runs/closure.rst).
 - The routed tile trunk is a tree of six buffers from the `clk` pin that reaches the tile pins
-  at 315 to 346 ps at SS midway, depending on the build; with the tile's own tree (up to 251.8 ps
-  at the late arrival) the tile flops sit close to the 595 ps limit.
+  at 315 to 346 ps at SS midway, depending on the build (321.5 to 336.0 ps in this one); with the
+  tile's own tree (up to 251.8 ps at the late arrival) the tile flops sit close to the 595 ps
+  limit.
 - The ECO round judges its clock edits before the changed clock nets have wires. Its late moves
   are whole buffer stages, about 45 ps at SS, coarser than the 48 ps windows; the repair round
   reads the routed wires and moves or delays the registers still outside their windows.
+- The repair round judges the nets of its own buffers before they have wires. In this build it
+  reckoned +5.2 ps of setup, and the extraction of its routed wires read -3.0 ps on one path;
+  the threshold round (`make top-swap`) reads those wires and puts SLVT twins of the same
+  footprint on the paths under 5 ps, here 25 cells, for +25.1 ps.
 - The flow's stage reports list slew violators (`*_electrical.rpt`), but no stage stops on
   them; the repair round repairs slew and capacitance on routed wires with a 10% margin, and the
   whole run's `electrical` check is the judge.
@@ -168,7 +172,7 @@ build 3 hours 36 minutes (detailed route 50, ECO round 44) and its whole run 3 h
 | --- | --- |
 | `python3 model/gen_cases.py` | writes the vectors in `tests/cases/` from `tests/cases/cases.json` |
 | `make tile-place`, `make top-place` | each level through placement, one content-hashed stage at a time |
-| `make tile-views`, `make top-gds` | the tile through routing, its check on the extracted wires (`make tile-eco`), GDS and its hand-off views, and its pins' boundary clock windows (`make tile-boundary`); the top through routing, its ECO round on the extracted wires (`make top-eco`), a repair round on the ECO round's own extracted wires (`make top-repair`), fill and GDS |
+| `make tile-views`, `make top-gds` | the tile through routing, its check on the extracted wires (`make tile-eco`), GDS and its hand-off views, and its pins' boundary clock windows (`make tile-boundary`); the top through routing, its ECO round on the extracted wires (`make top-eco`), a repair round on the ECO round's own extracted wires (`make top-repair`), a threshold round on the repair round's extracted wires (`make top-swap`), fill and GDS |
 | `make tile-check`, `make top-check` | floorplan and scan rules on a level's database |
 | `make tile-scan`, `make top-scan` | scan flush through every chain of a level's final netlist |
 | `make tile-clock` | insertion delay and skew from the tile's clock pin to every flop at its late arrival with the 5% derate, at SS and FF |
@@ -218,5 +222,7 @@ the runs `realign_stall`, `realign_late` and `template_reset` fail on the earlie
 3a250db, which takes a dropped segment's polarities one per cycle again, for which the eight-block
 part of `realign_late` fails on the earlier RTL (runs/rtl_repair.rst). 3a250db is the last commit
 that changed `rtl/`. The ECO rounds of both
-levels and the top's repair round are stages of the flow, and each of them ran in the current
-build, so no ECO script or patch is kept outside the flow.
+levels and the top's repair and threshold rounds are stages of the flow, and each of them ran in
+the build of 7c38589, so no ECO script or patch is kept outside the flow. The repair round's move
+of late port registers was added after that build and has run only as a trial on its ECO
+database.
