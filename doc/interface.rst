@@ -127,8 +127,8 @@ ahead of the samples.
 For every segment whose ``smp_start`` the block takes, the source sends one group of
 polarities, and the groups follow the order of the starts. A group begins with the segment's
 first polarity, which has ``pol_first = 1`` and ``pol_seg`` equal to the segment's ``smp_seg``.
-``pol_first`` and ``pol_seg`` are ignored on every other polarity. The rules for the source are
-these:
+``pol_first`` must be 0 on every other polarity, and ``pol_seg`` is ignored there. The rules for
+the source are these:
 
 - The group of a segment that is not dropped holds all its polarities.
 - The group of a dropped segment holds its first polarity and then all, some or none of the
