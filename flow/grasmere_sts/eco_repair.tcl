@@ -96,9 +96,18 @@ take_out_tile_delays
 # one whose SS arrival is nearest to 6 ps inside the late side, which moves
 # its clock the least while keeping 9 ps of the limit for the stub and for
 # the few ps that flat timing reads worse than this round. Its pin then
-# hangs on a routed net whose arrival is known. A delay buffer that the move
-# leaves without a load is taken out. The clock nets of the registers named
-# in others are candidates too.
+# hangs on a routed net whose arrival is known. A buffer that the move
+# leaves without a load stays where it is, on its input net, and only its
+# output net goes: taking it out would change the pins of its input net,
+# whose wires would then be routed again, and the incremental routing of
+# this round does not keep a clock net to the clock layers. In the build of
+# 0034a72 the round took out u_input_stage.port_sample[14]'s own leaf
+# buffer, clkbuf_leaf_4_clk; its parent net (clknet_6_1__leaf_clk, 21 other
+# leaf buffers) was routed again with a quarter of its length on M2, and
+# the leaf below it that clocks u_feeder.window_sign[12] came 15.8 ps later
+# at SS, so that flat timing read that register at 618.9 ps late (limit
+# 595) with a skew of 102.0 ps (limit 100). The clock nets of the registers
+# named in others are candidates too.
 proc move_late_registers {bounds most_um {others {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -179,9 +188,14 @@ proc move_late_registers {bounds most_um {others {}}} {
             $name $ss $high_ss $old_name $best $best_distance [lindex $best_times 0]]
     if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
       set buffer [[lindex [$net getITerms] 0] getInst]
-      puts "Boundary: [$buffer getName] left without a load, taken out"
+      set input_nets {}
+      foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm isInputSignal] && [$buffer_iterm getNet] ne "NULL"} {
+          lappend input_nets [[$buffer_iterm getNet] getName]
+        }
+      }
+      puts "Boundary: [$buffer getName] left without a load, kept on its input net $input_nets without an output net"
       dict unset members $old_name
-      odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
     }
   }
