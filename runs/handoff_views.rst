@@ -413,15 +413,15 @@ is not part of the repository.
      - 6966.172 / 7866.060 against 6966.172 / 7866.061
      - 11.561 / 41.287 against 11.555 / 41.293
 
-Views of the build at 7c38589
+Views of the build at 0034a72
 -----------------------------
 
 ``make views views-compare`` wrote both levels' views from the final databases of ``make signoff``
-at 7c38589 (runs/closure.rst), beside the top's whole ``signoff`` run. The tile's views were up to
-date. The top's models took 159, 100 and 92 s and its twelve arrival sessions 77 to 112 s. The
+at 0034a72 (runs/closure.rst), beside the top's whole ``signoff`` run. The tile's views were up to
+date. The top's models took 125, 83 and 96 s and its twelve arrival sessions 84 to 137 s. The
 figures of these views are in Grasmere-STS integration notes. The largest optimistic differences
 of the models from the layouts are the earliest clock-to-output of ``res_valid`` (26.0 ps at SS)
-and the input setup of ``s_axi_awaddr[2]`` (8.9 ps at SS)::
+and the input setup of ``s_axi_awaddr[2]`` (8.9 ps at SS), as on the build of 7c38589::
 
    Model arcs: output clk     early   51 arcs,   +5.06 to  +26.00 ps, largest +26.00 at res_valid
    Model arcs: output clk     late    51 arcs,   -9.90 to   -0.28 ps, largest -9.90 at res_data[39]

@@ -821,3 +821,33 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 4,893.9 (``cell_area_um2`` of the run)
      - closure
 
+   * - top
+     - make signoff at 0034a72: repair round with the port register move of 2d401ea, threshold round, final stage and GDS
+     - GDS; ``port_sample[14]`` moved onto a nearby clock net, its leaf buffer taken out; 28 logic cells swapped to SLVT
+     - +25.0
+     - 0
+     - +3.5
+     - n/a
+     - 0 markers
+     - 65,165.0 (repair round stage report)
+     - closure
+   * - both
+     - make flat-timing in make signoff at 0034a72, func and shift at SS and FF
+     - flat timing; insertion (618.9 ps against 595) and skew (102.0 ps against 100) failed at SS, on ``u_feeder.window_sign[12]``, whose branch net was routed again; boundary 25.3 ps passed
+     - +20.0
+     - 0
+     - +4.5
+     - n/a
+     - n/a
+     - n/a
+     - closure
+   * - top
+     - signoff run whole in make signoff at 0034a72
+     - sign-off; every measured item passed (``port_skew`` 36.5 ps against 50.1); FAIL on ``clocks`` only for the pending row under which nothing failed, 29 checks passed
+     - +25.0
+     - 0
+     - +3.9
+     - n/a
+     - 0
+     - 4,893.7 (``cell_area_um2`` of the run)
+     - closure
