@@ -851,3 +851,23 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0
      - 4,893.7 (``cell_area_um2`` of the run)
      - closure
+   * - top
+     - make top-gds at 60a3538: repair round keeping emptied buffers, threshold round, final stage and GDS
+     - GDS; 38 nets routed again in the repair round (42 at 0034a72); 28 logic cells swapped to SLVT
+     - +25.1
+     - 0
+     - +3.8
+     - n/a
+     - 0 markers
+     - 65,165.6 (repair round stage report)
+     - closure
+   * - both
+     - make flat-timing sessions on the layout of 60a3538, func and shift at SS and FF
+     - flat timing; insertion failed at SS (601.6 ps against 595), skew 84.8 ps and boundary 25.0 ps passed
+     - +20.0
+     - 0
+     - +4.4
+     - n/a
+     - n/a
+     - n/a
+     - closure

@@ -39,10 +39,13 @@ The items open in `signoff/pending`:
   `u_input_stage.port_sample[14]` into its window and took out its own leaf buffer. The branch
   net that fed that buffer was then routed again with 27.4 um on M2, and the leaf that clocks
   `window_sign[10:12]` came 15.8 ps later. The repair round now keeps such a buffer on its input
-  net (60a3538), and no layout has been completed with that. Behind this, the tile flops and the
-  top registers clocked with them reach about 551 ps midway, behind a routed tile trunk of 321.5
-  to 336.0 ps. The repair round's own estimate of the latest top register is 564.4 ps midway,
-  about 602 ps at the late arrival, so the insertion limit would still be missed.
+  net (60a3538). The layout built with that (`make top-gds`, then the flat-timing sessions) reads
+  601.6 ps of insertion and 84.8 ps of skew at SS, but has had no whole `signoff` run yet
+  (runs/closure.rst, "Layout of 60a3538"). Its latest flop is still `window_sign[12]`, at
+  564.0 ps midway, on a leaf buffer that takes 71.5 ps from its branch buffer's output at SS,
+  most of it in the wire between them. The tile flops reach about 551 ps midway, behind a routed
+  tile trunk of 321.5 to 336.0 ps, which leaves them about 7 ps inside the limit at the late
+  arrival.
 
 ## Targets and results
 
@@ -82,7 +85,7 @@ Open:
 - The two `signoff/pending` rows above: the latest `clk` flop at 618.9 ps at SS against 595 ps,
   and the `clk` skew of 102.0 ps against 100 ps, both at `u_feeder.window_sign[12]`.
 - The top has no whole run without the removed `port_skew` row, so it has not given
-  `SIGNOFF PASS` on any layout, and the repair round of 60a3538 has not been built to GDS.
+  `SIGNOFF PASS` on any layout. The layout of 60a3538 has not yet been judged by `make signoff`.
 - No run offers a segment's first polarity on the edge of its own `smp_start` while the group of
   the segment that this start drops is still live, so one branch of the input stage is not
   reached (runs/rtl_repair.rst).
@@ -224,4 +227,5 @@ part of `realign_late` fails on the earlier RTL (runs/rtl_repair.rst). 3a250db i
 that changed `rtl/`. The ECO rounds of both
 levels and the top's repair and threshold rounds are stages of the flow, and each of them ran in
 the build of 0034a72, so no ECO script or patch is kept outside the flow. The repair round's
-rule that keeps an emptied buffer on its input net (60a3538) was added after that build.
+rule that keeps an emptied buffer on its input net (60a3538) was added after that build, and has
+been built to GDS and flat-timed but not signed off.
