@@ -31,10 +31,11 @@ specified in Grasmere-STS interface.
      - Stand-alone constraints of each mode (``func``, ``shift``) at each corner (``ss``,
        ``tt``, ``ff``), for reading with that corner's model or netlist only
 
-The figures come from the build of ``make signoff`` at 0034a72, on the RTL of 3a250db, and from
-``make views`` and ``make views-compare`` on that build (runs/closure.rst,
-"Build and ``make signoff`` at 0034a72"), except where a sentence names another build.
-The macro is not signed off (read *Estimates and open items* below).
+The figures come from ``make signoff`` at eaeb217 on the layout of 60a3538 and the RTL of
+3a250db, and from ``make views`` and ``make views-compare`` on that build (runs/closure.rst,
+"``make signoff`` on the layout of 60a3538"), except where a sentence names another build.
+The macro passes sign-off at both levels, and misses the insertion delay limit in flat timing
+over both levels (read *Estimates and open items* below).
 
 Placement
 ---------
@@ -235,7 +236,7 @@ of it; an earlier one the reverse. So ``axi_clk`` may reach its pin at most 42.1
 at SS and 23.3 ps at FF, and at most 128.4 ps before it at SS and 50.2 ps at FF. Keep the two pins
 of a copy within 23.3 ps late and 50.2 ps early of each other (``axi_clk`` against ``clk``), the
 smaller figures of SS and FF; TT was not run. The worst slack of the macro over every path, mode
-and corner is +25.0 ps for setup (SS) and +3.9 ps for hold (FF) (``signoff run
+and corner is +25.1 ps for setup (SS) and +4.0 ps for hold (FF) (``signoff run
 signoff/grasmere_sts.toml`` in that ``make signoff``). In scan shift both clocks run at 100 MHz,
 in phase.
 
@@ -244,8 +245,8 @@ own branch to its ``clk`` and ``axi_clk`` pins, which sit 1.92 um apart. Where y
 data between the two copies, time that path yourself against each copy's own pin arrival.
 
 The macro's limits are 595 ps from either clock pin to any flop at SS with 5% OCV, and 100 ps of
-skew. At the late clock arrival with the 5% derate, this build's latest ``clk`` flop is at 618.9
-ps at SS and its skew is 102.0 ps, both over the limits (see *Estimates and open items*).
+skew. At the late clock arrival with the 5% derate, this build's latest ``clk`` flop is at 601.6
+ps at SS, over the limit (see *Estimates and open items*), and its skew is 84.8 ps.
 ``axi_clk`` reaches 555.9 ps with 9.9 ps of skew. The table below gives the latencies. The port
 budgets count from the mean clock arrival at the macro's registers, so your flops that launch into
 a copy and capture from it should be clocked later than the copy's pins by that mean arrival.
@@ -262,8 +263,8 @@ Treat each clock pin as a sink with the latency below.
      - Run
    * - SS
      - ``clk``
-     - 541.6 / 476.6
-     - 516.8 to 618.9
+     - 541.4 / 476.5
+     - 516.8 to 601.6
      - ``make views``; ``make flat-timing``
    * - SS
      - ``axi_clk``
@@ -272,7 +273,7 @@ Treat each clock pin as a sink with the latency below.
      - as above
    * - TT
      - ``clk``
-     - 408.1 / 359.2
+     - 408.0 / 359.0
      - not run
      - ``make views``
    * - TT
@@ -282,8 +283,8 @@ Treat each clock pin as a sink with the latency below.
      - ``make views``
    * - FF
      - ``clk``
-     - 332.3 / 293.7
-     - 314.5 to 404.2
+     - 331.9 / 293.7
+     - 314.5 to 387.4
      - ``make views``; ``make flat-timing``
    * - FF
      - ``axi_clk``
@@ -297,7 +298,7 @@ arrivals are those that the stand-alone SDCs add to the budgets. The mean lies b
 509 ps for ``clk`` at SS. Over the registers of both levels the mean is later, so flat timing
 over both levels (``make flat-timing``) also counts the budgets from the register nearest the
 mean of the top's own registers. Set this latency on the pins by hand. The Liberty models also give each clock pin a clock-tree latency
-(``clk`` at SS: 446.5 ps minimum and 555.3 ps maximum on the rising edge), taken over every
+(``clk`` at SS: 446.5 ps minimum and 538.9 ps maximum on the rising edge), taken over every
 register of the macro rather than at the reference register, so they do not give the figures that
 the budgets count from.
 
@@ -494,20 +495,17 @@ figure that rests on these views is an estimate: the macro's setup and hold slac
 paths, its power and its IR drop. No port reaches an SRAM without a register, so no arc of the
 Liberty models rests on them.
 
-The macro is not signed off. In this build's ``make signoff`` the tile's whole run ended ``SIGNOFF
-PASS sts_tile: 28 passed`` and the top's ended ``SIGNOFF FAIL grasmere_sts (not signed off): 29
-passed; failed: clocks``. The one item of ``clocks`` that failed asks for the port register
-skew's row to be taken out of the list of open misses (``signoff/pending``), because nothing
-fails under it any more. The port register skew passed at 36.5 ps at SS against 50.1 ps (5% of
-the period), and every port path met its budget in that run. Flat timing over both levels
-(``make flat-timing``) passed at FF in both modes and at SS in ``shift``, and failed at SS in
-``func`` on the insertion delay and the skew. At the late arrival with the 5% derate the latest
-``clk`` flop (``u_feeder.window_sign[12]``) is at 618.9 ps against 595 ps, and the skew is
-102.0 ps against 100 ps, both for ``clk`` alone and for the two clocks together. The tiles' flops
-are clocked up to about 551 ps after the pin midway at SS, because the top registers that exchange data with them
-must be clocked alike (review finding R7), and the top's own registers then spread from 516.8 to
-618.9 ps at the late arrival around them. Setup over both levels is +20.0 ps at SS, and every
-pair of the R7 boundary report is within 25.3 ps at SS and 19.0 ps at FF.
+In this build's ``make signoff`` the tile's whole run ended ``SIGNOFF PASS sts_tile: 28 passed``
+and the top's ended ``SIGNOFF PASS grasmere_sts: 30 passed``. The port register skew is 36.3 ps
+at SS against 50.1 ps (5% of the period), and every port path met its budget. Flat timing over
+both levels (``make flat-timing``) passed at FF in both modes and at SS in ``shift``, and failed
+at SS in ``func`` on the insertion delay alone: at the late arrival with the 5% derate the latest
+``clk`` flop (``u_feeder.window_sign[12]``) is at 601.6 ps against 595 ps. The skew is 84.8 ps
+against 100 ps, for ``clk`` alone and for the two clocks together. The tiles' flops are clocked
+up to about 551 ps after the pin midway at SS, because the top registers that exchange data
+with them must be clocked alike (review finding R7), and the top's own registers then spread
+from 516.8 to 601.6 ps at the late arrival around them. Setup over both levels is +20.0 ps at
+SS, and every pair of the R7 boundary report is within 25.0 ps at SS and 18.8 ps at FF.
 
 These were not run: a chip with two copies (placement, routing, DRC, LVS, timing or IR drop
 with your grid), any orientation other than R0, a connection to the M9 straps from the Pad

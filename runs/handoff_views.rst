@@ -431,6 +431,25 @@ The tile's comparison ran again on the unchanged tile (largest optimistic differ
 the earliest clock-to-output of ``srch_mag[7]`` at SS). The hand-off SDCs were not read again
 against the modes' own SDCs on this build; the table above is from e0d235d.
 
+Views of the build of 60a3538
+-----------------------------
+
+``make views views-compare`` wrote both levels' views from the layout of 60a3538 that ``make
+signoff`` at eaeb217 judged (runs/closure.rst), beside the top's whole ``signoff`` run. The tile's
+views and its arrival tables were up to date. The top's models took 187, 120 and 119 s, its twelve
+arrival sessions 103 to 138 s and its three own-side sessions 88 to 96 s. The figures of these
+views are in Grasmere-STS integration notes. The reference registers' arrivals of ``clk`` moved by
+at most 0.4 ps from the build of 0034a72 (SS 541.4 / 476.5 ps, TT 408.0 / 359.0 ps, FF
+331.9 / 293.7 ps), those of ``axi_clk`` not at all, and the Liberty model's latest
+``clk`` tree path at SS fell from 555.3 to 538.9 ps. The largest differences of the model comparisons
+at each corner are those recorded for 0034a72, at SS::
+
+   Model arcs: output clk     early   51 arcs,   +5.06 to  +26.00 ps, largest +26.00 at res_valid
+   Model arcs: output clk     late    51 arcs,   -9.90 to   -0.28 ps, largest -9.90 at res_data[39]
+   Model arcs: input  axi_clk late    56 arcs,   -8.90 to   -3.97 ps, largest -8.90 at s_axi_awaddr[2]
+
+The hand-off SDCs were not read again against the modes' own SDCs on this build either.
+
 Checks of the scripts and what was not run
 ------------------------------------------
 

@@ -871,3 +871,33 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - n/a
      - n/a
      - closure
+   * - both
+     - make flat-timing in make signoff at eaeb217, on the layout of 60a3538, func and shift at SS and FF
+     - flat timing; insertion failed at SS (601.6 ps against 595), skew 84.8 ps and boundary 25.0 ps passed
+     - +20.0
+     - 0
+     - +4.4
+     - n/a
+     - n/a
+     - n/a
+     - closure
+   * - tile
+     - signoff run whole in make signoff at eaeb217, tile inputs unchanged
+     - sign-off; ``SIGNOFF PASS``, 28 checks
+     - +11.8
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 3,376.8 (``cell_area_um2`` of the run)
+     - closure
+   * - top
+     - signoff run whole in make signoff at eaeb217, on the layout of 60a3538
+     - sign-off; ``SIGNOFF PASS``, 30 checks (``port_skew`` 36.3 ps against 50.1)
+     - +25.1
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - 4,894.4 (``cell_area_um2`` of the run)
+     - closure

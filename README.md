@@ -9,49 +9,39 @@ eight buffer SRAMs, a template SRAM, the feeder, the pass control and an AXI4-Li
 
 <img src="runs/grasmere_sts_route.png" width="480" alt="Routed grasmere_sts, M2 to M7: the tile row on the south edge, the SRAM columns in the west">
 
-The design is **not signed off**. Two items of the project's flat timing are open in
-`signoff/pending`: the latest `clk` flop arrives at 618.9 ps at SS against the 595 ps insertion
-limit, and the `clk` skew is 102.0 ps against 100 ps. Every figure below comes from `make
-signoff` at 0034a72 (runs/closure.rst, "Build and ``make signoff`` at 0034a72") on the RTL of
-3a250db, except where a row names another run:
+Both levels pass sign-off: `make signoff` at eaeb217, on the layout of 60a3538 and the RTL of
+3a250db (runs/closure.rst, "``make signoff`` on the layout of 60a3538"), ended `SIGNOFF PASS`
+on the tile and on the top. One target of the requirements is still missed, and is open in
+`signoff/pending`: in the project's flat timing over both levels, the latest `clk` flop arrives
+at 601.6 ps at SS against the 595 ps insertion limit. Every figure below comes from that `make
+signoff`, except where a row names another run:
 
 - `sts_tile`: `SIGNOFF PASS sts_tile: 28 passed`, with setup +11.8 ps at SS, hold +7.2 ps at FF,
   5.244 mW, 6,739.6 um2 of die and 0.23% IR drop. Its floorplan check, scan flush, four-state
   simulation, pass timing and clock-tree report passed.
-- `grasmere_sts`: `SIGNOFF FAIL grasmere_sts (not signed off): 29 passed; failed: clocks`
-  (10,226 s). Every measured item passed, with setup +25.0 ps at SS, hold +3.9 ps at FF, port
-  register skew 36.5 ps against 50.1 ps, 0 DRC violations, LVS clean, 99.12 mW at TT and 0.70% IR
-  drop (both estimates: SRAM views). `clocks` failed only because the pending row for
-  `port_skew`, written at 7c38589, had nothing under it. That row is now removed, and no whole
-  run has been made without it.
+- `grasmere_sts`: `SIGNOFF PASS grasmere_sts: 30 passed` (10,730 s), with setup +25.1 ps at SS,
+  hold +4.0 ps at FF, port register skew 36.3 ps against 50.1 ps, 0 DRC violations, LVS clean,
+  99.12 mW at TT and 0.70% IR drop (both estimates: SRAM views).
 - The project's own checks on the top: floorplan check, tile metrics, scan flush of 7 chains
   (26,957 flops) and the netlist simulation passed. Flat timing over both levels (`make
   flat-timing`) passed in both modes at FF and in `shift` at SS, and failed in `func` at SS on
-  the insertion delay and the skew.
+  the insertion delay alone. `make signoff` therefore ended `13 passed, 1 failed`.
 
-The items open in `signoff/pending`:
+The item open in `signoff/pending`:
 
-- `flat_insertion` and `flat_skew`. Insertion delay and skew are judged at each register's late
-  clock arrival with the SDC's 5% derate, as the requirements state the targets. The latest
-  `clk` flop, `u_feeder.window_sign[12]`, is at 618.9 ps at SS against 595 ps, and the skew is
-  102.0 ps against 100 ps (404.2 and 89.8 ps at FF). Both are worse than on the layout of
-  7c38589 (609.1 and 92.2 ps). The repair round moved the late port register
-  `u_input_stage.port_sample[14]` into its window and took out its own leaf buffer. The branch
-  net that fed that buffer was then routed again with 27.4 um on M2, and the leaf that clocks
-  `window_sign[10:12]` came 15.8 ps later. The repair round now keeps such a buffer on its input
-  net (60a3538). The layout built with that (`make top-gds`, then the flat-timing sessions) reads
-  601.6 ps of insertion and 84.8 ps of skew at SS, but has had no whole `signoff` run yet
-  (runs/closure.rst, "Layout of 60a3538"). Its latest flop is still `window_sign[12]`, at
-  564.0 ps midway, on a leaf buffer that takes 71.5 ps from its branch buffer's output at SS,
-  most of it in the wire between them. The tile flops reach about 551 ps midway, behind a routed
-  tile trunk of 321.5 to 336.0 ps, which leaves them about 7 ps inside the limit at the late
-  arrival.
+- `flat_insertion`. Insertion delay is judged at each register's late clock arrival with the
+  SDC's 5% derate, as the requirements state the target. The latest `clk` flop,
+  `u_feeder.window_sign[12]`, is at 601.6 ps at SS against 595 ps (387.4 ps at FF); the skew,
+  84.8 ps, is within its 100 ps. Its leaf buffer takes 71.5 ps from its branch buffer's output at
+  SS, most of it in the wire between them, as the clock-tree step and the ECO round left it. The
+  tile flops reach about 551 ps midway, behind a routed tile trunk of 321.5 to 336.0 ps, which
+  leaves them about 7 ps inside the limit at the late arrival.
 
 ## Targets and results
 
-Unless a row says otherwise, every figure comes from `make signoff` at 0034a72 (runs/closure.rst,
-"Build and ``make signoff`` at 0034a72"): the whole runs of both levels, the project's own
-checks, and `make views` and `make views-compare` on that build.
+Unless a row says otherwise, every figure comes from `make signoff` at eaeb217 on the layout of
+60a3538 (runs/closure.rst, "``make signoff`` on the layout of 60a3538"): the whole runs of both
+levels, the project's own checks, and `make views` and `make views-compare` on that build.
 Paths and power through the SRAMs use their typical-only views and are estimates.
 
 | Target (requirements) | Specification | Measured | Run |
@@ -59,13 +49,13 @@ Paths and power through the SRAMs use their typical-only views and are estimates
 | Core and AXI clocks | 998.4 MHz, 499.2 MHz synchronous | both levels timed at 1,001.6 ps and 2,003.2 ps | SDCs in `constraints/`, both whole runs |
 | Modes | functional, scan shift at 100 MHz | `func` and `shift` at SS, TT and FF in both whole runs | as above |
 | Uncertainty | 30 ps setup, 8 ps hold | in every SDC | as above |
-| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC, and every port path met them (worst output setup +47.2 ps at SS, output hold +44.5 ps at FF); port register skew 36.5 ps at SS against 50.1, `axi_clk` 4.4 ps against 100.2 | top whole run |
+| Port budgets | samples 400 ps, polarities 500, template 450, outputs 450, AXI 1,000 | held by the top's SDC, and every port path met them (worst output setup +48.1 ps at SS, output hold +44.5 ps at FF); port register skew 36.3 ps at SS against 50.1, `axi_clk` 4.4 ps against 100.2 | top whole run |
 | Tile setup at SS, 5% OCV | WNS >= 0 | +11.8 ps (`func`) | tile whole run |
 | Tile hold at FF | WNS >= 0 | +7.2 ps (both modes) | as above |
-| Top setup at SS | WNS >= 0 | +25.0 ps (`func`), +408.2 ps (`shift`) on the top alone; flat over both netlists +20.0 ps, with the port budgets counted from the register nearest the mean of the top's own registers, as sign-off and the hand-off SDCs count them (estimate: SRAM views) | top whole run, `make flat-timing` |
-| Top hold at FF | WNS >= 0 | +3.9 ps on the top alone (both modes); flat +4.5 ps | top whole run, `make flat-timing` |
-| Insertion and skew, pin to flop, at the late arrival with 5% OCV | at most 595 ps and 100 ps | flat over both levels at SS: `clk` 516.8 to 618.9 ps, skew 102.0 ps (both listed in `signoff/pending`), `axi_clk` 546.0 to 555.9 ps; at FF 404.2 ps and 89.8 ps; tile alone 207.0 to 251.8 ps at SS, 44.8 ps skew; clock slew at TT 53.2 ps against 60 | `make flat-timing` (`func`), `make tile-clock`, top whole run |
-| Boundary paths (review finding R7) | launch and capture within 30 ps | 25.3 ps at SS, 19.0 ps at FF, in both modes | `make flat-timing` |
+| Top setup at SS | WNS >= 0 | +25.1 ps (`func`), +407.4 ps (`shift`) on the top alone; flat over both netlists +20.0 ps, with the port budgets counted from the register nearest the mean of the top's own registers, as sign-off and the hand-off SDCs count them (estimate: SRAM views) | top whole run, `make flat-timing` |
+| Top hold at FF | WNS >= 0 | +4.0 ps on the top alone (both modes); flat +4.4 ps | top whole run, `make flat-timing` |
+| Insertion and skew, pin to flop, at the late arrival with 5% OCV | at most 595 ps and 100 ps | flat over both levels at SS: `clk` 516.8 to 601.6 ps (insertion listed in `signoff/pending`), skew 84.8 ps, `axi_clk` 546.0 to 555.9 ps; at FF 387.4 ps and 72.9 ps; tile alone 207.0 to 251.8 ps at SS, 44.8 ps skew; clock slew at TT 52.5 ps against 60 | `make flat-timing` (`func`), `make tile-clock`, top whole run |
+| Boundary paths (review finding R7) | launch and capture within 30 ps | 25.0 ps at SS, 18.8 ps at FF, in both modes | `make flat-timing` |
 | Tile outline | 52% at the start of placement, 1:2, M1 to M6 | 52.0%, core 55.89 x 111.78 um, die 58.05 x 116.10 um (goal 6,600 to 6,880 um2: 6,739.6), routed to M6 | `make tile-metrics`, tile whole run |
 | Top outline | 2:1, AXI and scan north, channels at most 12 um, M1 to M7, M8 and M9 for power | 632.34 x 316.17 um (199,927 um2, goal at most 204,000), 11.934 um channels, pins by edge as specified | `make top-check`, `make tile-metrics`, top whole run |
 | SLVT share | at most 28% | tile 0.4%, top 1.5% of the cells | `make tile-metrics`, the top's final stage report |
@@ -76,16 +66,14 @@ Paths and power through the SRAMs use their typical-only views and are estimates
 | Segment rate | 65,536 cycles a segment | 65,536 (`bench_segment_cycles`) | both whole runs |
 | Size | about 225,000 cells and nine SRAMs as placed | 8 x 24,811 + 28,330 = 226,818 synthesized; 9 SRAMs | both whole runs (`synth_cells`) |
 | Netlists against the model | bit for bit | 12 runs, 900,828 cycles, 11,352 result words, 0 differ | `make netlist-sim` |
-| Sign-off | both levels | tile `SIGNOFF PASS`, 28 checks; top `SIGNOFF FAIL`, 29 checks passed, `clocks` failed only on a pending row with nothing under it (now removed) | both whole runs in `make signoff` |
+| Sign-off | both levels | tile `SIGNOFF PASS`, 28 checks; top `SIGNOFF PASS`, 30 checks | both whole runs in `make signoff` |
 
 ## Open items and known weaknesses
 
 Open:
 
-- The two `signoff/pending` rows above: the latest `clk` flop at 618.9 ps at SS against 595 ps,
-  and the `clk` skew of 102.0 ps against 100 ps, both at `u_feeder.window_sign[12]`.
-- The top has no whole run without the removed `port_skew` row, so it has not given
-  `SIGNOFF PASS` on any layout. The layout of 60a3538 has not yet been judged by `make signoff`.
+- The `signoff/pending` row above: the latest `clk` flop, `u_feeder.window_sign[12]`, at
+  601.6 ps at SS against 595 ps in flat timing.
 - No run offers a segment's first polarity on the edge of its own `smp_start` while the group of
   the segment that this start drops is still live, so one branch of the input stage is not
   reached (runs/rtl_repair.rst).
@@ -108,9 +96,9 @@ Known weaknesses, read on the builds and left as they are:
   are whole buffer stages, about 45 ps at SS, coarser than the 48 ps windows; the repair round
   reads the routed wires and moves or delays the registers still outside their windows.
 - The repair round judges the nets of its own buffers before they have wires. In this build it
-  reckoned +5.2 ps of setup, and the extraction of its routed wires read -6.1 ps;
+  reckoned +5.2 ps of setup, and the extraction of its routed wires read -5.3 ps;
   the threshold round (`make top-swap`) reads those wires and puts SLVT twins of the same
-  footprint on the paths under 5 ps, here 28 cells, for +25.0 ps.
+  footprint on the paths under 5 ps, here 28 cells, for +25.1 ps.
 - The ECO and repair rounds route again every net whose pins changed, and the incremental
   global route does not keep a clock net to the clock layers (M4 to M7). A clock net routed
   again can therefore take M2 and come out slower, so the repair round changes the pins of no
@@ -226,6 +214,5 @@ the runs `realign_stall`, `realign_late` and `template_reset` fail on the earlie
 part of `realign_late` fails on the earlier RTL (runs/rtl_repair.rst). 3a250db is the last commit
 that changed `rtl/`. The ECO rounds of both
 levels and the top's repair and threshold rounds are stages of the flow, and each of them ran in
-the build of 0034a72, so no ECO script or patch is kept outside the flow. The repair round's
-rule that keeps an emptied buffer on its input net (60a3538) was added after that build, and has
-been built to GDS and flat-timed but not signed off.
+the build of 60a3538 that `make signoff` judged, so no ECO script or patch is kept outside the
+flow.
