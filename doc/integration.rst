@@ -500,7 +500,8 @@ and the top's ended ``SIGNOFF PASS grasmere_sts: 30 passed``. The port register 
 at SS against 50.1 ps (5% of the period), and every port path met its budget. Flat timing over
 both levels (``make flat-timing``) passed at FF in both modes and at SS in ``shift``, and failed
 at SS in ``func`` on the insertion delay alone: at the late arrival with the 5% derate the latest
-``clk`` flop (``u_feeder.window_sign[12]``) is at 601.6 ps against 595 ps. The skew is 84.8 ps
+``clk`` flop (``u_feeder.window_sign[12]``) is at 601.6 ps against 595 ps, and the 56 flops over
+the limit are feeder registers behind one branch buffer of the top's register tree. The skew is 84.8 ps
 against 100 ps, for ``clk`` alone and for the two clocks together. The tiles' flops are clocked
 up to about 551 ps after the pin midway at SS, because the top registers that exchange data
 with them must be clocked alike (review finding R7), and the top's own registers then spread

@@ -901,3 +901,13 @@ typical timing views only, so every figure of the top that rests on an SRAM path
      - 0
      - 4,894.4 (``cell_area_um2`` of the run)
      - closure
+   * - both
+     - make flat-timing on the layout of 60a3538, with the report of the clock nets of the flops over the insertion limit
+     - flat timing; as above, and the 56 flops over 595 ps are on the nine leaves of one branch buffer, ``clkbuf_6_1__f_clk``
+     - +20.0
+     - 0
+     - +4.4
+     - n/a
+     - n/a
+     - n/a
+     - closure

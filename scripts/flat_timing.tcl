@@ -293,6 +293,57 @@ if {$mode eq "shift"} {
     ", first [lindex $unclocked 0]" : ""}]"
 }
 
+# Name the clock nets of the flops over the insertion limit, by the cell
+# that drives each net and the cell that drives that one, so that a miss
+# shows whether one leaf or a whole branch of the tree is late
+proc driver_of {pin} {
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if {![llength $net]} {
+    return ""
+  }
+  foreach candidate [get_pins -quiet -of_objects $net] {
+    if {[get_property $candidate direction] eq "output"} {
+      return $candidate
+    }
+  }
+  return ""
+}
+proc report_late_nets {clock sorted limit} {
+  set groups {}
+  foreach entry $sorted {
+    lassign $entry late inst pin
+    if {$late <= $limit} {
+      continue
+    }
+    set driver [driver_of $pin]
+    set leaf [expr {$driver eq "" ? "(none)" : [get_full_name [$driver instance]]}]
+    dict lappend groups $leaf $late
+  }
+  set count 0
+  foreach leaf [dict keys $groups] {
+    incr count [llength [dict get $groups $leaf]]
+  }
+  puts [format "Flat clocks: %s, %d flops over %s ps, on %d clock nets" \
+    $clock $count $limit [dict size $groups]]
+  foreach leaf [dict keys $groups] {
+    set parent "(none)"
+    if {$leaf ne "(none)"} {
+      foreach input [get_pins -quiet -of_objects [get_cells $leaf]] {
+        if {[get_property $input direction] eq "input"} {
+          set driver [driver_of [get_full_name $input]]
+          if {$driver ne ""} {
+            set parent [get_full_name [$driver instance]]
+          }
+        }
+      }
+    }
+    set lates [dict get $groups $leaf]
+    puts [format "Flat clocks: %s over the limit behind %s (from %s): %d flops, %.1f to %.1f ps" \
+      $clock $leaf $parent [llength $lates] [tcl::mathfunc::min {*}$lates] \
+      [tcl::mathfunc::max {*}$lates]]
+  }
+}
+
 # Hold every flop of both levels to the insertion and skew limits at its
 # late arrival, each clock alone and both together, because the two are
 # timed as one
@@ -309,7 +360,7 @@ foreach clock [expr {$mode eq "func" ? $clocks : {}}] {
     if {$master in $sram_masters} {
       lappend sram_latencies [dict get $late_arrival $inst]
     } elseif {![string match ICG* $master]} {
-      lappend latencies [list [dict get $late_arrival $inst] $inst]
+      lappend latencies [list [dict get $late_arrival $inst] $inst [get_full_name $pin]]
     }
   }
   if {![llength $latencies]} {
@@ -339,6 +390,9 @@ foreach clock [expr {$mode eq "func" ? $clocks : {}}] {
   }
   judge [expr {$high <= $max_insertion}] [format "flat insertion %s at %s %s: %.1f ps late, limit %s ps, at %s" \
     $clock $mode $corner $high $max_insertion $high_inst]
+  if {$high > $max_insertion} {
+    report_late_nets $clock $sorted $max_insertion
+  }
   judge [expr {$skew <= $max_skew}] [format "flat skew %s at %s %s: %.1f ps late, limit %s ps, %s to %s" \
     $clock $mode $corner $skew $max_skew $low_inst $high_inst]
 }

@@ -32,10 +32,15 @@ The item open in `signoff/pending`:
 - `flat_insertion`. Insertion delay is judged at each register's late clock arrival with the
   SDC's 5% derate, as the requirements state the target. The latest `clk` flop,
   `u_feeder.window_sign[12]`, is at 601.6 ps at SS against 595 ps (387.4 ps at FF); the skew,
-  84.8 ps, is within its 100 ps. Its leaf buffer takes 71.5 ps from its branch buffer's output at
-  SS, most of it in the wire between them, as the clock-tree step and the ECO round left it. The
-  tile flops reach about 551 ps midway, behind a routed tile trunk of 321.5 to 336.0 ps, which
-  leaves them about 7 ps inside the limit at the late arrival.
+  84.8 ps, is within its 100 ps. The 56 flops over the limit (596.3 to 601.6 ps) are all feeder
+  window registers on the nine leaves of one branch buffer, `clkbuf_6_1__f_clk`, an LVT
+  `BUFx12` with 22 loads, so the whole branch is late (`make flat-timing` on the same layout,
+  which names the clock nets of the flops over the limit). A flat-timing session outside the
+  repository, with that buffer and its parent replaced by their SLVT twins of the same footprint
+  and no wire changed, read 588.8 ps and 71.9 ps of skew at SS, with setup, hold and the
+  boundary report as before (runs/closure.rst, "The late branch"). That swap has not been made in
+  the layout. The tile flops reach about 551 ps midway, behind a routed tile trunk of 321.5 to
+  336.0 ps, which leaves them about 7 ps inside the limit at the late arrival.
 
 ## Targets and results
 
@@ -168,7 +173,7 @@ build 3 hours 36 minutes (detailed route 50, ECO round 44) and its whole run 3 h
 | `make tile-scan`, `make top-scan` | scan flush through every chain of a level's final netlist |
 | `make tile-clock` | insertion delay and skew from the tile's clock pin to every flop at its late arrival with the 5% derate, at SS and FF |
 | `make tile-metrics` | starting utilization, SLVT share, register file area and port slack, channels and shapes |
-| `make flat-timing` | flat timing of both levels in `sta`, both modes at SS and FF, with the R7 boundary report, insertion and skew at the late arrival, and the worst slack of the `clk` and `axi_clk` crossing paths |
+| `make flat-timing` | flat timing of both levels in `sta`, both modes at SS and FF, with the R7 boundary report, insertion and skew at the late arrival (naming the clock nets of any flops over the insertion limit), and the worst slack of the `clk` and `axi_clk` crossing paths |
 | `make four-state` | Icarus run of the top in which no control output may be unknown after reset |
 | `make pass-timing` | every testbench run on the RTL in a wrapper that probes the tiles, each cancellation pass timed from its SEARCH to its last corrected tap written, against 56 cycles |
 | `make netlist-sim` | the testbench's twelve runs on the final netlists of the top and its eight tiles in Verilator, every result word compared with the model's vectors |
