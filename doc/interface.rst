@@ -188,7 +188,15 @@ A load writes taps 0, 1, 2 and so on into the template SRAM and ends with the ta
 a longer one wraps to tap 0. ``tpl_ready`` is low during a core reset and while a segment's
 cancellation runs (from the autocorrelation load to the last pass's last write), so every pass
 of a segment uses one and the same template. A load that has begun when a cancellation is due
-runs to ``tpl_last`` first, and the cancellation waits for it. After a core reset and at
+runs to ``tpl_last`` first, and the cancellation waits for it. A segment's cancellation is due
+once its last block has passed through every tile. When nothing holds back the replay of that
+block (see *Data flow*: its polarities have all come and, for a segment of one block, the
+previous result has been read out of the tiles), this is the 4,128th ``clk`` edge after the
+edge that takes the segment's last sample: the replay ends 4,101 cycles after that sample and
+the drain through the row takes 27 (Grasmere-STS specification, section *Segment rate*). With
+a complete template and no load under way, ``tpl_ready`` is low from that edge. A load whose
+first tap is taken on an earlier edge, up to the 4,127th, is used for that segment, and one
+offered from the 4,128th edge is taken after the segment's last pass. After a core reset and at
 power-up the template counts as missing until a load of at least 256 taps has ended with
 ``tpl_last``, and a cancellation waits for it. A shorter load then writes its taps but does not
 make the template complete.

@@ -652,7 +652,11 @@ together take under 40 s in Verilator.
        unmapped addresses, STATUS clear against a set, and ``axi_rst_n`` in mid-segment with an
        access in the first cycle after it
    * - ``template``
-     - A template offered during a segment's passes
+     - Template loads offered during a segment's passes, as a cancellation begins (64 taps),
+       before one ends (306 taps, wrapping), and with the first tap on the 4,127th edge after a
+       segment's last sample, the edge before its cancellation is due, which that segment must
+       use. Every other cancellation must take ``tpl_ready`` low on the 4,128th edge after its
+       segment's last sample (Grasmere-STS interface, section *Template*)
    * - ``realign_stall``
      - A long output stall with one-block segments at full rate. Three segments are taken and
        the next five are dropped at their first sample while their polarities are offered in

@@ -1230,15 +1230,28 @@ module grasmere_sts_tb;
     fall = ready_fall[stretch_count];
   endtask
 
+  // A segment's cancellation is due on the 4,128th edge after the edge that takes its last sample, when
+  // its last block can be replayed at once (Grasmere-STS interface, section Template). Every segment of
+  // the template case can, being one block long with its polarities in time and the previous result out.
+  localparam int DUE_CYCLES = 4128;
+
+  // The last segment of the template case, offered its own template on the last edge before its
+  // cancellation is due
+  int edge_segment = -1;
+  longint edge_load_end = 0;
+
   // The first segment gives the time from its last sample to its first result word. The first chosen
   // segment, which has the same blocks and passes, is offered the next template 300 cycles before that
   // time, among its passes. The second is offered a short load as soon as tpl_ready falls, and the third
-  // a load that wraps 20 cycles before its cancellation ends.
+  // a load that wraps 20 cycles before its cancellation ends. The last segment, whose template is not
+  // the one before it, is offered its own template so that the first tap is taken on the edge before its
+  // cancellation is due: the load has then begun, and the segment must be cancelled with it.
   task automatic template_run();
     longint latency;
     longint offer;
     longint fall;
     longint low_cycles;
+    longint due;
     int chosen [0:2];
     int found;
     found = 0;
@@ -1249,6 +1262,10 @@ module grasmere_sts_tb;
       end
     if (found < 3 || seg_field(chosen[0], 0) != seg_field(0, 0)) begin
       fail("the template case needs three chosen segments, the first with the first segment's blocks and passes");
+      return;
+    end
+    if (segment_count - 1 <= chosen[2] + 1 || seg_field(segment_count - 1, 4) == seg_field(segment_count - 2, 4)) begin
+      fail("the template case needs a last segment after the chosen ones with a template other than the one before");
       return;
     end
     while (result_index < 1)
@@ -1290,11 +1307,32 @@ module grasmere_sts_tb;
     request_template(seg_field(chosen[2] + 1, 4), 1, WRAP_LOAD);
     while (template_busy)
       @(posedge clk);
+
+    // Full load from the last edge before a cancellation is due
+    edge_segment = segment_count - 1;
+    while (!finished[edge_segment])
+      @(posedge clk);
+    due = last_sample_cycle[edge_segment] + DUE_CYCLES;
+    while (cycle + 2 < due - 1)
+      @(posedge clk);
+    $display("bench: cycle %0d: template %0d offered on the edge before the cancellation of segment %0d is due",
+             due - 1, seg_field(edge_segment, 4), edge_segment);
+    request_template(seg_field(edge_segment, 4), 1);
+    while (cycle < due)
+      @(posedge clk);
+    if (template_first_transfer != due - 1)
+      fail($sformatf("template offered at cycle %0d, %0d cycles after the last sample of segment %0d, not taken",
+                     due - 1, DUE_CYCLES - 1, edge_segment));
+    while (template_busy)
+      @(posedge clk);
+    edge_load_end = template_last_transfer;
   endtask
 
   // Every segment's tpl_ready stays low from its table load to its last pass. Each pass here runs its full
   // length, which pass_pair measures as MAX_PASS, and the table takes one cycle a lag, so the stretch that
-  // ends last before the segment's first result word lasts at least that long.
+  // ends last before the segment's first result word lasts at least that long. It begins on the edge on
+  // which the cancellation is due, except for the last segment, whose cancellation waits for the load
+  // that began on the edge before.
   task automatic template_ready_checks();
     logic [31:0] max_pass;
     int passes;
@@ -1315,6 +1353,14 @@ module grasmere_sts_tb;
       if (ready_rise[stretch] - ready_fall[stretch] < longint'(tile_taps + passes * int'(max_pass)))
         fail($sformatf("segment %0d: tpl_ready low for %0d cycles, shorter than %0d lags and %0d passes of %0d",
                        delivered_segment[d], ready_rise[stretch] - ready_fall[stretch], tile_taps, passes, max_pass));
+      if (delivered_segment[d] == edge_segment) begin
+        if (ready_fall[stretch] <= edge_load_end)
+          fail($sformatf("segment %0d: tpl_ready fell at %0d, before the load begun before it was due ended (%0d)",
+                         edge_segment, ready_fall[stretch], edge_load_end));
+      end else if (ready_fall[stretch] != last_sample_cycle[delivered_segment[d]] + DUE_CYCLES) begin
+        fail($sformatf("segment %0d: tpl_ready fell %0d cycles after its last sample, not %0d", delivered_segment[d],
+                       ready_fall[stretch] - last_sample_cycle[delivered_segment[d]], DUE_CYCLES));
+      end
     end
   endtask
 

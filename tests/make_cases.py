@@ -152,6 +152,10 @@ cases["template"] = {
             template=2, tag=NEXT_TEMPLATE),
         seg(1, 16, 0, paths([[12, -80, -60], [45, 50, -70], [150, 60, 40]], 20, 491), rnd(492), gain=(1024, 0),
             template=3),
+        # The bench loads template 0 again with its first tap on the last edge before this segment's
+        # cancellation is due, so the segment must be cancelled with it
+        seg(1, 16, 1, paths([[12, 70, -90], [45, -60, -50], [99, 40, 30]], 20, 493), rnd(494), gain=(1024, 0),
+            template=0),
     ]}
 
 # Segments 1 and 2 hold both buffer sides while segment 0's result is held, so segments 3 to 7 are
