@@ -82,8 +82,12 @@ Open:
 - No run offers a segment's first polarity on the edge of its own `smp_start` while the group of
   the segment that this start drops is still live, so one branch of the input stage is not
   reached (runs/rtl_repair.rst).
-- The twelve testbench runs take 41.7 s of simulation in `signoff run --only bench` at 3a250db,
+- The twelve testbench runs took 41.7 s of simulation in `signoff run --only bench` at 3a250db,
   over the 40 s that the command advises for gate-level and mutant runs (a note, not a failure).
+  In `make ci` of 0e389e7, on a later machine, they took 28.5 s.
+- The edge on which a cancellation is due, the 4,128th after the segment's last sample when
+  nothing holds back its last block's replay (Grasmere-STS interface, section *Template*), is
+  checked only on the one-block segments of the `template` run (runs/template_due.rst).
 
 Known weaknesses, read on the builds and left as they are:
 
